@@ -1,0 +1,300 @@
+Interface of moe_engine
+=======================
+
+``moe_engine`` multiplies batches of tokens by the weights of the experts that a router has chosen for them.
+A batch holds up to 128 assignments, each a (token, expert, gate) triple, over up to eight local experts.
+The engine gathers every token's INT8 activations into slots that are contiguous per expert, multiplies each
+slot by its expert's INT8 weights in a 32 x 16 array, accumulates over the model dimension in INT32, and returns
+BF16 results scaled by the expert's scale and the assignment's gate.
+
+This document gives what is visible at the ports and in the registers. It is complete enough to build a
+testbench from. Internal structure is in the plan (``doc/plan.rst``).
+
+Ports
+-----
+
+Every port is on the south edge of the macro. Stream fields are packed from the least significant bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``clk`` at the pin
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to ``pclk`` at the pin
+   * - ``asg_valid``, ``asg_ready``
+     - in, out
+     - 1, 1
+     - Assignment stream handshake
+   * - ``asg_data``
+     - in
+     - 26
+     - Gate BF16 [15:0], expert [18:16], token [25:19]
+   * - ``act_valid``, ``act_ready``
+     - in, out
+     - 1, 1
+     - Activation stream handshake
+   * - ``act_data``
+     - in
+     - 256
+     - One 32-element INT8 slice of one token. Byte *i* ([8i+7:8i]) is element *i* of the slice.
+   * - ``wgt_valid``, ``wgt_ready``
+     - in, out
+     - 1, 1
+     - Weight stream handshake
+   * - ``wgt_data``
+     - in
+     - 256
+     - One weight column of 32 INT8 values. Byte *i* multiplies element *i* of a slice.
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - Result stream handshake
+   * - ``res_data``
+     - out
+     - 72
+     - Four BF16 values [63:0] (value *k* at [16k+15:16k]), token [70:64], last beat of the batch [71]
+   * - ``paddr``
+     - in
+     - 12
+     - APB3 byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - APB3 control
+   * - ``pwdata``, ``prdata``
+     - in, out
+     - 32, 32
+     - APB3 data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1, 1
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - Scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
+
+A transfer takes place on a rising edge of ``clk`` where valid and ready are both high. The usual
+valid/ready rules hold: valid must not depend on ready, and data must stay stable while valid is high and ready
+is low. The engine may hold ready low for any number of cycles. Every ready output and every result output is
+driven from a register.
+
+Signed values are two's complement. INT8 activations and weights are signed.
+
+Operation
+---------
+
+A batch is set up over APB, then streamed in on three independent streams, and its results leave on the
+result stream. Batches follow each other without gaps. Up to two batches are inside the engine at once, and
+each keeps the setup that was current when its first assignment was accepted.
+
+Batch setup
+~~~~~~~~~~~
+
+The setup holds the number of assignments *N* (1 to 128), the number of slices *S* (1 to 256) and eight BF16
+expert scales. The model dimension is 32 *S* elements, at most 8,192, so the INT32 sums cannot overflow
+(8,192 x 128 x 128 = 2^27). Software writes the setup into staging registers and publishes it with
+``CTRL.COMMIT``. The engine copies the published setup into the core clock domain. ``STATUS.CORE_GEN``
+equals ``STATUS.COMMIT_GEN`` once the copy is complete, normally within 40 ``pclk`` cycles of the commit.
+
+Every batch takes the copy that the core holds at the moment its first assignment is accepted. A commit never
+changes a batch whose first assignment has been accepted. To be sure that a batch uses a new setup, software
+waits for ``CORE_GEN`` to reach ``COMMIT_GEN`` before it sends the batch's first assignment.
+
+Assignments
+~~~~~~~~~~~
+
+A batch is exactly *N* assignments, taken in order from the assignment stream. The token index is a label that
+the engine returns with the results. Assignments of one token are sent one after the other. A run of
+consecutive assignments with equal token index is one token of the batch. The same token index in two
+separate runs is two tokens, each with its own activations. An expert may receive any number of assignments,
+including none. A token may name one expert twice. It then occupies two slots.
+
+Slots are numbered 0 to *N* - 1 in expert order. With *count(e)* the number of assignments to expert *e* in
+the batch, expert *e* owns the slots from *base(e)* = *count(0)* + ... + *count(e - 1)* on. The *k*-th
+assignment of expert *e* in arrival order takes slot *base(e)* + *k*. The slots of one expert form a group.
+
+Activations
+~~~~~~~~~~~
+
+For every slice *s* (0 to *S* - 1), one beat is sent for every run of the batch, in run order. All beats of slice
+0 come first, then those of slice 1, and so on. The beat of a run carries elements 32 *s* to 32 *s* + 31 of that
+token's activation vector.
+
+Weights
+~~~~~~~
+
+For every slice *s*, and within it for every expert with at least one assignment in ascending expert order, 16
+beats are sent, column 0 first. Beat *c* carries elements 32 *s* to 32 *s* + 31 of column *c* of the expert's
+weight matrix. Experts without assignments get no weight beats. The engine takes weights ahead of the slots that
+use them, up to the weights of one group beyond the group that is being computed.
+
+Results
+~~~~~~~
+
+Results leave in assignment order. Each assignment gives four beats: beat *b* carries the results of columns
+4 *b* to 4 *b* + 3 as values 0 to 3, with the assignment's token index. Bit 71 is set on the last beat of the
+batch. The results of a batch start after its last weight and activation beats have been taken.
+
+Result value
+~~~~~~~~~~~~
+
+For an assignment of token *t* to expert *e* with gate *g*, the result of column *c* is computed as follows.
+
+1. The sum is the INT32 dot product of the token's activation vector with column *c* of expert *e*'s weights,
+   over the 32 *S* elements of the model dimension.
+2. The sum is converted to FP32, rounded to nearest even.
+3. The product *p* of the expert's scale and the gate is formed exactly and rounded once to BF16, to nearest
+   even.
+4. The FP32 value is multiplied by *p* exactly, and the product is rounded once to BF16, to nearest even.
+
+BF16 inputs with a zero exponent are read as zero of their sign. After each rounding to BF16, a result below
+the smallest normal magnitude (2^-126) becomes zero with the product's sign, and a result beyond the largest
+finite value becomes infinity with the product's sign. The sign of every zero and infinity is the exclusive OR
+of the operands' signs, so a zero sum times a positive *p* gives +0. Infinity times a nonzero finite value is
+infinity, infinity times zero is NaN, and a NaN operand gives NaN. Every NaN result is 0x7FC0.
+
+Throughput
+~~~~~~~~~~
+
+The array issues one slot a cycle. A batch of *N* slots over *S* slices needs *N* x *S* issue cycles, and the
+weights of each group need 16 cycles on the weight stream. When every group has at least 16 slots and the
+streams are at full rate, the array stays busy across group, slice and batch boundaries. Back-to-back batches
+of 128 slots over 32 slices then complete one per 4,700 cycles or fewer. A group of fewer than 16 slots leaves
+the array idle while the next group's weights arrive.
+
+Registers
+---------
+
+The registers are on the APB3 port, clocked by ``pclk``. Addresses are byte addresses of 32-bit words, and
+``paddr[1:0]`` is ignored. Once out of reset, every transfer completes with no wait state. Read data of BATCH
+and SCALE registers is the staging value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 70
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - W
+     - [0] COMMIT: writing 1 copies every staging field into the published setup in one cycle and increments
+       COMMIT_GEN. Reads as 0.
+   * - 0x004
+     - BATCH
+     - RW
+     - [7:0] ASSIGNMENTS, 1 to 128, reset 128. [24:16] SLICES, 1 to 256, reset 32. A write with either field out
+       of range completes with PSLVERR and changes nothing.
+   * - 0x008
+     - SCALE01
+     - RW
+     - [15:0] scale of expert 0, [31:16] scale of expert 1, BF16, reset 0x3F80 (1.0)
+   * - 0x00C
+     - SCALE23
+     - RW
+     - Experts 2 and 3, as SCALE01
+   * - 0x010
+     - SCALE45
+     - RW
+     - Experts 4 and 5, as SCALE01
+   * - 0x014
+     - SCALE67
+     - RW
+     - Experts 6 and 7, as SCALE01
+   * - 0x020
+     - STATUS
+     - R
+     - [7:0] COMMIT_GEN, the number of commits since the APB reset, modulo 256. [15:8] CORE_GEN, the
+       COMMIT_GEN of the setup that the core holds. [16] CORE_VALID, the core holds a setup. [31:24]
+       BATCHES_DONE, batches whose last result beat has been taken, modulo 256, as last reported by the core.
+
+A write to STATUS or to any address not listed completes with PSLVERR and changes nothing. A read of an address
+not listed completes with PSLVERR and returns 0. Bits not listed read as 0 and ignore writes.
+
+After an APB reset the staging and published setups hold the reset values, COMMIT_GEN is 0, and the published
+setup is not offered to the core as new.
+
+Resets
+------
+
+Each reset acts on its own clock domain only, and each can be asserted alone at any time.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` low clears every batch in the engine, the core's copy of the setup and the BATCHES_DONE count. Every
+ready output is low from at most two ``clk`` cycles after ``rst_n`` falls until the core is ready again, and
+``res_valid`` is low over the same time. Results of batches that were in the engine are lost. The APB registers
+keep their values.
+
+After ``rst_n`` rises, the core waits for its logic to leave reset (six ``clk`` cycles), then takes a fresh copy
+of the published setup through the crossing. The ready outputs rise only after that. The first batch after a
+core reset is numbered anew, and its first assignment takes the copy just made. CORE_GEN then shows the
+published generation.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` low returns the APB registers to their reset values. ``pready`` is low from at most two ``pclk``
+cycles after ``presetn`` falls until three ``pclk`` cycles after it rises, so a transfer that starts in the first
+cycle after the reset is held until the registers are out of reset. The core keeps its copy of the setup and
+goes on with the batches that it holds. STATUS fields that come from the core (CORE_GEN, CORE_VALID and
+BATCHES_DONE) are updated again by the next exchange of the crossing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two slots of one activation beat have the same parity
+     - Both are written. The second costs one more cycle, and ``act_ready`` stays low for it.
+   * - The same token index in two separate runs
+     - Two tokens, each with its own activation beats and results.
+   * - Accumulator read and write-back of one slot
+     - The engine spaces two issues of one slot by at least four cycles, idling when a slice is shorter, so the
+       read of a slice always sees the write-back of the slice before.
+   * - The drain of batch *n* and the first slice of batch *n* + 1
+     - The first slice of batch *n* + 1 uses a slot only after batch *n*'s results of that slot have been read.
+       Result back-pressure during a drain delays batch *n* + 1 and never changes batch *n*'s results.
+   * - The drain of batch *n* and later slices of batch *n* + 1
+     - Slices after the first wait until the drain of batch *n* has read its last slot.
+   * - A commit while batches are in the engine
+     - Batches already started keep their setup. The new setup applies to batches whose first assignment is
+       accepted after CORE_GEN has reached the new COMMIT_GEN. Between the commit and that point, a batch may
+       start with either setup, never a mix.
+   * - Setup register writes without a commit
+     - Only staging changes. The core is not affected.
+   * - A commit in the same ``pclk`` cycle as a transfer of the crossing
+     - The crossing delivers the setup as it was before the commit, and the new setup is offered at the next
+       exchange.
+   * - Weight beats sent ahead of their batch's assignments
+     - Accepted up to one group beyond the group being computed, then ``wgt_ready`` is held low.

@@ -1,0 +1,40 @@
+include = "signoff/moe_engine.limits.toml"
+design = "designs/moe_engine.json"
+patience = 4
+
+[files]
+synth = "build/moe_engine/1_synth.v"
+def = "build/moe_engine/6_final.def"
+gds = "build/moe_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moe_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moe_engine_shift.sdc"]
+
+[[macro]]
+name = "moe_tile"
+lef = "build/moe_tile/views/moe_tile.lef"
+gds = "build/moe_tile/6_final.gds"
+lib = { slow = "build/moe_tile/views/moe_tile_SS.lib", typical = "build/moe_tile/views/moe_tile_TT.lib", fast = "build/moe_tile/views/moe_tile_FF.lib" }
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
