@@ -50,20 +50,25 @@ module moe_skew
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     localparam int DEPTH = CLIMB_STAGES + r;
 
+    localparam logic [7:0] ENTRY_INVERT = ((DEPTH - 1) % 2 == 0) ? 8'hFF : 8'h00;
+
     logic [DEPTH-1:0][7:0] act_line;
     logic [DEPTH-1:0][7:0] wgt_line;
 
+    // Every stage holds the complement of the one before, and the last one holds the complement of the
+    // byte. The kit's scan flops have only an inverted output, so each stage then drives the next
+    // without an inverter.
     always_ff @(posedge clk) begin
-      act_line[0] <= skew_act[8*r +: 8];
-      wgt_line[0] <= skew_wgt[8*r +: 8];
+      act_line[0] <= skew_act[8*r +: 8] ^ ENTRY_INVERT;
+      wgt_line[0] <= skew_wgt[8*r +: 8] ^ ENTRY_INVERT;
       for (int stage = 1; stage < DEPTH; stage++) begin
-        act_line[stage] <= act_line[stage-1];
-        wgt_line[stage] <= wgt_line[stage-1];
+        act_line[stage] <= ~act_line[stage-1];
+        wgt_line[stage] <= ~wgt_line[stage-1];
       end
     end
 
-    assign row_act[8*r +: 8] = act_line[DEPTH-1];
-    assign row_wgt[8*r +: 8] = wgt_line[DEPTH-1];
+    assign row_act[8*r +: 8] = ~act_line[DEPTH-1];
+    assign row_wgt[8*r +: 8] = ~wgt_line[DEPTH-1];
 
     assign row_valid[r]  = valid_line[DEPTH-1];
     assign row_wvalid[r] = wvalid_line[DEPTH-1];
