@@ -1,0 +1,150 @@
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+FLOORPLAN = CASES / "floorplan"
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+VT_MIX = ROOT / "scripts" / "vt_mix.py"
+
+
+def run(*words):
+    result = subprocess.run([sys.executable, *map(str, words)], cwd=ROOT, capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def failed_items(output, level):
+    return {match.group(1) for match in re.finditer(rf"^{level} ([a-z -]+): FAIL", output, flags=re.M)}
+
+
+def check_tile(definition, *extra, settings=FLOORPLAN / "tile.mk"):
+    return run(CHECK, "tile", "--def", definition, "--settings", settings, *extra)
+
+
+def check_top(definition, settings=FLOORPLAN / "top.mk"):
+    return run(CHECK, "top", "--def", definition, "--settings", settings, "--lef", FLOORPLAN / "moe_tile.lef")
+
+
+# threshold-voltage mix
+
+def test_vt_mix_fails_on_slvt_heavy_netlist():
+    code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v")
+    assert code == 1, output
+    assert "FAIL SLVT" in output
+
+
+def test_vt_mix_passes_on_rvt_netlist(tmp_path):
+    netlist = tmp_path / "rvt_mostly.v"
+    netlist.write_text(
+        "module rvt_mostly (input a, output y);\n"
+        "  wire n1, n2, n3;\n"
+        "  INVx1_ASAP7_75t_R u1 (.A(a), .Y(n1));\n"
+        "  INVx1_ASAP7_75t_R u2 (.A(n1), .Y(n2));\n"
+        "  INVx1_ASAP7_75t_L u3 (.A(n2), .Y(n3));\n"
+        "  BUFx2_ASAP7_75t_SL u4 (.A(n3), .Y(y));\n"
+        "endmodule\n")
+    code, output = run(VT_MIX, netlist, "--min-rvt", "35")
+    assert code == 0, output
+    assert "vt_mix: PASS" in output
+
+
+# floorplan check, tile
+
+def test_tile_good_case_passes_with_chain():
+    code, output = check_tile(FLOORPLAN / "tile_good.def", "--stitched")
+    assert code == 0, output
+    assert "tile scan chain: PASS one chain of 4 flops" in output
+
+
+@pytest.mark.parametrize("case, item", [
+    ("tile_pin_side.def", "pin sides"),
+    ("tile_misaligned.def", "abutment"),
+    ("tile_utilization.def", "utilization"),
+    ("tile_plain_flop.def", "scan flops"),
+    ("tile_chain_gap.def", "scan chain"),
+])
+def test_tile_bad_case_fails_on_its_item(case, item):
+    code, output = check_tile(FLOORPLAN / case, "--stitched")
+    assert code == 1, output
+    assert failed_items(output, "tile") == {item}, output
+
+
+def test_tile_unstitched_chain_fails_only_when_demanded(tmp_path):
+    text = (FLOORPLAN / "tile_good.def").read_text()
+    for flop in range(4):
+        text = text.replace(f" ( flop_{flop} SI )", "")
+        text = text.replace(f"( flop_{flop} QN )", f"( flop_{flop} QN ) ( flop_{flop} SI )")
+    definition = tmp_path / "unstitched.def"
+    definition.write_text(text)
+
+    code, output = check_tile(definition)
+    assert code == 0, output
+    assert "tile scan chain: NOT STITCHED 4 of 4 flops" in output
+
+    code, output = check_tile(definition, "--stitched")
+    assert code == 1, output
+    assert failed_items(output, "tile") == {"scan chain"}
+
+
+def test_tile_routing_layer_setting_above_m6_fails(tmp_path):
+    settings = tmp_path / "tile.mk"
+    settings.write_text((FLOORPLAN / "tile.mk").read_text().replace("MAX_ROUTING_LAYER=M6", "MAX_ROUTING_LAYER=M7"))
+    code, output = check_tile(FLOORPLAN / "tile_good.def", settings=settings)
+    assert code == 1, output
+    assert failed_items(output, "tile") == {"routing layer setting"}
+
+
+def test_unreadable_inputs_fail(tmp_path):
+    code, output = check_tile(tmp_path / "absent.def")
+    assert code == 1 and "tile input: FAIL" in output
+
+    cut = tmp_path / "cut.def"
+    cut.write_text((FLOORPLAN / "tile_good.def").read_text().split("END NETS")[0])
+    code, output = check_tile(cut)
+    assert code == 1 and "section NETS has no END" in output
+
+    code, output = check_tile(FLOORPLAN / "tile_good.def", settings=tmp_path / "absent.mk")
+    assert code == 1 and "cannot read settings" in output
+
+    code, output = run(CHECK, "top", "--def", FLOORPLAN / "top_good.def", "--settings", FLOORPLAN / "top.mk")
+    assert code == 1 and "masters without a LEF size: moe_tile" in output
+
+
+def placed_tile():
+    for name in ("3_place.def", "3_1_global_place.def"):
+        path = ROOT / "build" / "moe_tile" / name
+        if path.exists():
+            return path
+    return None
+
+
+@pytest.mark.skipif(placed_tile() is None, reason="no placed tile in build/moe_tile, the flow builds it first")
+def test_placed_tile_meets_floorplan_targets():
+    code, output = check_tile(placed_tile(), settings=ROOT / "flow" / "tile" / "tile.mk")
+    assert code == 0, output
+
+
+# floorplan check, top
+
+def test_top_good_case_passes():
+    code, output = check_top(FLOORPLAN / "top_good.def")
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("case, item", [
+    ("top_sram_r90.def", "macro orientation"),
+    ("top_channel.def", "tile grid"),
+    ("top_port_side.def", "port sides"),
+    ("top_outline.def", "outline"),
+    ("top_halo.def", "sram halos"),
+    ("top_tile_overlap.def", "tile keep-out"),
+    ("top_skew_region.def", "skew regions"),
+])
+def test_top_bad_case_fails_on_its_item(case, item):
+    code, output = check_top(FLOORPLAN / case)
+    assert code == 1, output
+    assert failed_items(output, "top") == {item}, output
