@@ -126,13 +126,13 @@ module moe_accum
     assign drain_rdata[64*k +: 64] = rdata;
 
     // one read and one write per regfile and cycle
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(drain_ren && acc_ren[k]));
 
     // a drain read must not meet a write of the same slot still in flight
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(drain_ren && tag_valid[ADD_STAGE] && tag_slot[ADD_STAGE] == drain_raddr));
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(drain_ren && tag_valid[WRITE_STAGE] && tag_slot[WRITE_STAGE] == drain_raddr));
   end
 
@@ -140,11 +140,11 @@ module moe_accum
 
   // slot spacing, so that a read never overtakes the write-back of the same slot
   for (genvar stage = 1; stage < SLOT_SPACING; stage++) begin : g_spacing
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(acc_valid && tag_valid[stage] && tag_slot[stage] == acc_slot));
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(acc_valid && acc_batch_end && !acc_last));
 
 endmodule

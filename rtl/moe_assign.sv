@@ -311,7 +311,7 @@ module moe_assign
       );
 
       // one user per pair and cycle
-      assert property (@(posedge clk) disable iff (reset) !(write && disp_read) && !(write && drain_read) && !(disp_read && drain_read));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && disp_read) && !(write && drain_read) && !(disp_read && drain_read));
     end
   end
 
@@ -329,11 +329,11 @@ module moe_assign
   assign drain_rd_data = map_rdata[drain_sel_pair][drain_sel_bank];
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (reset) disp_rd_en |-> ctx_ready[disp_rd_pair]);
-  assert property (@(posedge clk) disable iff (reset) drain_rd_en |-> ctx_ready[drain_rd_pair]);
-  assert property (@(posedge clk) disable iff (reset) take |-> !ctx_ready[intake_pair]);
-  assert property (@(posedge clk) disable iff (reset) stage_pop |-> stage_valid[0]);
-  assert property (@(posedge clk) disable iff (reset) (port_take && port_first) |-> (!stage_valid[1] || stage_pop));
-  assert property (@(posedge clk) disable iff (reset) (pair_release & ~ctx_ready) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) disp_rd_en |-> ctx_ready[disp_rd_pair]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_rd_en |-> ctx_ready[drain_rd_pair]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> !ctx_ready[intake_pair]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_pop |-> stage_valid[0]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (port_take && port_first) |-> (!stage_valid[1] || stage_pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (pair_release & ~ctx_ready) == 2'b00);
 
 endmodule

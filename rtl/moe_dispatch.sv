@@ -327,7 +327,7 @@ module moe_dispatch
         .rdata (abuf_rdata[q][b])
       );
 
-      assert property (@(posedge clk) disable iff (reset) !(write && read));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && read));
     end
   end
 
@@ -341,12 +341,12 @@ module moe_dispatch
   assign abuf_rd_data = abuf_rdata[read_sel_q][read_sel_bank];
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !(write0 && write1 && head0.slot[0] == head1.slot[0]));
-  assert property (@(posedge clk) disable iff (reset) (write0 && !head0.run_start) |-> beat_used);
-  assert property (@(posedge clk) disable iff (reset) 32'(queue_level) + 32'(push_count) - 32'(pop_count) <= DEPTH);
-  assert property (@(posedge clk) disable iff (reset) write1 |-> !head0.slice_end);
-  assert property (@(posedge clk) disable iff (reset) abuf_rd_en |-> abuf_full[abuf_rd_q]);
-  assert property (@(posedge clk) disable iff (reset) (abuf_release & ~abuf_full) == 2'b00);
-  assert property (@(posedge clk) disable iff (reset) hold_valid |-> 32'(slot1) < SLOTS || !hold_second);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write0 && write1 && head0.slot[0] == head1.slot[0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (write0 && !head0.run_start) |-> beat_used);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 32'(queue_level) + 32'(push_count) - 32'(pop_count) <= DEPTH);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write1 |-> !head0.slice_end);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) abuf_rd_en |-> abuf_full[abuf_rd_q]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (abuf_release & ~abuf_full) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_valid |-> 32'(slot1) < SLOTS || !hold_second);
 
 endmodule

@@ -325,7 +325,7 @@ module moe_drain
   end
 
   // the lanes and the tag line have the same latency
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     lane_valid == {4{push}});
 
 endmodule

@@ -59,7 +59,7 @@ module moe_result_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(fifo_write && count == (POINTER_BITS + 1)'(DEPTH)));
 
 endmodule

@@ -288,14 +288,14 @@ module moe_sched
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) slot_issue |-> abuf_full[slice_q]);
-  assert property (@(posedge clk) disable iff (reset) slot_issue |-> (ahead != 2'd0 || weight_final));
-  assert property (@(posedge clk) disable iff (reset) weight_issue |-> ahead < 2'd2);
-  assert property (@(posedge clk) disable iff (reset) ahead <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset) (slot_issue && slice_first) |-> !pending[slot]);
-  assert property (@(posedge clk) disable iff (reset) (slot_issue && !slice_first) |-> drains_owed == 2'd0);
-  assert property (@(posedge clk) disable iff (reset) drain_slot_read |-> pending[drain_slot]);
-  assert property (@(posedge clk) disable iff (reset) !(drain_done && !batch_done && drains_owed == 2'd0));
-  assert property (@(posedge clk) disable iff (reset) !(batch_done && !drain_done && drains_owed == 2'd3));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_issue |-> abuf_full[slice_q]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_issue |-> (ahead != 2'd0 || weight_final));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) weight_issue |-> ahead < 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ahead <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (slot_issue && slice_first) |-> !pending[slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (slot_issue && !slice_first) |-> drains_owed == 2'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_slot_read |-> pending[drain_slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_done && !batch_done && drains_owed == 2'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(batch_done && !drain_done && drains_owed == 2'd3));
 
 endmodule

@@ -146,7 +146,7 @@ module moe_tile
   end
 
   // no valid bit may stay behind a closed gate
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !datapath_enable |-> (valid_bus[COLS_PER_TILE] == '0) && (wvalid_bus[COLS_PER_TILE] == '0));
 
 endmodule

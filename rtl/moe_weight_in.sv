@@ -44,6 +44,6 @@ module moe_weight_in
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) wgt_pop |-> wgt_head_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) wgt_pop |-> wgt_head_valid);
 
 endmodule
