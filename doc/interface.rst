@@ -248,7 +248,7 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` low clears every batch in the engine, the core's copy of the setup and the BATCHES_DONE count. Every
-ready output is low from at most two ``clk`` cycles after ``rst_n`` falls until the core is ready again, and
+ready output is low from at most four ``clk`` cycles after ``rst_n`` falls until the core is ready again, and
 ``res_valid`` is low over the same time. Results of batches that were in the engine are lost. The APB registers
 keep their values.
 
@@ -260,7 +260,7 @@ published generation.
 APB reset
 ~~~~~~~~~
 
-``presetn`` low returns the APB registers to their reset values. ``pready`` is low from at most two ``pclk``
+``presetn`` low returns the APB registers to their reset values. ``pready`` is low from at most three ``pclk``
 cycles after ``presetn`` falls until three ``pclk`` cycles after it rises, so a transfer that starts in the first
 cycle after the reset is held until the registers are out of reset. The core keeps its copy of the setup and
 goes on with the batches that it holds. STATUS fields that come from the core (CORE_GEN, CORE_VALID and

@@ -1,0 +1,1236 @@
+module moe_engine_tb;
+
+  import moe_pkg::*;
+
+  localparam int BEATS_PER_SLOT = COLS / 4;
+  localparam int MAX_BATCHES    = 64;
+  localparam int MAX_BEATS      = MAX_BATCHES * SLOTS * BEATS_PER_SLOT;
+
+  localparam logic [11:0] ADDR_CTRL    = 12'h000;
+  localparam logic [11:0] ADDR_BATCH   = 12'h004;
+  localparam logic [11:0] ADDR_SCALE01 = 12'h008;
+  localparam logic [11:0] ADDR_STATUS  = 12'h020;
+
+  localparam logic [31:0] BATCH_RESET = 32'h0020_0080;
+  localparam logic [31:0] SCALE_RESET = 32'h3F80_3F80;
+
+  // reset timing at the ports
+  localparam int READY_DROP_CYCLES  = 4;
+  localparam int CORE_WAKE_CYCLES   = 6;
+  localparam int PREADY_DROP_CYCLES = 3;
+  localparam int PREADY_HOLD_CYCLES = 3;
+
+  // watchdogs
+  localparam int STALL_LIMIT = 20000;
+  localparam int COPY_POLLS  = 100;
+  localparam int APB_WAITS   = 50;
+
+  logic                   clk       = 1'b0;
+  logic                   rst_n     = 1'b0;
+  logic                   pclk      = 1'b0;
+  logic                   presetn   = 1'b0;
+  logic                   asg_valid = 1'b0;
+  logic                   asg_ready;
+  logic [ASG_WIDTH-1:0]   asg_data  = '0;
+  logic                   act_valid = 1'b0;
+  logic                   act_ready;
+  logic [ACT_WIDTH-1:0]   act_data  = '0;
+  logic                   wgt_valid = 1'b0;
+  logic                   wgt_ready;
+  logic [WGT_WIDTH-1:0]   wgt_data  = '0;
+  logic                   res_valid;
+  logic                   res_ready = 1'b0;
+  logic [RES_WIDTH-1:0]   res_data;
+  logic [11:0]            paddr     = '0;
+  logic                   psel      = 1'b0;
+  logic                   penable   = 1'b0;
+  logic                   pwrite    = 1'b0;
+  logic [31:0]            pwdata    = '0;
+  logic [31:0]            prdata;
+  logic                   pready;
+  logic                   pslverr;
+  logic                   scan_en   = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in   = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  moe_engine dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .asg_valid (asg_valid),
+    .asg_ready (asg_ready),
+    .asg_data  (asg_data),
+    .act_valid (act_valid),
+    .act_ready (act_ready),
+    .act_data  (act_data),
+    .wgt_valid (wgt_valid),
+    .wgt_ready (wgt_ready),
+    .wgt_data  (wgt_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // test selection
+  string       test_name       = "workload";
+  string       case_name       = "";
+  int unsigned seed            = 1;
+  real         period_ns       = 0.941;
+  int          asg_gap_pct     = 0;
+  int          act_gap_pct     = 0;
+  int          wgt_gap_pct     = 0;
+  int          gap_max         = 4;
+  int          res_stall_pct   = 0;
+  int          mismatch_limit  = 10;
+  bit          drain_hold      = 1'b0;
+  int          act_slice_pause = 0;
+  bit          act_holdback    = 1'b0;
+  int          idle_gap        = 0;
+  bit          core_reset_test = 1'b0;
+  bit          apb_reset_test  = 1'b0;
+  bit          register_test   = 1'b0;
+  bit          measure_batches = 1'b0;
+  bit          measure_total   = 1'b0;
+
+  // case file contents
+  int                   batch_total = 0;
+  int                   batch_size   [MAX_BATCHES];
+  int                   batch_slices [MAX_BATCHES];
+  int                   batch_mode   [MAX_BATCHES];
+  logic [31:0]          batch_seed   [MAX_BATCHES];
+  logic [15:0]          batch_scale  [MAX_BATCHES][EXPERTS];
+  logic [ASG_WIDTH-1:0] batch_asg    [MAX_BATCHES][SLOTS];
+  int                   batch_runs   [MAX_BATCHES];
+  int                   batch_count  [MAX_BATCHES][EXPERTS];
+  int                   beat_first   [MAX_BATCHES];
+  int                   beat_count   [MAX_BATCHES];
+  logic [RES_WIDTH-1:0] expected_beats [MAX_BEATS];
+  int                   expected_total = 0;
+
+  // progress shared between the processes
+  int  cycle                = 0;
+  int  pclk_count           = 0;
+  int  cycle_limit          = 0;
+  int  last_progress_cycle  = 0;
+  int  first_asg_cycle      = -1;
+  int  last_beat_cycle      [MAX_BATCHES];
+  int  wgt_beats_taken      [MAX_BATCHES];
+  int  asg_started          = 0;
+  int  asg_finished         = 0;
+  int  results_finished     = 0;
+  int  result_batch         = 0;
+  int  result_beat          = 0;
+  int  result_errors        = 0;
+  int  batches_since_reset  = 0;
+  int  next_setup           = 0;
+
+  // core reset control
+  int  core_epoch           = 0;
+  int  resume_batch         = 0;
+  bit  driver_hold          = 1'b0;
+  bit  core_in_reset        = 1'b1;
+  bit  core_reset_settled   = 1'b1;
+  bit  core_reset_request   = 1'b0;
+  bit  core_release_request = 1'b0;
+  bit  core_reset_done      = 1'b0;
+  bit  apb_reset_done       = 1'b0;
+  int  core_reset_batch     = 0;
+  int  core_reset_cycle     = 0;
+  int  core_release_cycle   = -1;
+  int  ready_check_from     = 10;
+  int  ready_check_pclk     = 0;
+  bit  ready_check_open     = 1'b1;
+
+  // register shadows
+  logic [31:0] shadow_batch = BATCH_RESET;
+  logic [31:0] shadow_scale [4];
+  int          commit_gen   = 0;
+  int          core_gen     = -1;
+
+  int unsigned asg_random = 0;
+  int unsigned act_random = 0;
+  int unsigned wgt_random = 0;
+  int unsigned res_random = 0;
+
+  // the failing process stops here, so that nothing it would print later follows BENCH FAIL
+  task automatic fail(input string message);
+    $display("cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+    wait (1'b0);
+  endtask
+
+  function automatic logic [31:0] lowbias32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int unsigned draw(inout int unsigned state);
+    state = lowbias32(state + 32'h9E3779B9);
+    return state;
+  endfunction
+
+  function automatic int draw_gap(inout int unsigned state, input int percent);
+    if (percent == 0) begin
+      return 0;
+    end
+    if (draw(state) % 100 >= percent) begin
+      return 0;
+    end
+    return 1 + int'(draw(state) % gap_max);
+  endfunction
+
+  // stream data by the convention of the case files
+  function automatic logic [7:0] data_byte(input int kind, input int batch, input int slice, input int index,
+                                           input int row);
+    logic [31:0] key;
+    logic [31:0] hash;
+    key = (32'(kind) << 28) | (32'(batch & 255) << 20) | (32'(slice & 255) << 12) | (32'(index & 127) << 5)
+        | 32'(row & 31);
+    hash = lowbias32(batch_seed[batch] ^ key);
+    case (batch_mode[batch])
+      0: return hash[7:0];
+      1: return 8'h80;
+      2: return (kind == 0) ? 8'h7F : 8'h80;
+      default: return {6'd0, hash[1:0]};
+    endcase
+  endfunction
+
+  function automatic logic [ACT_WIDTH-1:0] activation_beat(input int batch, input int slice, input int run);
+    logic [ACT_WIDTH-1:0] beat;
+    for (int row = 0; row < ROWS; row++) begin
+      beat[8*row +: 8] = data_byte(0, batch, slice, run, row);
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [WGT_WIDTH-1:0] weight_beat(input int batch, input int slice, input int expert,
+                                                       input int column);
+    logic [WGT_WIDTH-1:0] beat;
+    for (int row = 0; row < ROWS; row++) begin
+      beat[8*row +: 8] = data_byte(1, batch, slice, expert * 16 + column, row);
+    end
+    return beat;
+  endfunction
+
+  function automatic int batch_groups(input int batch);
+    int groups;
+    groups = 0;
+    for (int expert = 0; expert < EXPERTS; expert++) begin
+      if (batch_count[batch][expert] != 0) begin
+        groups++;
+      end
+    end
+    return groups;
+  endfunction
+
+  task automatic configure();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    case (test_name)
+      "workload": begin
+        case_name       = "workload";
+        measure_batches = 1'b1;
+      end
+      "stalls": begin
+        case_name     = "stalls";
+        asg_gap_pct   = 30;
+        act_gap_pct   = 30;
+        wgt_gap_pct   = 30;
+        res_stall_pct = 30;
+        drain_hold    = 1'b1;
+      end
+      "shapes": begin
+        case_name       = "shapes";
+        act_slice_pause = 40;
+      end
+      "slices": begin
+        case_name = "slices";
+      end
+      "tokens128": begin
+        case_name     = "tokens128";
+        measure_total = 1'b1;
+      end
+      "extremes": begin
+        case_name     = "extremes";
+        res_stall_pct = 20;
+      end
+      "reset_core": begin
+        case_name       = "resets";
+        core_reset_test = 1'b1;
+      end
+      "reset_apb": begin
+        case_name      = "resets";
+        apb_reset_test = 1'b1;
+      end
+      "dr4": begin
+        case_name    = "dr4";
+        act_holdback = 1'b1;
+      end
+      "idle": begin
+        case_name = "idle";
+        idle_gap  = 300;
+      end
+      "apb": begin
+        register_test = 1'b1;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("mismatches=%d", mismatch_limit));
+
+    asg_random = lowbias32(seed ^ 32'h0000_A561);
+    act_random = lowbias32(seed ^ 32'h0000_AC70);
+    wgt_random = lowbias32(seed ^ 32'h0000_9E70);
+    res_random = lowbias32(seed ^ 32'h0000_3E50);
+  endtask
+
+  task automatic load_case();
+    string       path;
+    string       line;
+    int          file;
+    int          fields;
+    int          batch;
+    int          line_number;
+    int          assignments;
+    logic [31:0] kind;
+    logic [31:0] value [12];
+
+    path = {"tests/cases/", case_name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+    end
+
+    batch = -1;
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      kind = '1;
+      if ($sscanf(line, "%h", kind) != 1) begin
+        continue;
+      end
+      case (kind)
+        1: begin
+          fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h", kind, value[0], value[1], value[2],
+                           value[3], value[4], value[5], value[6], value[7], value[8], value[9], value[10],
+                           value[11]);
+          if (fields != 13) begin
+            fail($sformatf("%s line %0d: batch header has %0d fields", path, line_number, fields));
+          end
+          if (batch >= 0 && beat_count[batch] != batch_size[batch] * BEATS_PER_SLOT) begin
+            fail($sformatf("%s: batch %0d has %0d result beats", path, batch, beat_count[batch]));
+          end
+          batch++;
+          if (batch >= MAX_BATCHES) begin
+            fail($sformatf("%s: more than %0d batches", path, MAX_BATCHES));
+          end
+          batch_size[batch]   = int'(value[0]);
+          batch_slices[batch] = int'(value[1]);
+          batch_mode[batch]   = int'(value[2]);
+          batch_seed[batch]   = value[3];
+          for (int expert = 0; expert < EXPERTS; expert++) begin
+            batch_scale[batch][expert] = value[4 + expert][15:0];
+            batch_count[batch][expert] = 0;
+          end
+          if (batch_size[batch] < 1 || batch_size[batch] > SLOTS || batch_slices[batch] < 1
+              || batch_slices[batch] > MAX_SLICES || batch_mode[batch] > 3) begin
+            fail($sformatf("%s line %0d: batch setup out of range", path, line_number));
+          end
+          batch_runs[batch] = 0;
+          beat_first[batch] = expected_total;
+          beat_count[batch] = 0;
+          assignments = 0;
+        end
+        2: begin
+          fields = $sscanf(line, "%h %h %h %h", kind, value[0], value[1], value[2]);
+          if (fields != 4 || batch < 0 || assignments >= batch_size[batch] || value[0] >= SLOTS
+              || value[1] >= EXPERTS || value[2] > 32'hFFFF) begin
+            fail($sformatf("%s line %0d: bad assignment", path, line_number));
+          end
+          batch_asg[batch][assignments] = {value[0][6:0], value[1][2:0], value[2][15:0]};
+          batch_count[batch][value[1]]++;
+          if (assignments == 0 || batch_asg[batch][assignments - 1][25:19] != value[0][6:0]) begin
+            batch_runs[batch]++;
+          end
+          assignments++;
+        end
+        3: begin
+          fields = $sscanf(line, "%h %h %h %h %h %h %h", kind, value[0], value[1], value[2], value[3], value[4],
+                           value[5]);
+          if (fields != 7 || batch < 0 || assignments != batch_size[batch]
+              || beat_count[batch] >= batch_size[batch] * BEATS_PER_SLOT) begin
+            fail($sformatf("%s line %0d: bad result record", path, line_number));
+          end
+          if (value[0][6:0] != batch_asg[batch][beat_count[batch] / BEATS_PER_SLOT][25:19]
+              || value[1] != ((beat_count[batch] == batch_size[batch] * BEATS_PER_SLOT - 1) ? 1 : 0)) begin
+            fail($sformatf("%s line %0d: result record out of order", path, line_number));
+          end
+          expected_beats[expected_total] = {value[1][0], value[0][6:0], value[5][15:0], value[4][15:0],
+                                            value[3][15:0], value[2][15:0]};
+          expected_total++;
+          beat_count[batch]++;
+        end
+        default: fail($sformatf("%s line %0d: unknown record", path, line_number));
+      endcase
+    end
+    $fclose(file);
+
+    if (batch < 0 || beat_count[batch] != batch_size[batch] * BEATS_PER_SLOT) begin
+      fail($sformatf("%s: no batch or a batch without its results", path));
+    end
+    batch_total = batch + 1;
+    core_reset_batch = (batch_total > 1) ? 1 : 0;
+
+    // generous ceiling on the run length
+    cycle_limit = 50000;
+    for (int index = 0; index < batch_total; index++) begin
+      cycle_limit += 3 * (batch_slices[index] * (batch_size[index] + batch_groups(index) * COLS)
+                          + batch_size[index] * BEATS_PER_SLOT + 500 + idle_gap);
+    end
+    $display("case %s: %0d batches, %0d result beats", case_name, batch_total, expected_total);
+  endtask
+
+  // clocks
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // apb clock starts out of phase with clk
+  initial begin : apb_clock
+    #1.7;
+    forever begin
+      pclk = 1'b1;
+      #2.5;
+      pclk = 1'b0;
+      #2.5;
+    end
+  end
+
+  always @(negedge pclk) begin
+    pclk_count = pclk_count + 1;
+  end
+
+  // APB master
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output int waits);
+    paddr   = address;
+    pwrite  = write;
+    pwdata  = write ? data : 32'h0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    while (pready !== 1'b1) begin
+      if (pready !== 1'b0) begin
+        fail($sformatf("pready is %b in a transfer to 0x%03h", pready, address));
+      end
+      waits++;
+      if (waits > APB_WAITS) begin
+        fail($sformatf("transfer to 0x%03h never completes", address));
+      end
+      @(negedge pclk);
+    end
+    read_data = prdata;
+    error     = pslverr;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    logic error;
+    int   waits;
+    apb_transfer(write, address, data, read_data, error, waits);
+    if (error !== 1'b0) begin
+      fail($sformatf("%s of 0x%03h ends with pslverr %b", write ? "write" : "read", address, error));
+    end
+    if (waits != 0) begin
+      fail($sformatf("%s of 0x%03h took %0d wait states", write ? "write" : "read", address, waits));
+    end
+    if (!write && $isunknown(read_data)) begin
+      fail($sformatf("read of 0x%03h returns %h", address, read_data));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("read of 0x%03h: expected %08h, actual %08h", address, expected, data));
+    end
+  endtask
+
+  task automatic reg_refused(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    int          waits;
+    apb_transfer(write, address, data, read_data, error, waits);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s of 0x%03h (%08h) completes without pslverr", write ? "write" : "read", address, data));
+    end
+    if (!write && read_data !== 32'h0) begin
+      fail($sformatf("refused read of 0x%03h returns %08h", address, read_data));
+    end
+  endtask
+
+  task automatic expect_registers();
+    reg_expect(ADDR_BATCH, shadow_batch);
+    for (int pair = 0; pair < 4; pair++) begin
+      reg_expect(ADDR_SCALE01 + 12'(4 * pair), shadow_scale[pair]);
+    end
+  endtask
+
+  task automatic commit();
+    reg_write(ADDR_CTRL, 32'h1);
+    commit_gen = (commit_gen + 1) % 256;
+
+    // After an APB reset the generation restarts, so it can match the copy the core already holds. A second
+    // commit keeps the new copy visible in STATUS.
+    if (commit_gen == core_gen) begin
+      reg_write(ADDR_CTRL, 32'h1);
+      commit_gen = (commit_gen + 1) % 256;
+    end
+  endtask
+
+  task automatic wait_core_copy();
+    logic [31:0] status;
+    for (int poll = 0; ; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[7:0] != 8'(commit_gen)) begin
+        fail($sformatf("STATUS.COMMIT_GEN is %0d after %0d commits", status[7:0], commit_gen));
+      end
+      if (status[16] && status[15:8] == 8'(commit_gen)) begin
+        break;
+      end
+      if (poll == COPY_POLLS) begin
+        fail($sformatf("the core never takes setup %0d (STATUS %08h)", commit_gen, status));
+      end
+    end
+    core_gen = commit_gen;
+  endtask
+
+  task automatic publish_setup(input int batch);
+    logic [31:0] value;
+    value = (32'(batch_slices[batch]) << 16) | 32'(batch_size[batch]);
+    reg_write(ADDR_BATCH, value);
+    shadow_batch = value;
+    for (int pair = 0; pair < 4; pair++) begin
+      value = {batch_scale[batch][2 * pair + 1], batch_scale[batch][2 * pair]};
+      reg_write(ADDR_SCALE01 + 12'(4 * pair), value);
+      shadow_scale[pair] = value;
+    end
+    commit();
+  endtask
+
+  // stream drivers
+  task automatic idle_cycles(input int count, input int epoch, output bit lost);
+    lost = 1'b0;
+    repeat (count) begin
+      @(negedge clk);
+      if (core_epoch != epoch) begin
+        lost = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic offer_assignment(input logic [ASG_WIDTH-1:0] data, input int epoch, output bit lost);
+    asg_valid = 1'b1;
+    asg_data  = data;
+    lost = 1'b0;
+    while (asg_ready !== 1'b1) begin
+      @(negedge clk);
+      if (core_epoch != epoch) begin
+        asg_valid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    @(negedge clk);
+    asg_valid = 1'b0;
+    if (first_asg_cycle < 0) begin
+      first_asg_cycle = cycle;
+    end
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic offer_activation(input logic [ACT_WIDTH-1:0] data, input int epoch, output bit lost);
+    act_valid = 1'b1;
+    act_data  = data;
+    lost = 1'b0;
+    while (act_ready !== 1'b1) begin
+      @(negedge clk);
+      if (core_epoch != epoch) begin
+        act_valid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    @(negedge clk);
+    act_valid = 1'b0;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic offer_weight(input logic [WGT_WIDTH-1:0] data, input int epoch, output bit lost);
+    wgt_valid = 1'b1;
+    wgt_data  = data;
+    lost = 1'b0;
+    while (wgt_ready !== 1'b1) begin
+      @(negedge clk);
+      if (core_epoch != epoch) begin
+        wgt_valid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    @(negedge clk);
+    wgt_valid = 1'b0;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic send_assignments(input int batch, input int epoch, output bit lost);
+    lost = 1'b0;
+    for (int index = 0; index < batch_size[batch]; index++) begin
+      idle_cycles(draw_gap(asg_random, asg_gap_pct), epoch, lost);
+      if (lost) begin
+        return;
+      end
+      offer_assignment(batch_asg[batch][index], epoch, lost);
+      if (lost) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_activations(input int batch, input int epoch, output bit lost);
+    int pause;
+    int target;
+    lost = 1'b0;
+
+    // hold the batch back until both weight banks are loaded, then send it back to back
+    if (act_holdback) begin
+      target = batch_slices[batch] * batch_groups(batch) * COLS;
+      if (target > 2 * COLS) begin
+        target = 2 * COLS;
+      end
+      while (wgt_beats_taken[batch] < target) begin
+        idle_cycles(1, epoch, lost);
+        if (lost) begin
+          return;
+        end
+      end
+      idle_cycles(60, epoch, lost);
+      if (lost) begin
+        return;
+      end
+    end
+
+    for (int slice = 0; slice < batch_slices[batch]; slice++) begin
+      for (int run = 0; run < batch_runs[batch]; run++) begin
+        pause = draw_gap(act_random, act_gap_pct);
+        if (slice == 1 && run == 0) begin
+          pause += act_slice_pause;
+        end
+        idle_cycles(pause, epoch, lost);
+        if (lost) begin
+          return;
+        end
+        offer_activation(activation_beat(batch, slice, run), epoch, lost);
+        if (lost) begin
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic send_weights(input int batch, input int epoch, output bit lost);
+    lost = 1'b0;
+    wgt_beats_taken[batch] = 0;
+    for (int slice = 0; slice < batch_slices[batch]; slice++) begin
+      for (int expert = 0; expert < EXPERTS; expert++) begin
+        if (batch_count[batch][expert] == 0) begin
+          continue;
+        end
+        for (int column = 0; column < COLS; column++) begin
+          idle_cycles(draw_gap(wgt_random, wgt_gap_pct), epoch, lost);
+          if (lost) begin
+            return;
+          end
+          offer_weight(weight_beat(batch, slice, expert, column), epoch, lost);
+          if (lost) begin
+            return;
+          end
+          wgt_beats_taken[batch]++;
+        end
+      end
+    end
+  endtask
+
+  // Each stream works through the batches that the sequencer has set up. After a core reset every stream
+  // drops what it was sending and starts again at the batch the monitor names.
+  initial begin : assignment_stream
+    int batch;
+    int epoch;
+    bit lost;
+    batch = 0;
+    epoch = 0;
+    forever begin
+      if (epoch != core_epoch) begin
+        while (driver_hold) begin
+          @(negedge clk);
+        end
+        epoch = core_epoch;
+        batch = resume_batch;
+      end else if (batch < asg_started) begin
+        send_assignments(batch, epoch, lost);
+        if (!lost) begin
+          asg_finished = batch + 1;
+          batch++;
+        end
+        continue;
+      end
+      @(negedge clk);
+    end
+  end
+
+  initial begin : activation_stream
+    int batch;
+    int epoch;
+    bit lost;
+    batch = 0;
+    epoch = 0;
+    forever begin
+      if (epoch != core_epoch) begin
+        while (driver_hold) begin
+          @(negedge clk);
+        end
+        epoch = core_epoch;
+        batch = resume_batch;
+      end else if (batch < asg_started) begin
+        send_activations(batch, epoch, lost);
+        if (!lost) begin
+          batch++;
+        end
+        continue;
+      end
+      @(negedge clk);
+    end
+  end
+
+  initial begin : weight_stream
+    int batch;
+    int epoch;
+    bit lost;
+    batch = 0;
+    epoch = 0;
+    forever begin
+      if (epoch != core_epoch) begin
+        while (driver_hold) begin
+          @(negedge clk);
+        end
+        epoch = core_epoch;
+        batch = resume_batch;
+      end else if (batch < asg_started) begin
+        send_weights(batch, epoch, lost);
+        if (!lost) begin
+          batch++;
+        end
+        continue;
+      end
+      @(negedge clk);
+    end
+  end
+
+  function automatic string beat_text(input logic [RES_WIDTH-1:0] beat);
+    return $sformatf("token %02h last %0d values %04h %04h %04h %04h", beat[70:64], beat[71], beat[15:0],
+                     beat[31:16], beat[47:32], beat[63:48]);
+  endfunction
+
+  // Result monitor and core reset. Both live in one process so that the batch where the results restart
+  // is fixed in the same cycle that the reset is applied.
+  //
+  // A core reset loses every batch that the engine holds. The bench then sends again, from its first
+  // assignment, the oldest batch whose results were not all taken, and every later batch. The APB side
+  // is not reset and must keep its registers.
+  initial begin : result_monitor
+    bit                   held_valid;
+    logic [RES_WIDTH-1:0] held_data;
+    logic [RES_WIDTH-1:0] expected;
+    int                   hold_cycles;
+    int                   hold_batch;
+    int                   hold_point;
+    bit                   stream_checks;
+    held_valid  = 1'b0;
+    held_data   = '0;
+    hold_cycles = 0;
+    hold_batch  = -1;
+    forever begin
+      @(negedge clk);
+      cycle = cycle + 1;
+      stream_checks = !core_in_reset && core_release_cycle >= 0 && cycle > core_release_cycle + 2;
+
+      // outputs must be known once reset has acted
+      if (cycle > 10 && $isunknown({asg_ready, act_ready, wgt_ready, res_valid})) begin
+        fail($sformatf("unknown ready or valid: asg %b act %b wgt %b res_valid %b", asg_ready, act_ready,
+                       wgt_ready, res_valid));
+      end
+
+      // no transfer while the core is in reset or has no setup copy
+      if (ready_check_open && cycle >= ready_check_from) begin
+        if (asg_ready || act_ready || wgt_ready) begin
+          fail($sformatf("ready high %0d cycles after rst_n fell (asg %b act %b wgt %b)",
+                         cycle - core_reset_cycle, asg_ready, act_ready, wgt_ready));
+        end
+        if (res_valid) begin
+          fail($sformatf("res_valid high %0d cycles after rst_n fell", cycle - core_reset_cycle));
+        end
+      end
+      if (ready_check_open && !core_in_reset && cycle == core_release_cycle + CORE_WAKE_CYCLES) begin
+        ready_check_pclk = pclk_count;
+      end
+      if (ready_check_open && !core_in_reset && cycle > core_release_cycle + CORE_WAKE_CYCLES
+          && pclk_count >= ready_check_pclk + 2) begin
+        ready_check_open = 1'b0;
+      end
+
+      // a result that was not taken must stay
+      if (stream_checks && held_valid) begin
+        if (res_valid !== 1'b1) begin
+          fail($sformatf("res_valid fell without a transfer, batch %0d beat %0d", result_batch, result_beat));
+        end
+        if (res_data !== held_data) begin
+          fail($sformatf("res_data changed while res_ready was low: %s then %s", beat_text(held_data),
+                         beat_text(res_data)));
+        end
+      end
+
+      // result back-pressure, with one long hold near the end of each drain
+      if (hold_cycles > 0) begin
+        hold_cycles--;
+        res_ready = 1'b0;
+      end else begin
+        hold_point = beat_count[result_batch] - 2 - int'(draw(res_random) % 6);
+        if (drain_hold && result_batch < batch_total && result_batch != hold_batch
+            && result_beat >= hold_point) begin
+          hold_batch  = result_batch;
+          hold_cycles = 20 + int'(draw(res_random) % 41) - 1;
+          res_ready = 1'b0;
+        end else begin
+          res_ready = (res_stall_pct == 0) || (draw(res_random) % 100 >= res_stall_pct);
+        end
+      end
+      held_valid = stream_checks && res_valid === 1'b1 && res_ready === 1'b0;
+      held_data  = res_data;
+
+      // the transfer at the coming rising edge
+      if (!core_in_reset && res_valid === 1'b1 && res_ready === 1'b1) begin
+        last_progress_cycle = cycle;
+        if (result_batch >= asg_started) begin
+          fail($sformatf("result beat with no batch in the engine: %s", beat_text(res_data)));
+        end
+        expected = expected_beats[beat_first[result_batch] + result_beat];
+        if (res_data !== expected) begin
+          $display("cycle %0d: batch %0d beat %0d (assignment %0d, columns %0d-%0d) mismatch", cycle,
+                   result_batch, result_beat, result_beat / BEATS_PER_SLOT, 4 * (result_beat % BEATS_PER_SLOT),
+                   4 * (result_beat % BEATS_PER_SLOT) + 3);
+          $display("  expected %s", beat_text(expected));
+          $display("  actual   %s", beat_text(res_data));
+          result_errors++;
+          if (result_errors >= mismatch_limit) begin
+            fail("too many result mismatches");
+          end
+        end
+        result_beat++;
+        if (result_beat == beat_count[result_batch]) begin
+          if (result_errors != 0) begin
+            fail($sformatf("batch %0d: %0d result beats differ", result_batch, result_errors));
+          end
+          last_beat_cycle[result_batch] = cycle;
+          result_batch++;
+          result_beat = 0;
+          results_finished = result_batch;
+          batches_since_reset++;
+        end
+      end
+
+      // core reset and release
+      if (core_reset_request && !core_in_reset) begin
+        rst_n = 1'b0;
+        core_reset_request = 1'b0;
+        core_in_reset      = 1'b1;
+        core_reset_settled = 1'b0;
+        core_reset_cycle   = cycle;
+        core_epoch++;
+        resume_batch        = results_finished;
+        result_batch        = resume_batch;
+        result_beat         = 0;
+        result_errors       = 0;
+        asg_started         = resume_batch;
+        asg_finished        = resume_batch;
+        batches_since_reset = 0;
+        driver_hold         = 1'b1;
+        ready_check_open    = 1'b1;
+        ready_check_from    = cycle + READY_DROP_CYCLES;
+        held_valid          = 1'b0;
+      end else if (core_in_reset && !core_reset_settled && cycle >= core_reset_cycle + 8) begin
+        core_reset_settled = 1'b1;
+        driver_hold        = 1'b0;
+      end
+      if (core_release_request && core_in_reset && core_reset_settled) begin
+        rst_n = 1'b1;
+        core_release_request = 1'b0;
+        core_in_reset        = 1'b0;
+        core_release_cycle   = cycle;
+      end
+
+      // watchdogs
+      if (cycle - last_progress_cycle > STALL_LIMIT) begin
+        $display("valid/ready: asg %b/%b act %b/%b wgt %b/%b res %b/%b", asg_valid, asg_ready, act_valid,
+                 act_ready, wgt_valid, wgt_ready, res_valid, res_ready);
+        $display("batches set up %0d, assignments done %0d, results done %0d (beat %0d)", asg_started,
+                 asg_finished, results_finished, result_beat);
+        fail($sformatf("no transfer for %0d cycles", STALL_LIMIT));
+      end
+      if (cycle_limit > 0 && cycle > cycle_limit) begin
+        fail($sformatf("run longer than %0d cycles", cycle_limit));
+      end
+    end
+  end
+
+  // The core reset comes halfway through the drain of the reset batch. Later batches are not set up before
+  // it, so the setup that the core must fetch again after the reset is the one already published.
+  task automatic core_reset_due(output bit due);
+    due = result_batch > core_reset_batch
+       || (result_batch == core_reset_batch && result_beat >= beat_count[core_reset_batch] / 2);
+  endtask
+
+  function automatic bit setup_published(input int batch);
+    bit same;
+    same = shadow_batch == ((32'(batch_slices[batch]) << 16) | 32'(batch_size[batch]));
+    for (int pair = 0; pair < 4; pair++) begin
+      same = same && shadow_scale[pair] == {batch_scale[batch][2 * pair + 1], batch_scale[batch][2 * pair]};
+    end
+    return same;
+  endfunction
+
+  task automatic apply_core_reset();
+    logic [31:0] status;
+    core_reset_request = 1'b1;
+    while (!(core_in_reset && core_reset_settled)) begin
+      @(negedge pclk);
+    end
+    $display("cycle %0d: core reset, results restart at batch %0d", cycle, resume_batch);
+
+    // the registers must not see the core reset
+    expect_registers();
+    reg_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'(commit_gen)) begin
+      fail($sformatf("STATUS.COMMIT_GEN is %0d during the core reset, expected %0d", status[7:0], commit_gen));
+    end
+
+    // The streams offer the restarted batch from here on. A commit is made only when the published setup
+    // belongs to another batch, so that the core normally has to fetch the unchanged setup by itself.
+    if (!setup_published(resume_batch)) begin
+      publish_setup(resume_batch);
+    end
+    asg_started = resume_batch + 1;
+    next_setup  = resume_batch + 1;
+
+    // release only once every stream offers the restarted batch
+    while (!(asg_valid && act_valid && wgt_valid)) begin
+      @(negedge pclk);
+    end
+    core_release_request = 1'b1;
+
+    // an APB access in the first pclk cycle after the release
+    while (rst_n !== 1'b1) begin
+      @(negedge pclk);
+    end
+    reg_expect(ADDR_BATCH, shadow_batch);
+    wait_core_copy();
+    core_reset_done = 1'b1;
+  endtask
+
+  task automatic apb_reset_due(output bit due);
+    due = results_finished < asg_started
+       && (result_batch > 0 || result_beat >= beat_count[0] / 2);
+  endtask
+
+  task automatic apply_apb_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    int          waits;
+    int          old_gen;
+    $display("cycle %0d: APB reset with batches %0d to %0d in the engine", cycle, results_finished,
+             asg_started - 1);
+    presetn = 1'b0;
+    for (int edge_count = 1; edge_count <= PREADY_DROP_CYCLES + 2; edge_count++) begin
+      @(negedge pclk);
+      if (edge_count >= PREADY_DROP_CYCLES && pready !== 1'b0) begin
+        fail($sformatf("pready is %b %0d pclk cycles after presetn fell", pready, edge_count));
+      end
+    end
+    presetn = 1'b1;
+
+    // a write in the first cycle after the reset, which pready must hold off
+    apb_transfer(1'b1, ADDR_BATCH, 32'h0001_0001, data, error, waits);
+    if (error !== 1'b0) begin
+      fail("write after the APB reset ends with pslverr");
+    end
+    if (waits < PREADY_HOLD_CYCLES - 1) begin
+      fail($sformatf("write after the APB reset took %0d wait states", waits));
+    end
+    shadow_batch = 32'h0001_0001;
+    for (int pair = 0; pair < 4; pair++) begin
+      shadow_scale[pair] = SCALE_RESET;
+    end
+    old_gen = core_gen;
+    commit_gen = 0;
+    expect_registers();
+
+    // the core keeps the copy it held before
+    for (int poll = 0; ; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[7:0] != 8'h00) begin
+        fail($sformatf("STATUS.COMMIT_GEN is %0d after the APB reset", status[7:0]));
+      end
+      if (status[16]) begin
+        break;
+      end
+      if (poll == COPY_POLLS) begin
+        fail("STATUS.CORE_VALID stays low after the APB reset");
+      end
+    end
+    if (status[15:8] != 8'(old_gen)) begin
+      fail($sformatf("core copy changed across the APB reset: CORE_GEN %0d, expected %0d", status[15:8],
+                     old_gen));
+    end
+    apb_reset_done = 1'b1;
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] status;
+    logic [31:0] patterns [4];
+    logic [31:0] bad_batch [6];
+    logic [11:0] unmapped [7];
+
+    // reset values
+    reg_expect(ADDR_CTRL, 32'h0);
+    expect_registers();
+    reg_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'h00 || status[31:24] != 8'h00 || status[23:17] != 7'h00) begin
+      fail($sformatf("STATUS after reset is %08h", status));
+    end
+
+    // read and write
+    reg_write(ADDR_BATCH, 32'h0001_0001);
+    reg_expect(ADDR_BATCH, 32'h0001_0001);
+    reg_write(ADDR_BATCH, 32'h0100_0080);
+    reg_expect(ADDR_BATCH, 32'h0100_0080);
+    reg_write(ADDR_BATCH, 32'hFE01_FF10);
+    reg_expect(ADDR_BATCH, 32'h0001_0010);
+    shadow_batch = 32'h0001_0010;
+    patterns = '{32'h1234_ABCD, 32'hFEDC_5432, 32'h0000_FFFF, 32'hFFFF_0000};
+    for (int pair = 0; pair < 4; pair++) begin
+      reg_write(ADDR_SCALE01 + 12'(4 * pair), patterns[pair]);
+      shadow_scale[pair] = patterns[pair];
+    end
+    expect_registers();
+
+    // the two low address bits are ignored
+    reg_expect(ADDR_BATCH | 12'h3, shadow_batch);
+    reg_write(ADDR_SCALE01 | 12'h2, 32'h4040_C0C0);
+    shadow_scale[0] = 32'h4040_C0C0;
+    reg_expect(ADDR_SCALE01, shadow_scale[0]);
+
+    // out-of-range setup
+    bad_batch = '{32'h0001_0000, 32'h0001_0081, 32'h0001_00FF, 32'h0000_0001, 32'h0101_0001, 32'h01FF_00FF};
+    foreach (bad_batch[index]) begin
+      reg_refused(1'b1, ADDR_BATCH, bad_batch[index]);
+      reg_expect(ADDR_BATCH, shadow_batch);
+    end
+
+    // unmapped addresses and STATUS writes
+    unmapped = '{12'h018, 12'h01C, 12'h024, 12'h028, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      reg_refused(1'b0, unmapped[index], 32'h0);
+      reg_refused(1'b1, unmapped[index], 32'hFFFF_FFFF);
+    end
+    reg_refused(1'b1, ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_registers();
+    reg_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'h00) begin
+      fail($sformatf("STATUS changed by refused writes: %08h", status));
+    end
+
+    // commit and generation
+    wait_core_copy();
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'h0);
+    reg_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'h00) begin
+      fail($sformatf("CTRL write without COMMIT changed COMMIT_GEN to %0d", status[7:0]));
+    end
+    commit();
+    reg_expect(ADDR_CTRL, 32'h0);
+    wait_core_copy();
+    repeat (3) begin
+      commit();
+    end
+    wait_core_copy();
+
+    // through the wrap of COMMIT_GEN, with commits meeting the crossing at every phase
+    while (commit_gen != 3) begin
+      commit();
+    end
+    wait_core_copy();
+    expect_registers();
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] status;
+    real         mean;
+
+    repeat (200) begin
+      @(negedge clk);
+    end
+    for (int poll = 0; ; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[31:24] == 8'(batches_since_reset)) begin
+        break;
+      end
+      if (poll == COPY_POLLS) begin
+        fail($sformatf("STATUS.BATCHES_DONE is %0d, expected %0d", status[31:24], batches_since_reset));
+      end
+    end
+
+    if (core_reset_test && !core_reset_done) begin
+      fail("the core reset was never applied");
+    end
+    if (apb_reset_test && !apb_reset_done) begin
+      fail("the APB reset was never applied");
+    end
+    if (measure_batches) begin
+      if (batch_total < 5) begin
+        fail("the workload needs at least five batches");
+      end
+      mean = real'(last_beat_cycle[batch_total - 1] - last_beat_cycle[0]) / real'(batch_total - 1);
+      $display("FIGURE batch_cycles %0d", $rtoi(mean + 0.5));
+    end
+    if (measure_total) begin
+      $display("%s cycles %0d", test_name, last_beat_cycle[batch_total - 1] - first_asg_cycle);
+    end
+    $display("%s: %0d batches checked in %0d cycles", test_name, batch_total, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // sequencer
+  initial begin : sequencer
+    bit due;
+
+    for (int pair = 0; pair < 4; pair++) begin
+      shadow_scale[pair] = SCALE_RESET;
+    end
+    for (int batch = 0; batch < MAX_BATCHES; batch++) begin
+      last_beat_cycle[batch] = 0;
+      wgt_beats_taken[batch] = 0;
+    end
+    configure();
+    if (!register_test) begin
+      load_case();
+    end
+
+    // both resets together at the start
+    repeat (4) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    core_release_request = 1'b1;
+    repeat (PREADY_HOLD_CYCLES + 2) begin
+      @(negedge pclk);
+    end
+    wait_core_copy();
+
+    if (register_test) begin
+      cycle_limit = cycle + 100000;
+      register_checks();
+      finish_run();
+    end
+
+    next_setup = 0;
+    while (results_finished < batch_total) begin
+      if (core_reset_test && !core_reset_done) begin
+        core_reset_due(due);
+        if (due) begin
+          apply_core_reset();
+          continue;
+        end
+      end
+      if (apb_reset_test && !apb_reset_done) begin
+        apb_reset_due(due);
+        if (due) begin
+          apply_apb_reset();
+          continue;
+        end
+      end
+      if (next_setup < batch_total && asg_finished >= next_setup
+          && !(core_reset_test && !core_reset_done && next_setup > core_reset_batch)
+          && (idle_gap == 0 || next_setup == 0
+              || (results_finished >= next_setup && cycle >= last_beat_cycle[next_setup - 1] + idle_gap))) begin
+        publish_setup(next_setup);
+        wait_core_copy();
+        asg_started = next_setup + 1;
+        next_setup++;
+      end else begin
+        @(negedge pclk);
+      end
+    end
+    finish_run();
+  end
+
+endmodule
