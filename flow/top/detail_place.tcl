@@ -1,0 +1,22 @@
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repair on placed wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_constrained $::env(RESULTS_DIR)/3_2_unconstrained.rpt
+check_macros
+check_supplies {VDD VSS} 1
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
