@@ -1,0 +1,2 @@
+# laypnr's own command: shift the routing tracks onto the placement grid after the floorplan
+align_tracks
