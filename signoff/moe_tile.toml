@@ -16,12 +16,27 @@ sdc = ["constraints/moe_tile_shift.sdc"]
 
 [[timing.port]]
 name = ["west_*", "north_sum*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["east_*", "south_sum*"]
-modes = ["func"]
+modes = ["func", "shift"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "shift"]
 output_pct = [0.0, 75.0]
 
 [[timing.port]]

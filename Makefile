@@ -1,0 +1,13 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include flow/common/platform.mk
+include tools/tools.mk
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: all ci
+
+all: tile $(TOP_TARGETS)
+
+ci: tile-ci $(TOP_CI_TARGETS)

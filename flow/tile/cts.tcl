@@ -1,0 +1,40 @@
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's clock wire estimate is that of a thin layer. The tree's upper levels run on M5.
+set_wire_rc -clock -layer M5
+
+# A first tree, so that the timing views carry the tile's insertion delay and clock pin load. The
+# routing stages may build it again.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean clock arrival at the registers, which the constraints find once the
+# tree stands, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_supplies {VDD VSS} 1
+check_constrained $::env(RESULTS_DIR)/4_1_unconstrained.rpt
+
+estimate_parasitics -placement
+set report $::env(RESULTS_DIR)/4_1_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -format full_clock -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width >> $report
+report_design_area >> $report
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+write_def $::env(RESULTS_DIR)/4_1_cts.def

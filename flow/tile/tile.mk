@@ -1,0 +1,142 @@
+TILE_TOP := moe_tile
+TILE_BUILD := build/moe_tile
+TILE_RTL := rtl/moe_pkg.sv rtl/moe_clock_gate.sv rtl/moe_pe.sv rtl/moe_tile.sv
+TILE_SDC := constraints/moe_tile.sdc
+TILE_KEEP := moe_pe moe_clock_gate
+TILE_SCRIPTS := $(wildcard flow/common/*.tcl)
+
+# floorplan
+TILE_FLOORPLAN := 'CORE_UTILIZATION=60' 'CORE_ASPECT_RATIO=0.5' 'CORE_MARGIN=1.08' 'PLACE_SITE=asap7sc7p5t' \
+  'TAP_DISTANCE=25'
+
+# power grid
+TILE_GRID := 'STRAP_PITCH=5.4'
+
+# routing layers, M1 inside the cells
+TILE_LAYERS := 'MIN_ROUTING_LAYER=M2' 'MIN_CLK_ROUTING_LAYER=M4' 'MAX_ROUTING_LAYER=M6'
+
+# placement
+TILE_PLACEMENT := 'PLACE_DENSITY=0.70' 'PLACE_SEED=1' 'PORT_BUFFER=BUFx2_ASAP7_75t_R' \
+  'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*'
+
+# first clock tree, for the views
+TILE_CLOCK_TREE := 'CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
+  'CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'HOLD_MARGIN=10'
+
+TILE_ENV = $(PLATFORM_ENV) $(TILE_LAYERS) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' \
+  'RESULTS_DIR=$(TILE_BUILD)' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_SS)'
+TILE_INPUTS = $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TILE_SDC)
+
+.PHONY: tile tile-ci tile-synth tile-floorplan tile-grid tile-io tile-scan tile-global-place tile-place tile-clock-tree
+.PHONY: tile-views tile-abstract $(addprefix tile-view-,SS TT FF) tile-equivalence tile-equivalence-placed tile-cases
+
+tile: tile-place tile-clock-tree tile-views tile-equivalence tile-equivalence-placed
+
+# continuous integration: synthesis to global placement with its checks, then the proof of that netlist
+tile-ci: tile-global-place tile-equivalence-placed
+
+tile-synth:
+	$(call synthesize,TILE)
+
+tile-floorplan: tile-synth
+	$(call layout_stage,2_1_floorplan,flow/tile/floorplan.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_FLOORPLAN) 'NETLIST=$(TILE_BUILD)/1_synth.v',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/1_synth.v,\
+	  $(TILE_BUILD)/2_1_floorplan.odb $(TILE_BUILD)/2_1_floorplan.def $(TILE_BUILD)/2_1_outline.txt)
+
+tile-grid: tile-floorplan
+	$(call layout_stage,2_2_grid,flow/tile/pdn.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_GRID) 'INPUT_DB=$(TILE_BUILD)/2_1_floorplan.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/2_1_floorplan.odb,\
+	  $(TILE_BUILD)/2_2_pdn.odb $(TILE_BUILD)/2_2_pdn.def $(TILE_BUILD)/2_2_pdn.json)
+
+$(TILE_BUILD)/2_3_pins.tcl: tile-grid
+	$(STAMP) $(TILE_BUILD)/.stamp/2_3_pins --in flow/tile/pins.py $(TILE_BUILD)/2_2_pdn.json --out $@ \
+	  -- $(PYTHON) flow/tile/pins.py $(TILE_BUILD)/2_2_pdn.json $@
+
+tile-io: $(TILE_BUILD)/2_3_pins.tcl
+	$(call layout_stage,2_3_io,flow/tile/io.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) 'INPUT_DB=$(TILE_BUILD)/2_2_pdn.odb' 'PIN_PLACEMENT=$(TILE_BUILD)/2_3_pins.tcl',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/2_2_pdn.odb $(TILE_BUILD)/2_3_pins.tcl,\
+	  $(TILE_BUILD)/2_3_io.odb $(TILE_BUILD)/2_3_io.def)
+
+tile-scan: tile-io
+	$(call layout_stage,2_4_scan,flow/common/scan_swap.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) 'INPUT_DB=$(TILE_BUILD)/2_3_io.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/2_3_io.odb,\
+	  $(TILE_BUILD)/2_4_scan.odb $(TILE_BUILD)/2_4_scan.def)
+
+tile-global-place: tile-scan
+	$(call layout_stage,3_1_global_place,flow/tile/global_place.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_PLACEMENT) 'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/2_4_scan.odb,\
+	  $(TILE_BUILD)/3_1_global_place.odb $(TILE_BUILD)/3_1_global_place.def $(TILE_BUILD)/3_1_global_place.v)
+
+tile-place: tile-global-place
+	$(call layout_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_PLACEMENT) 'INPUT_DB=$(TILE_BUILD)/3_1_global_place.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/3_1_global_place.odb,\
+	  $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v $(TILE_BUILD)/3_2_timing.rpt)
+
+tile-clock-tree: tile-place
+	$(call layout_stage,4_1_cts,flow/tile/cts.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_PLACEMENT) $(TILE_CLOCK_TREE) 'INPUT_DB=$(TILE_BUILD)/3_place.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/3_place.odb,\
+	  $(TILE_BUILD)/4_1_cts.odb $(TILE_BUILD)/4_1_cts.def $(TILE_BUILD)/4_1_timing.rpt)
+
+# views for the top: an abstract and one timing model a corner, each in a session of its own
+# A later stage of the flow gives TILE_VIEW_DB and TILE_VIEW_STAGE of its own database.
+TILE_VIEW_DB ?= $(TILE_BUILD)/4_1_cts.odb
+TILE_VIEW_STAGE ?= tile-clock-tree
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_CORNERS := SS TT FF
+
+tile-views: tile-abstract $(addprefix tile-view-,$(TILE_CORNERS))
+
+tile-abstract: $(TILE_VIEW_STAGE)
+	$(call layout_stage,4_2_abstract,flow/tile/abstract.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)',\
+	  $(TILE_INPUTS) $(TILE_VIEW_DB),\
+	  $(TILE_VIEWS)/moe_tile.lef)
+
+$(addprefix tile-view-,$(TILE_CORNERS)): tile-view-%: $(TILE_VIEW_STAGE)
+	$(call layout_stage,4_3_view_$*,flow/tile/views.tcl,$(TILE_BUILD),\
+	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_$*)' \
+	  'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)',\
+	  $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TILE_SDC) $(TILE_VIEW_DB),\
+	  $(TILE_VIEWS)/moe_tile_$*.lib)
+
+# equivalence with the RTL, of the synthesized and of the placed netlist
+TILE_PROOF := --constant scan_en=0 --remove-port scan_out
+
+tile-equivalence: tile-synth
+	$(call prove_equal,TILE,$(TILE_BUILD)/1_synth.v,equivalence_synth,$(TILE_PROOF))
+
+tile-equivalence-placed: tile-global-place
+	$(call prove_equal,TILE,$(TILE_BUILD)/3_1_global_place.v,equivalence_placed,$(TILE_PROOF))
+
+# Each flow check is shown to stop the flow once, on a bad input from tests/cases/flow.
+TILE_CASES := $(abspath $(realpath $(dir $(TILE_BUILD))))/$(notdir $(TILE_BUILD))/cases
+TILE_CASE_ENV = $(TILE_ENV) $(TILE_PLACEMENT) 'RESULTS_DIR=$(TILE_CASES)'
+FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+tile-cases: tile-scan tile-synth
+	@mkdir -p $(TILE_CASES)
+	$(call layout_must_fail,unconstrained_endpoints,flow/tile/global_place.tcl,$(TILE_CASES),\
+	  unconstrained timing,$(TILE_CASE_ENV) 'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb' \
+	  'SDC_FILE=tests/cases/flow/unconstrained_endpoints.sdc')
+	$(call layout_must_fail,unmatched_constraint,flow/tile/global_place.tcl,$(TILE_CASES),\
+	  constraint matches nothing,$(TILE_CASE_ENV) 'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb' \
+	  'SDC_FILE=tests/cases/flow/unmatched_constraint.sdc')
+	$(call layout_run,tests/cases/flow/illegal_macro.tcl,$(TILE_CASE_ENV) 'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb' \
+	  'EXTRA_LEFS=$(FAKERAM_LEF)' 'CASE_DB=$(TILE_CASES)/illegal_macro.odb',$(TILE_CASES)/make_illegal_macro.log)
+	$(call layout_must_fail,illegal_macro,flow/tile/global_place.tcl,$(TILE_CASES),\
+	  illegal macro placement,$(TILE_CASE_ENV) 'INPUT_DB=$(TILE_CASES)/illegal_macro.odb' 'EXTRA_LEFS=$(FAKERAM_LEF)')
+	$(call layout_run,tests/cases/flow/unconnected_supply.tcl,$(TILE_CASE_ENV) \
+	  'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb' 'CASE_DB=$(TILE_CASES)/unconnected_supply.odb',\
+	  $(TILE_CASES)/make_unconnected_supply.log)
+	$(call layout_must_fail,unconnected_supply,flow/tile/global_place.tcl,$(TILE_CASES),\
+	  unconnected supply,$(TILE_CASE_ENV) 'INPUT_DB=$(TILE_CASES)/unconnected_supply.odb')
+	sed -f tests/cases/flow/equivalence_inverted_gate.sed $(TILE_BUILD)/1_synth.v > $(TILE_CASES)/inverted_gate.v
+	$(call equivalence_must_fail,TILE,$(TILE_CASES)/inverted_gate.v,$(TILE_CASES)/equivalence_inverted_gate,\
+	  $(TILE_PROOF))
