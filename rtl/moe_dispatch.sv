@@ -276,10 +276,17 @@ module moe_dispatch
           abuf_full[q] <= 1'b0;
         end
       end
+
+      // the meta halves are written separately. An offset of 3*fill_q becomes a shift by a negative
+      // amount in the synthesized netlist, and the simulator reads that part-select wrongly
       if (slice_done) begin
-        abuf_full[fill_q]          <= 1'b1;
-        abuf_meta[3*fill_q +: 3]   <= slice_meta;
-        fill_q                     <= ~fill_q;
+        abuf_full[fill_q] <= 1'b1;
+        if (fill_q) begin
+          abuf_meta[5:3] <= slice_meta;
+        end else begin
+          abuf_meta[2:0] <= slice_meta;
+        end
+        fill_q <= ~fill_q;
       end
     end
   end
