@@ -13,8 +13,8 @@ STEPS = [
     ("tile flow cases", "make tile-cases", None),
     ("tile placement and proof", "make tile-ci", None),
     ("scripts", "python3 -m pytest -q tests", None),
-    ("tile floorplan targets", "python3 scripts/check_floorplan.py tile --def build/moe_tile/3_1_global_place.def --settings flow/tile/tile.mk", None),
-    ("tile early", "signoff run signoff/moe_tile.toml --early build/moe_tile/3_1_global_place.def --out build/ci/tile_early", "SIGNOFF "),
+    ("tile floorplan targets", "python3 scripts/check_floorplan.py tile --def build/moe_tile/3_1_stitch.def --settings flow/tile/tile.mk --stitched", None),
+    ("tile early", "signoff run signoff/moe_tile.toml --early build/moe_tile/3_1_stitch.def --out build/ci/tile_early", "SIGNOFF "),
     ("engine synthesis", "make top-synth", None),
     ("engine early", "signoff run signoff/moe_engine.toml --early build/moe_engine/1_synth.v --out build/ci/engine_early", "SIGNOFF "),
 ]

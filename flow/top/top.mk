@@ -27,6 +27,16 @@ TOP_FLOORPLAN := 'TAP_DISTANCE=25' 'MACRO_ROWS_HALO=1.08' 'ROW_MIN_WIDTH=14'
 TOP_PLACEMENT := 'PLACE_DENSITY=0.60' 'PLACE_SEED=1' 'PORT_BUFFER=BUFx2_ASAP7_75t_R' \
   'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*'
 
+# scan chains
+# Chains 0 to 7 run through their two tiles first and then through an even share of the clk flops to their
+# port, so that each scan output is driven from a flop near the south edge. Chain 8 holds the pclk flops.
+# Each synchronizer's first stage is kept directly ahead of its second.
+TOP_SCAN := 'SCAN_CHAINS={clk u_tile_0_1/scan_out scan_out[0]} {clk u_tile_0_3/scan_out scan_out[1]} \
+  {clk u_tile_1_1/scan_out scan_out[2]} {clk u_tile_1_3/scan_out scan_out[3]} \
+  {clk u_tile_2_1/scan_out scan_out[4]} {clk u_tile_2_3/scan_out scan_out[5]} \
+  {clk u_tile_3_1/scan_out scan_out[6]} {clk u_tile_3_3/scan_out scan_out[7]} \
+  {pclk scan_in[8] scan_out[8]}' 'SCAN_SYNC_FIRST=*_sync.meta*'
+
 # picture of the placed top, 800 pixels wide
 TOP_IMAGE_WIDTH := 800
 
@@ -39,7 +49,7 @@ TOP_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_
 TOP_TARGETS := top-place top-timing top-image
 TOP_CI_TARGETS := top-synth
 
-.PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-place top-timing top-image
+.PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-timing top-image
 
 top: $(TOP_TARGETS)
 
@@ -70,10 +80,16 @@ top-global-place: top-scan
 	  $(TOP_INPUTS) $(TOP_BUILD)/2_4_scan.odb,\
 	  $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/3_1_global_place.def $(TOP_BUILD)/3_1_global_place.v)
 
-top-place: top-global-place
-	$(call layout_stage,3_2_detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),\
-	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/3_1_global_place.odb',\
+top-stitch: top-global-place
+	$(call layout_stage,3_1_stitch,flow/common/scan_stitch.tcl,$(TOP_BUILD),\
+	  $(TOP_ENV) $(TOP_SCAN) 'INPUT_DB=$(TOP_BUILD)/3_1_global_place.odb',\
 	  $(TOP_INPUTS) $(TOP_BUILD)/3_1_global_place.odb,\
+	  $(TOP_BUILD)/3_1_stitch.odb $(TOP_BUILD)/3_1_stitch.def $(TOP_BUILD)/3_1_stitch.v $(TOP_BUILD)/3_1_chains.txt)
+
+top-place: top-stitch
+	$(call layout_stage,3_2_detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),\
+	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/3_1_stitch.odb',\
+	  $(TOP_INPUTS) $(TOP_BUILD)/3_1_stitch.odb,\
 	  $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v)
 
 top-timing: top-place

@@ -1,0 +1,3 @@
+/if (reset) begin/,/end else begin/ {
+  /east_valid *<= 1'b0;/d
+}
