@@ -6,9 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The platform's clock wire estimate is that of a thin layer. The tree's upper levels run on M5.
 set_wire_rc -clock -layer M5
 
-# A first tree, so that the timing views carry the tile's insertion delay and clock pin load. The
-# routing stages may build it again.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+# The tile's insertion delay is part of the top's clock budget, so the tree is built shallow: strong
+# buffers only, full leaf clusters and a leaf slew near the clock-pin limit.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_slew $::env(CTS_MAX_SLEW)
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the
@@ -16,6 +17,8 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# The tree builder fails with a second corner loaded, so this stage repairs at SS alone and
+# the routing stage repairs hold at FF.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -24,9 +27,17 @@ check_placement -verbose
 check_supplies {VDD VSS} 1
 check_constrained $::env(RESULTS_DIR)/4_1_unconstrained.rpt
 
+# insertion delay at the registers, midway between early and late as the port budgets take it
 estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/4_1_timing.rpt
-report_worst_slack -max -digits 1 > $report
+set handle [open $report w]
+set latencies [dict values [lindex [::clock_arrival::sinks clk] 1]]
+puts $handle [format "insertion at SS: %d registers, min %.1f mean %.1f max %.1f ps" [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+    [tcl::mathfunc::max {*}$latencies]]
+close $handle
+puts [exec cat $report]
+report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_clock_skew -digits 1 >> $report

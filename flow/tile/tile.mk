@@ -19,21 +19,29 @@ TILE_LAYERS := 'MIN_ROUTING_LAYER=M2' 'MIN_CLK_ROUTING_LAYER=M4' 'MAX_ROUTING_LA
 TILE_PLACEMENT := 'PLACE_DENSITY=0.70' 'PLACE_SEED=1' 'PORT_BUFFER=BUFx2_ASAP7_75t_R' \
   'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*'
 
-# first clock tree, for the views
-TILE_CLOCK_TREE := 'CTS_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
-  'CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'HOLD_MARGIN=10'
+# one scan chain, stitched by location after global placement
+TILE_SCAN := 'SCAN_CHAINS={clk scan_in scan_out}'
+
+# clock tree
+# HOLD_MARGIN keeps 10 ps over the hold uncertainty, because flat timing at the top reads hold inside the
+# tile a few picoseconds worse than the tile's own run.
+TILE_HOLD := 'HOLD_MARGIN=10'
+TILE_CLOCK_TREE := 'CTS_BUFFERS=BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+  'CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'CTS_CLUSTER_SIZE=64' 'CTS_MAX_SLEW=50' $(TILE_HOLD)
 
 TILE_ENV = $(PLATFORM_ENV) $(TILE_LAYERS) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' \
   'RESULTS_DIR=$(TILE_BUILD)' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_SS)'
 TILE_INPUTS = $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TILE_SDC)
 
-.PHONY: tile tile-ci tile-synth tile-floorplan tile-grid tile-io tile-scan tile-global-place tile-place tile-clock-tree
+.PHONY: tile tile-ci tile-synth tile-floorplan tile-grid tile-io tile-scan tile-global-place tile-stitch tile-place
+.PHONY: tile-clock-tree
 .PHONY: tile-views tile-abstract $(addprefix tile-view-,SS TT FF) tile-equivalence tile-equivalence-placed tile-cases
 
 tile: tile-place tile-clock-tree tile-views tile-equivalence tile-equivalence-placed
 
-# continuous integration: synthesis to global placement with its checks, then the proof of that netlist
-tile-ci: tile-global-place tile-equivalence-placed
+# continuous integration: synthesis to global placement with its checks and the stitched chain, then the
+# proof of that netlist
+tile-ci: tile-stitch tile-equivalence-placed
 
 tile-synth:
 	$(call synthesize,TILE)
@@ -72,10 +80,16 @@ tile-global-place: tile-scan
 	  $(TILE_INPUTS) $(TILE_BUILD)/2_4_scan.odb,\
 	  $(TILE_BUILD)/3_1_global_place.odb $(TILE_BUILD)/3_1_global_place.def $(TILE_BUILD)/3_1_global_place.v)
 
-tile-place: tile-global-place
-	$(call layout_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_BUILD),\
-	  $(TILE_ENV) $(TILE_PLACEMENT) 'INPUT_DB=$(TILE_BUILD)/3_1_global_place.odb',\
+tile-stitch: tile-global-place
+	$(call layout_stage,3_1_stitch,flow/common/scan_stitch.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_SCAN) 'INPUT_DB=$(TILE_BUILD)/3_1_global_place.odb',\
 	  $(TILE_INPUTS) $(TILE_BUILD)/3_1_global_place.odb,\
+	  $(TILE_BUILD)/3_1_stitch.odb $(TILE_BUILD)/3_1_stitch.def $(TILE_BUILD)/3_1_stitch.v $(TILE_BUILD)/3_1_chains.txt)
+
+tile-place: tile-stitch
+	$(call layout_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_PLACEMENT) 'INPUT_DB=$(TILE_BUILD)/3_1_stitch.odb',\
+	  $(TILE_INPUTS) $(TILE_BUILD)/3_1_stitch.odb,\
 	  $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v $(TILE_BUILD)/3_2_timing.rpt)
 
 tile-clock-tree: tile-place
@@ -85,9 +99,10 @@ tile-clock-tree: tile-place
 	  $(TILE_BUILD)/4_1_cts.odb $(TILE_BUILD)/4_1_cts.def $(TILE_BUILD)/4_1_timing.rpt)
 
 # views for the top: an abstract and one timing model a corner, each in a session of its own
-# A later stage of the flow gives TILE_VIEW_DB and TILE_VIEW_STAGE of its own database.
-TILE_VIEW_DB ?= $(TILE_BUILD)/4_1_cts.odb
-TILE_VIEW_STAGE ?= tile-clock-tree
+# They come from the final database. TILE_VIEW_DB and TILE_VIEW_STAGE can name an earlier stage, so that
+# the top can start before the tile is routed.
+TILE_VIEW_DB ?= $(TILE_BUILD)/6_final.odb
+TILE_VIEW_STAGE ?= tile-finish
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_CORNERS := SS TT FF
 
@@ -112,8 +127,8 @@ TILE_PROOF := --constant scan_en=0 --remove-port scan_out
 tile-equivalence: tile-synth
 	$(call prove_equal,TILE,$(TILE_BUILD)/1_synth.v,equivalence_synth,$(TILE_PROOF))
 
-tile-equivalence-placed: tile-global-place
-	$(call prove_equal,TILE,$(TILE_BUILD)/3_1_global_place.v,equivalence_placed,$(TILE_PROOF))
+tile-equivalence-placed: tile-stitch
+	$(call prove_equal,TILE,$(TILE_BUILD)/3_1_stitch.v,equivalence_placed,$(TILE_PROOF))
 
 # Each flow check is shown to stop the flow once, on a bad input from tests/cases/flow.
 TILE_CASES := $(abspath $(realpath $(dir $(TILE_BUILD))))/$(notdir $(TILE_BUILD))/cases
@@ -140,3 +155,53 @@ tile-cases: tile-scan tile-synth
 	sed -f tests/cases/flow/equivalence_inverted_gate.sed $(TILE_BUILD)/1_synth.v > $(TILE_CASES)/inverted_gate.v
 	$(call equivalence_must_fail,TILE,$(TILE_CASES)/inverted_gate.v,$(TILE_CASES)/equivalence_inverted_gate,\
 	  $(TILE_PROOF))
+
+# routing and the final database, timed at SS and FF
+# A detailed route starts only from a global route within ROUTE_SLACK_FLOOR of setup and hold.
+TILE_CORNER_LIBS := 'LIB_FILES=' 'SLOW_LIB_FILES=$(LIBS_SS)' 'FAST_LIB_FILES=$(LIBS_FF)'
+TILE_ROUTE := $(TILE_HOLD) 'ROUTE_SLACK_FLOOR=-10' $(TILE_CORNER_LIBS)
+TILE_FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+TILE_FINISH := 'FILL_CELLS=$(TILE_FILL_CELLS)' \
+  'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' $(TILE_CORNER_LIBS)
+TILE_ROUTE_INPUTS = $(TILE_INPUTS) $(LIBS_FF)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TILE_IMAGE_WIDTH := 640
+
+.PHONY: tile-global-route tile-route tile-finish tile-gds tile-image
+
+tile: tile-gds tile-image
+
+tile-global-route: tile-clock-tree
+	$(call layout_stage,5_1_global_route,flow/tile/global_route.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_PLACEMENT) $(TILE_ROUTE) 'INPUT_DB=$(TILE_BUILD)/4_1_cts.odb',\
+	  $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/4_1_cts.odb,\
+	  $(TILE_BUILD)/5_1_global_route.odb $(TILE_BUILD)/5_1_timing.rpt)
+
+tile-route: tile-global-route
+	$(call layout_stage,5_2_route,flow/tile/route.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_ROUTE) 'INPUT_DB=$(TILE_BUILD)/5_1_global_route.odb',\
+	  $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/5_1_global_route.odb,\
+	  $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/5_2_route.def $(TILE_BUILD)/5_2_route_drc.rpt \
+	  $(TILE_BUILD)/5_2_antenna.rpt)
+
+tile-finish: tile-route
+	$(call layout_stage,6_finish,flow/tile/finish.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) $(TILE_FINISH) 'INPUT_DB=$(TILE_BUILD)/5_2_route.odb',\
+	  $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/5_2_route.odb,\
+	  $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
+	  $(TILE_BUILD)/6_timing.rpt)
+
+tile-gds: tile-finish
+	$(STAMP) $(TILE_BUILD)/.stamp/6_gds --log $(TILE_BUILD)/logs/6_gds.log \
+	  --in flow/common/gds.py $(TILE_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) $(SC_GDS) $(KLAYOUT_TECH) \
+	  --out $(TILE_BUILD)/6_final.gds \
+	  -- $(PYTHON) flow/common/gds.py --def $(TILE_BUILD)/6_final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEFS) --gds $(SC_GDS) --out $(TILE_BUILD)/6_final.gds
+
+tile-image: tile-finish
+	$(STAMP) $(TILE_BUILD)/.stamp/6_image --log $(TILE_BUILD)/logs/6_image.log \
+	  --in flow/top/image.tcl $(TILE_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) --out $(TILE_BUILD)/routed.png \
+	  -- bash -c "env QT_QPA_PLATFORM=offscreen 'TECH_LEF=$(TECH_LEF)' 'SC_LEF=$(SC_LEFS)' 'EXTRA_LEFS=' \
+	    'IMAGE_DEF=$(TILE_BUILD)/6_final.def' 'IMAGE_FILE=$(TILE_BUILD)/routed_full.png' \
+	    openroad -no_splash -exit flow/top/image.tcl && \
+	    convert $(TILE_BUILD)/routed_full.png -resize $(TILE_IMAGE_WIDTH)x $(TILE_BUILD)/routed.png"

@@ -21,8 +21,15 @@ read_sdc $copy
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed database has its extracted parasitics in a SPEF beside it. Earlier ones are estimated.
+set spef [file rootname $::env(INPUT_DB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # Make runs one session a corner, because with several corners loaded every view would carry the slow
 # clock-to-output.
