@@ -5,3 +5,8 @@ moe_engine,synth_2,synthesis,2,0,,,,50734.6,skew lanes of alternating polarity (
 moe_tile,place_1,detailed placement,33.8,0,20.0,,,2175.8,83e2dbf; ideal clocks at SS with 5% derates and 30 ps uncertainty; utilization 61.8%
 moe_tile,cts_1,clock tree,20.1,0,11.5,,,,83e2dbf; 142 hold buffers; insertion 176 to 214 ps at SS against a 180 ps budget
 moe_engine,place_1,detailed placement,72.6,0,41.1,,,,a98ecfb with the scan swap skipping macros; ideal clocks; 62049 cells after repair
+moe_tile,cts_2,clock tree,17.6,0,10.6,,,2199,2da5275 plus the shallow tree (BUFx12f to BUFx24 and 50 ps leaf slew); 62 clock buffers; insertion 160.7/164.3/168.4 ps min/mean/max at SS; SS only
+moe_tile,route_1,global route,8.1,0,10.1,0,,2223,hold at FF 10.1 and SS 27.5; 189 hold buffers after the route; usage 14.6%
+moe_tile,route_1,detailed route,11.0,0,8.9,0,0,2223,extracted; hold FF 8.9 SS 25.0; 51629 um of wire and 130868 vias; insertion 147.5/151.9/156.0 ps at SS
+moe_tile,signoff_1,signoff,15.9,0,8.5,0,0,2207,both modes at SS TT FF; shift setup 2286.6 hold 8.5; clock latency 151.2 ps skew 9.3 ps; all checks pass but record
+moe_tile,signoff_2,signoff,15.9,0,8.5,0,0,2207,same files as signoff_1 with --record; SIGNOFF PASS
