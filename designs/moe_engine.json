@@ -58,6 +58,7 @@
       "+test=reset_apb",
       "+test=dr4",
       "+test=idle",
+      "+test=handover",
       "+test=apb"
     ]
   },

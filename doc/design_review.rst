@@ -30,8 +30,9 @@ fix and its present state.
      - high
      - The scheduler keeps a pending bit per slot, set by a first-slice issue and cleared when the drain reads
        the slot. A first-slice issue waits for the slot's bit to clear.
-     - Bench run ``stalls``: back-pressure late in the drain of a batch whose last assignments map to the first
-       slots.
+     - Bench runs ``stalls`` (back-pressure late in the drain of a batch whose last assignments map to the first
+       slots) and ``handover`` (a batch that issues a slot right after the drain of the batch before has read
+       it last).
    * - DR-3
      - One assignment over two slices after reset. If a group's weights could load only while the group
        before it runs, group 0 would never load.

@@ -253,7 +253,10 @@ ready output is low from at most four ``clk`` cycles after ``rst_n`` falls until
 keep their values.
 
 After ``rst_n`` rises, the core waits for its logic to leave reset (six ``clk`` cycles), then takes a fresh copy
-of the published setup through the crossing. The ready outputs rise only after that. The first batch after a
+of the published setup through the crossing. The ready outputs rise only after that. Note that an exchange of
+the crossing that was already under way when ``rst_n`` fell can complete during a short reset, and the core
+then takes the setup that it delivers, so that the readies can rise sooner than a full exchange after a reset of
+one or a few cycles. That setup is the published one in either case. The first batch after a
 core reset is numbered anew, and its first assignment takes the copy just made. CORE_GEN then shows the
 published generation.
 

@@ -193,9 +193,36 @@ def case_dr4():
 def case_idle():
     stream = Stream(0x3A5E0009)
     batches = []
-    for _ in range(2):
+    for _ in range(3):
         pairs = mixed_tokens(stream, stream.shuffled(range(SLOTS)), 16, list(range(EXPERTS)))
         batches.append(Batch(2, 0, 0x1D1E0009, random_scales(stream), with_gates(stream, pairs)))
+    return batches
+
+
+def case_handover():
+    stream = Stream(0x3A5E000A)
+    seed = 0x4A4D000A
+    batches = []
+
+    # The first batch ends on the only assignment to expert 7, which takes slot 31.
+    tokens = stream.shuffled(range(SLOTS))
+    pairs = mixed_tokens(stream, tokens[1:], 31, list(range(7)))
+    pairs.append((tokens[0], 7))
+    batches.append(Batch(2, 0, seed, random_scales(stream), with_gates(stream, pairs)))
+
+    # Experts 0 to 3 fill slots 0 to 31 and the batch ends on the last of them, so its drain reads slot 31
+    # after slots 32 to 63. The third batch can issue its first 31 slots long before that.
+    tokens = stream.shuffled(range(SLOTS))
+    pairs = mixed_tokens(stream, tokens[1:40], 31, [0, 1, 2, 3])
+    pairs += mixed_tokens(stream, tokens[40:], 32, [4, 5, 6, 7])
+    pairs.append((tokens[0], 3))
+    batches.append(Batch(3, 0, seed, random_scales(stream), with_gates(stream, pairs)))
+
+    pairs = mixed_tokens(stream, stream.shuffled(range(SLOTS)), 48, list(range(EXPERTS)))
+    batches.append(Batch(2, 0, seed, random_scales(stream), with_gates(stream, pairs)))
+
+    # one slot, lost to a core reset and sent again
+    batches.append(Batch(1, 0, seed, random_scales(stream), [(90, 2, stream.normal_bf16(-3, 0, True))]))
     return batches
 
 
@@ -209,6 +236,7 @@ CASE_BUILDERS = {
     "resets": case_resets,
     "dr4": case_dr4,
     "idle": case_idle,
+    "handover": case_handover,
 }
 
 

@@ -20,6 +20,10 @@ module moe_engine_tb;
   localparam int PREADY_DROP_CYCLES = 3;
   localparam int PREADY_HOLD_CYCLES = 3;
 
+  // single-cycle core resets, counted from the last activation beat of their batch
+  localparam int PULSE_FIRST        = 30;
+  localparam int PULSE_SWEEP        = 24;
+
   // watchdogs
   localparam int STALL_LIMIT = 20000;
   localparam int COPY_POLLS  = 100;
@@ -101,6 +105,8 @@ module moe_engine_tb;
   bit          core_reset_test = 1'b0;
   bit          apb_reset_test  = 1'b0;
   bit          register_test   = 1'b0;
+  bit          early_setup     = 1'b0;
+  bit          core_pulse_test = 1'b0;
   bit          measure_batches = 1'b0;
   bit          measure_total   = 1'b0;
 
@@ -129,6 +135,7 @@ module moe_engine_tb;
   int  wgt_beats_taken      [MAX_BATCHES];
   int  asg_started          = 0;
   int  asg_finished         = 0;
+  int  asg_midway           = 0;
   int  results_finished     = 0;
   int  result_batch         = 0;
   int  result_beat          = 0;
@@ -149,6 +156,10 @@ module moe_engine_tb;
   int  core_reset_batch     = 0;
   int  core_reset_cycle     = 0;
   int  core_release_cycle   = -1;
+  int  pulse_batch          = -1;
+  int  pulse_beat_cycle     = -1;
+  int  pulse_count          = 0;
+  bit  pulse_active         = 1'b0;
   int  ready_check_from     = 10;
   int  ready_check_pclk     = 0;
   bit  ready_check_open     = 1'b1;
@@ -263,6 +274,7 @@ module moe_engine_tb;
       "shapes": begin
         case_name       = "shapes";
         act_slice_pause = 40;
+        early_setup     = 1'b1;
       end
       "slices": begin
         case_name = "slices";
@@ -290,6 +302,10 @@ module moe_engine_tb;
       "idle": begin
         case_name = "idle";
         idle_gap  = 300;
+      end
+      "handover": begin
+        case_name       = "handover";
+        core_pulse_test = 1'b1;
       end
       "apb": begin
         register_test = 1'b1;
@@ -401,6 +417,7 @@ module moe_engine_tb;
     end
     batch_total = batch + 1;
     core_reset_batch = (batch_total > 1) ? 1 : 0;
+    pulse_batch = batch_total - 1;
 
     // generous ceiling on the run length
     cycle_limit = 50000;
@@ -634,6 +651,18 @@ module moe_engine_tb;
   task automatic send_assignments(input int batch, input int epoch, output bit lost);
     lost = 1'b0;
     for (int index = 0; index < batch_size[batch]; index++) begin
+
+      // halfway through, the next batch's setup is committed and reaches the core
+      if (early_setup && index > 0 && index == batch_size[batch] / 2 && batch + 1 < batch_total) begin
+        asg_midway = batch + 1;
+        while (asg_started < batch + 2) begin
+          idle_cycles(1, epoch, lost);
+          if (lost) begin
+            return;
+          end
+        end
+      end
+
       idle_cycles(draw_gap(asg_random, asg_gap_pct), epoch, lost);
       if (lost) begin
         return;
@@ -648,6 +677,7 @@ module moe_engine_tb;
   task automatic send_activations(input int batch, input int epoch, output bit lost);
     int pause;
     int target;
+    bit pulse_beat;
     lost = 1'b0;
 
     // hold the batch back until both weight banks are loaded, then send it back to back
@@ -678,9 +708,30 @@ module moe_engine_tb;
         if (lost) begin
           return;
         end
+
+        // the last beat of the pulse batch waits for an otherwise empty engine
+        pulse_beat = core_pulse_test && pulse_count < PULSE_SWEEP && batch == pulse_batch
+                  && slice == batch_slices[batch] - 1 && run == batch_runs[batch] - 1;
+        if (pulse_beat) begin
+          target = batch_slices[batch] * batch_groups(batch) * COLS;
+          while (results_finished < batch || wgt_beats_taken[batch] < target) begin
+            idle_cycles(1, epoch, lost);
+            if (lost) begin
+              return;
+            end
+          end
+          idle_cycles(20, epoch, lost);
+          if (lost) begin
+            return;
+          end
+        end
+
         offer_activation(activation_beat(batch, slice, run), epoch, lost);
         if (lost) begin
           return;
+        end
+        if (pulse_beat) begin
+          pulse_beat_cycle = cycle;
         end
       end
     end
@@ -836,6 +887,12 @@ module moe_engine_tb;
         ready_check_open = 1'b0;
       end
 
+      // A single-cycle reset can fall inside an exchange of the crossing, whose answer then gives the core
+      // its copy without a new request. Only the six cycles of the wake-up are checked after such a reset.
+      if (ready_check_open && !core_in_reset && pulse_active && cycle >= core_release_cycle + CORE_WAKE_CYCLES) begin
+        ready_check_open = 1'b0;
+      end
+
       // a result that was not taken must stay
       if (stream_checks && held_valid) begin
         if (res_valid !== 1'b1) begin
@@ -896,6 +953,15 @@ module moe_engine_tb;
         end
       end
 
+      // Each single-cycle core reset comes one cycle later after the beat than the one before, so that the
+      // resets sweep over the cycles in which the lost slot is being accumulated.
+      if (core_pulse_test && pulse_beat_cycle >= 0 && cycle == pulse_beat_cycle + PULSE_FIRST + pulse_count) begin
+        pulse_active         = 1'b1;
+        pulse_beat_cycle     = -1;
+        core_reset_request   = 1'b1;
+        core_release_request = 1'b1;
+      end
+
       // core reset and release
       if (core_reset_request && !core_in_reset) begin
         rst_n = 1'b0;
@@ -915,9 +981,9 @@ module moe_engine_tb;
         ready_check_open    = 1'b1;
         ready_check_from    = cycle + READY_DROP_CYCLES;
         held_valid          = 1'b0;
-      end else if (core_in_reset && !core_reset_settled && cycle >= core_reset_cycle + 8) begin
+      end else if (core_in_reset && !core_reset_settled && (pulse_active || cycle >= core_reset_cycle + 8)) begin
         core_reset_settled = 1'b1;
-        driver_hold        = 1'b0;
+        driver_hold        = pulse_active;
       end
       if (core_release_request && core_in_reset && core_reset_settled) begin
         rst_n = 1'b1;
@@ -992,6 +1058,26 @@ module moe_engine_tb;
     reg_expect(ADDR_BATCH, shadow_batch);
     wait_core_copy();
     core_reset_done = 1'b1;
+  endtask
+
+  // The streams stay idle until the core has its setup again, so the restarted batch cannot meet the setup
+  // of another batch.
+  task automatic finish_core_pulse();
+    while (rst_n !== 1'b1) begin
+      @(negedge pclk);
+    end
+    $display("cycle %0d: single-cycle core reset %0d, results restart at batch %0d", cycle,
+             pulse_count, resume_batch);
+    if (!setup_published(resume_batch)) begin
+      publish_setup(resume_batch);
+    end
+    wait_core_copy();
+    asg_started  = resume_batch + 1;
+    next_setup   = resume_batch + 1;
+    wgt_beats_taken[resume_batch] = 0;
+    pulse_count++;
+    pulse_active = 1'b0;
+    driver_hold  = 1'b0;
   endtask
 
   task automatic apb_reset_due(output bit due);
@@ -1154,6 +1240,9 @@ module moe_engine_tb;
     if (apb_reset_test && !apb_reset_done) begin
       fail("the APB reset was never applied");
     end
+    if (core_pulse_test && pulse_count != PULSE_SWEEP) begin
+      fail($sformatf("%0d of %0d single-cycle core resets applied", pulse_count, PULSE_SWEEP));
+    end
     if (measure_batches) begin
       if (batch_total < 5) begin
         fail("the workload needs at least five batches");
@@ -1218,7 +1307,11 @@ module moe_engine_tb;
           continue;
         end
       end
-      if (next_setup < batch_total && asg_finished >= next_setup
+      if (pulse_active) begin
+        finish_core_pulse();
+        continue;
+      end
+      if (next_setup < batch_total && (asg_finished >= next_setup || (early_setup && asg_midway >= next_setup))
           && !(core_reset_test && !core_reset_done && next_setup > core_reset_batch)
           && (idle_gap == 0 || next_setup == 0
               || (results_finished >= next_setup && cycle >= last_beat_cycle[next_setup - 1] + idle_gap))) begin

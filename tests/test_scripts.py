@@ -148,3 +148,31 @@ def test_top_bad_case_fails_on_its_item(case, item):
     code, output = check_top(FLOORPLAN / case)
     assert code == 1, output
     assert failed_items(output, "top") == {item}, output
+
+
+# IR-drop split between the levels
+
+IR_SPLIT = ROOT / "tests" / "cases" / "ir_split"
+
+
+def ir_split(tile, top):
+    run = subprocess.run([sys.executable, str(ROOT / "scripts" / "ir_split.py"), "--tile", str(tile), "--top", str(top)],
+                         capture_output=True, text=True)
+    return run.returncode, run.stdout + run.stderr
+
+
+def test_ir_split_passes_within_shares():
+    code, output = ir_split(IR_SPLIT / "tile_within.json", IR_SPLIT / "top_within.json")
+    assert code == 0, output
+
+
+def test_ir_split_fails_over_the_top_share():
+    code, output = ir_split(IR_SPLIT / "tile_within.json", IR_SPLIT / "top_over_share.json")
+    assert code == 1, output
+    assert "FAIL moe_engine" in output
+
+
+def test_ir_split_fails_without_the_figure():
+    code, output = ir_split(IR_SPLIT / "tile_within.json", IR_SPLIT / "no_figure.json")
+    assert code == 1, output
+    assert "no ir_drop_pct" in output
