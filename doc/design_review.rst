@@ -7,13 +7,14 @@ fix and its present state.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 26 7 25 20 16
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-1
      - Batch *n* has 128 assignments and software then sets 112. Batch *n* + 1's intake runs during batch *n*'s
        slices, so one setup copy switched at a batch boundary drains batch *n* as 112 assignments or takes 16
@@ -23,6 +24,7 @@ fix and its present state.
        pair, and every unit reads the context of its own batch.
      - Bench run ``shapes``: the setup changes between every pair of back-to-back batches while two are in
        flight.
+     - Passes (c594c71)
    * - DR-2
      - Batch *n*'s last assignment maps to slot 0. ``res_ready`` falls for 20 to 60 cycles near the end of the
        drain, the next batch's first slice writes slot 0 without a read, and batch *n*'s last beats carry batch
@@ -33,6 +35,7 @@ fix and its present state.
      - Bench runs ``stalls`` (back-pressure late in the drain of a batch whose last assignments map to the first
        slots) and ``handover`` (a batch that issues a slot right after the drain of the batch before has read
        it last).
+     - Passes (c594c71)
    * - DR-3
      - One assignment over two slices after reset. If a group's weights could load only while the group
        before it runs, group 0 would never load.
@@ -41,6 +44,7 @@ fix and its present state.
        activations pass the same row skew and column registers, so their order holds at every element.
      - Bench runs ``shapes`` (one assignment over two slices, groups shorter than 16) and ``stalls``
        (activation stalls at slice boundaries).
+     - Passes (c594c71)
    * - DR-4
      - A one-slot batch with both banks loaded and activations held back, then sent back to back. Slot 0 of
        slices *s* and *s* + 1 issue a cycle apart, and the second read returns the sum before the first
@@ -48,12 +52,14 @@ fix and its present state.
      - high
      - The scheduler spaces two issues of one slot by at least four cycles, idling when a slice is shorter.
      - Bench run ``dr4``, and an assertion in the accumulator on the spacing of reads of one slot.
+     - Passes, and the assertion never fires in any run (c594c71)
    * - DR-5
      - A core reset in mid-batch, then an assignment in the first cycle after it. The core's setup copy is
        cleared and nothing sends it again, so intake runs with a count of zero.
      - high
      - After its reset the core takes a copy through the crossing and holds every ready low until it has one.
      - Bench run ``reset_core``.
+     - Passes (c594c71)
    * - DR-6
      - The tiles leave reset some cycles after the top. ``wgt_ready`` rises first, and a weight beat reaches a
        tile that is still in reset. On APB, a write in the first cycle after reset meets registers still held
@@ -63,6 +69,7 @@ fix and its present state.
        domain. Clock-gate enables are forced on during reset.
      - Bench runs ``reset_core`` and ``reset_apb``, with a transfer offered on every port in the first cycle
        after each reset.
+     - Passes (c594c71)
    * - DR-7
      - The first batch after reset: while group 0's weights travel east, no tile holds a valid slot, so the
        tiles' clocks are off and the banks are never written.
@@ -70,17 +77,20 @@ fix and its present state.
      - A tile's clock enable is a valid slot or weight beat in the tile or at its inputs, held two cycles
        after the last one, and forced on during reset.
      - Bench run ``idle`` and the tile bench, both with the clock-gate cells in the RTL.
+     - Passes in the RTL runs and in the tile's gate-level runs of its sign-off (``signoff_2``). The top's gate-level runs wait for its sign-off run.
    * - DR-8
      - A regfile holds columns 2 *k* and 2 *k* + 1, which leave the array a cycle apart, so it would need two
        reads and two writes in one cycle.
      - medium
      - The even column is delayed one stage, so each word is read and written once per slot.
      - Bench run ``workload``, and an assertion of at most one read and one write per regfile per cycle.
+     - Passes, and the assertion never fires (c594c71)
    * - DR-9
      - The skew unit's 8,960 flops fill 61% of a 25 um west column, and the southern tile row's region 92%.
      - medium
      - The west column is about 40 um wide and the outline estimate is 455 x 303 um.
      - The first top placement, with the utilization of each skew region.
+     - Done at ``place_1``: the four regions are 28%, 30%, 48% and 41% full
    * - DR-10
      - A 0.75-period output delay leaves 205 ps at launch, against at least 151 ps of gated clock tree and
        87 ps of clock-to-output at SS.
@@ -88,6 +98,7 @@ fix and its present state.
      - Tile port budgets count from the mean clock arrival at the tile's registers. The tile's insertion delay
        is budgeted at 180 ps at SS, and the top's tree balances the tiles' registers with its own.
      - Flat timing across the hierarchy at SS and FF on the first routed top.
+     - The tile's insertion is 151.2 ps at SS (``signoff_2``). Flat timing waits for the routed top.
    * - DR-11
      - The south band is 79.3 um tall, and an activation SRAM above a regfile needs 80.4 um. Rotating either
        macro puts its M4 pins on an edge parallel to M4.
@@ -95,8 +106,10 @@ fix and its present state.
      - The four activation SRAMs stand in one row in the south-west, and tile column 0's regfile pair sits
        beside column 1's with one more register stage on its sums.
      - The top floorplan, checked for macro placement, orientation and halos.
+     - Checked at ``place_1``: every SRAM and regfile in N or FN, halos free of cells
    * - DR-12
      - The SRAM read and setup figures are typical-only views at 0.7 V and 25 C, used at SS.
      - low
      - SRAM path figures are marked as estimates and keep margin, and the macros carry a 10% derate.
      - The timing report of the first placement, with the SRAM paths listed.
+     - Listed at ``place_1``: worst read +82.6 ps and write +192.5 ps at SS, estimates
