@@ -39,14 +39,16 @@ module moe_skid #(
   end
 
   // data entries
+  // The data registers load on in_ready alone, not on in_valid, so that a valid input never fans out to
+  // the enable of every data bit. An entry that loads without a valid beat holds nothing that is read.
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (skid_valid) begin
         out_data <= skid_data;
-      end else if (in_fire) begin
+      end else if (in_ready) begin
         out_data <= in_data;
       end
-    end else if (in_fire) begin
+    end else if (in_ready) begin
       skid_data <= in_data;
     end
   end

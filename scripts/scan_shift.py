@@ -102,8 +102,8 @@ def main():
     flops = domain_flops(instances, aliases)
     chains = read_chains(args.chains)
 
-    # A top segment that ends on a tile's scan input runs on through that tile and the next, as the RTL
-    # wires them.
+    # A top segment that starts at a tile's scan output, or ends on a tile's scan input, takes in that
+    # tile and the one the RTL wires beside it.
     tile_length = 0
     tiles = sum(1 for cell, _ in instances.values() if cell == "moe_tile")
     if tiles:
@@ -112,15 +112,33 @@ def main():
         tile_length = read_chains(args.tile_chains)[0][4]
         flops["clk"] += tiles * tile_flops["clk"]
         print(f"scan: {tiles} tiles of {tile_length} flops on their chain")
-    expected = [length + (tile_length * 2 if "/" in sink else 0) for _, _, _, sink, length in chains]
-    clock_of = [CLOCKS.index(clock) for _, clock, _, _, _ in chains]
+
+    # Segments of one chain share the number of its scan port. A chain with a segment that ends on a tile
+    # takes in that tile and the one the RTL wires beside it.
+    ports_of = {}
+    for _, clock, source, sink, length in chains:
+        number = re.search(r"scan_(?:in|out)\[(\d+)\]", source + " " + sink)
+        if number is None:
+            sys.exit(f"segment {source} to {sink} reaches no scan port")
+        entry = ports_of.setdefault(int(number.group(1)), {"clock": clock, "flops": 0, "tiles": False, "ends": []})
+        if entry["clock"] != clock:
+            sys.exit(f"chain {number.group(1)} mixes the clocks {entry['clock']} and {clock}")
+        entry["flops"] += length
+        entry["tiles"] |= "/" in source + sink
+        entry["ends"].append(f"{source} to {sink}")
+    numbers = sorted(ports_of)
+    if numbers != list(range(len(numbers))):
+        sys.exit(f"scan ports {numbers} are not numbered from 0 without a gap")
+    expected = [ports_of[n]["flops"] + (tile_length * 2 if ports_of[n]["tiles"] else 0) for n in numbers]
+    clock_of = [CLOCKS.index(ports_of[n]["clock"]) for n in numbers]
     shifts = max(expected) + 256
-    for (index, clock, source, sink, _), length in zip(chains, expected):
-        print(f"scan: chain {index} on {clock}, {source} to {sink}, {length} flops expected")
+    for number, length in zip(numbers, expected):
+        print(f"scan: chain {number} on {ports_of[number]['clock']}, {', '.join(ports_of[number]['ends'])}, "
+              f"{length} flops expected")
     print(f"scan: {flops['clk']} clk flops and {flops['pclk']} pclk flops in the netlist")
 
     # the wrapper ties every other input low
-    count = len(chains)
+    count = len(numbers)
     connections = [".clk(clk)", ".scan_en(scan_en)", ".scan_in(scan_in)", ".scan_out(scan_out)"]
     if "pclk" in ports:
         connections.append(".pclk(pclk)")
