@@ -5,6 +5,7 @@ include flow/common/platform.mk
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/common/checks.mk
 
 .PHONY: all ci
 

@@ -10,3 +10,8 @@ moe_tile,route_1,global route,8.1,0,10.1,0,,2223,hold at FF 10.1 and SS 27.5; 18
 moe_tile,route_1,detailed route,11.0,0,8.9,0,0,2223,extracted; hold FF 8.9 SS 25.0; 51629 um of wire and 130868 vias; insertion 147.5/151.9/156.0 ps at SS
 moe_tile,signoff_1,signoff,15.9,0,8.5,0,0,2207,both modes at SS TT FF; shift setup 2286.6 hold 8.5; clock latency 151.2 ps skew 9.3 ps; all checks pass but record
 moe_tile,signoff_2,signoff,15.9,0,8.5,0,0,2207,same files as signoff_1 with --record; SIGNOFF PASS
+moe_engine,cts_1,clock tree,-25.0,-57.5,14.6,,,80185,9c4fa5e with the routing stages; placement estimates at SS; misses on scan inputs to far tiles; 652 clk buffers; top registers 518 to 581 ps and tile pins 377 to 402 ps; area with macros
+moe_engine,route_1,detailed route,-4.7,-4.7,10.1,0,2402,,first top route on an earlier placement; three quarters of the markers at regfile pin edges crossed by an M5 track
+moe_engine,route_2,global route,3.0,0,10.2,0,,80711,regfile pairs centred between M5 tracks; adjustment 0.2 on M2 and 0.15 on M4 and M5; hold is FF
+moe_engine,route_3,detailed route,5.4,0,5.6,0,0,80711,653 markers after the first call and none after the second; extracted SS setup and FF hold; SS hold 29.2 ps
+moe_engine,flat_1,flat timing,4.4,0,5.6,,,,routed top with the routed tiles by netlist and SPEF; SS setup 4.4 and hold 29.2, FF hold 5.6; worst sum hop 80.1 ps at SS and 9.4 ps hold at FF

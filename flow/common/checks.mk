@@ -1,0 +1,88 @@
+FLAT_BUILD := build/flat
+FLAT_CORNERS := SS FF
+
+# inputs, from the routed top by default
+# FLAT_STAGE=placed times the placed top, before it has a tree or parasitics of its own.
+FLAT_STAGE ?= final
+FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
+ifeq ($(FLAT_STAGE),placed)
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/3_place.v
+FLAT_TOP_SPEF ?=
+FLAT_TOP_TREE := 0
+else
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_TOP_TREE := 1
+endif
+
+FLAT_SCRIPTS := flow/common/checks.tcl flow/common/flat_timing.tcl flow/common/clock_report.tcl
+FLAT_INPUTS = $(FLAT_SCRIPTS) $(PLATFORM_FILES) $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) $(TOP_SDC) $(TILE_SDC) \
+  $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
+  'LIB_FILES=$(LIBS_$(1)) $(TOP_SRAM_LIBS)' 'CORNER=$(1)' 'SDC_FILE=$(TOP_SDC)' \
+  'SDC_HELPER=$(SIGNOFF_SDC_HELPER)' \
+  'TILE_NETLIST=$(FLAT_TILE_NETLIST)' 'TILE_SPEF=$(FLAT_TILE_SPEF)' \
+  'TOP_NETLIST=$(FLAT_TOP_NETLIST)' 'TOP_SPEF=$(FLAT_TOP_SPEF)' 'TOP_CLOCK_TREE=$(FLAT_TOP_TREE)'
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) clock-report clock-report-tile clock-report-top
+.PHONY: flat-cases
+
+# timing of the whole hierarchy, one corner a session
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+	$(call layout_stage,flat_timing_$*,flow/common/flat_timing.tcl,$(FLAT_BUILD),\
+	  $(call flat_env,$*) 'REPORT=$(FLAT_BUILD)/flat_$*.rpt' \
+	  'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/flat_$*_unconstrained.rpt',\
+	  $(FLAT_INPUTS) $(LIBS_$*),\
+	  $(FLAT_BUILD)/flat_$*.rpt)
+
+# clock insertion and skew at SS, of the tile on its own and of the whole hierarchy
+# A tile's own insertion must stay within its budget, counted from its clock pin.
+TILE_INSERTION_BUDGET := 180
+
+clock-report: clock-report-tile clock-report-top
+
+clock-report-tile:
+	$(call layout_stage,clock_report_tile,flow/common/clock_report.tcl,$(FLAT_BUILD),\
+	  $(call flat_env,SS) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
+	  'REPORT=$(FLAT_BUILD)/clock_tile.rpt' 'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/clock_tile_unconstrained.rpt',\
+	  $(FLAT_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TILE_SDC) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF),\
+	  $(FLAT_BUILD)/clock_tile.rpt)
+
+clock-report-top:
+	$(call layout_stage,clock_report_top,flow/common/clock_report.tcl,$(FLAT_BUILD),\
+	  $(call flat_env,SS) 'LEVEL=top' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
+	  'REPORT=$(FLAT_BUILD)/clock_top.rpt' 'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/clock_top_unconstrained.rpt',\
+	  $(FLAT_INPUTS) $(LIBS_SS),\
+	  $(FLAT_BUILD)/clock_top.rpt)
+
+# Each script is shown to stop once on each bad input from tests/cases/flat.
+FLAT_CASES := $(FLAT_BUILD)/cases
+FLAT_CASE_ENV = $(call flat_env,SS) 'REPORT=$(FLAT_CASES)/report.rpt' \
+  'UNCONSTRAINED_REPORT=$(FLAT_CASES)/unconstrained.rpt'
+
+flat-cases:
+	@mkdir -p $(FLAT_CASES)
+	sed -f tests/cases/flat/unlinked_tile.sed $(FLAT_TILE_NETLIST) > $(FLAT_CASES)/unlinked_tile.v
+	awk -f tests/cases/flat/stub_tile.awk $(FLAT_TILE_NETLIST) > $(FLAT_CASES)/stub_tile.v
+	$(call layout_must_fail,flat_missing_spef,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  missing tile SPEF,$(FLAT_CASE_ENV) 'TILE_SPEF=$(FLAT_CASES)/absent.spef')
+	$(call layout_must_fail,flat_unlinked_tile,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  did not link,$(FLAT_CASE_ENV) 'TILE_NETLIST=$(FLAT_CASES)/unlinked_tile.v')
+	$(call layout_must_fail,flat_stub_tile,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  did not link,$(FLAT_CASE_ENV) 'TILE_NETLIST=$(FLAT_CASES)/stub_tile.v')
+	$(call layout_must_fail,flat_unconstrained_endpoints,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  unconstrained timing,$(FLAT_CASE_ENV) 'SDC_FILE=tests/cases/flat/unconstrained_endpoints.sdc')
+	$(call layout_must_fail,clock_missing_spef,flow/common/clock_report.tcl,$(FLAT_CASES),\
+	  missing tile SPEF,$(FLAT_CASE_ENV) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
+	  'TILE_SPEF=$(FLAT_CASES)/absent.spef')
+	$(call layout_must_fail,clock_unlinked_tile,flow/common/clock_report.tcl,$(FLAT_CASES),\
+	  did not link,$(FLAT_CASE_ENV) 'LEVEL=top' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
+	  'TILE_NETLIST=$(FLAT_CASES)/unlinked_tile.v')
+	$(call layout_must_fail,clock_unconstrained_endpoints,flow/common/clock_report.tcl,$(FLAT_CASES),\
+	  unconstrained timing,$(FLAT_CASE_ENV) 'LEVEL=tile' 'TILE_SDC=tests/cases/flat/unconstrained_tile.sdc' \
+	  'BUDGET=$(TILE_INSERTION_BUDGET)')
+	$(call layout_must_fail,clock_insertion_budget,flow/common/clock_report.tcl,$(FLAT_CASES),\
+	  over the 100 ps budget,$(FLAT_CASE_ENV) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=100')
