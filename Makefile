@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/common/checks.mk
+-include flow/common/handoff.mk
 
 .PHONY: all ci
 
