@@ -109,14 +109,14 @@ TILE_CORNERS := SS TT FF
 tile-views: tile-abstract $(addprefix tile-view-,$(TILE_CORNERS))
 
 tile-abstract: $(TILE_VIEW_STAGE)
-	$(call layout_stage,4_2_abstract,flow/tile/abstract.tcl,$(TILE_BUILD),\
-	  $(TILE_ENV) 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)',\
+	$(call layout_stage,4_2_abstract,flow/common/abstract.tcl,$(TILE_BUILD),\
+	  $(TILE_ENV) 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)' 'BLOCKED_LAYERS=M1 M2 M3 M4 M5 M6',\
 	  $(TILE_INPUTS) $(TILE_VIEW_DB),\
 	  $(TILE_VIEWS)/moe_tile.lef)
 
 $(addprefix tile-view-,$(TILE_CORNERS)): tile-view-%: $(TILE_VIEW_STAGE)
-	$(call layout_stage,4_3_view_$*,flow/tile/views.tcl,$(TILE_BUILD),\
-	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_$*)' \
+	$(call layout_stage,4_3_view_$*,flow/common/views.tcl,$(TILE_BUILD),\
+	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_$*)' \
 	  'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)',\
 	  $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TILE_SDC) $(TILE_VIEW_DB),\
 	  $(TILE_VIEWS)/moe_tile_$*.lib)
