@@ -8,8 +8,14 @@ set_wire_rc -clock -layer M5
 
 # The tile's insertion delay is part of the top's clock budget, so the tree is built shallow: strong
 # buffers only, full leaf clusters and a leaf slew near the clock-pin limit.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_slew $::env(CTS_MAX_SLEW)
+# The bounds on skew and leaf slew are options of the router's own, so its hook builds the tree where the
+# stage names one.
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+    source $::env(CLOCK_TREE_HOOK)
+} else {
+    clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the

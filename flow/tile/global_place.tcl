@@ -7,8 +7,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffer_ports passes over scan_en, which is under case analysis. The placer's repair buffers it.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-    -random_seed $::env(PLACE_SEED)
+# The placer's seed is an option of the router's own, so its hook places where the stage names one.
+if {[info exists ::env(GLOBAL_PLACE_HOOK)]} {
+    source $::env(GLOBAL_PLACE_HOOK)
+} else {
+    global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+}
 
 # checks of the continuous integration run
 check_macros

@@ -27,7 +27,8 @@ TILE_SCAN := 'SCAN_CHAINS={clk scan_in scan_out}'
 # tile a few picoseconds worse than the tile's own run.
 TILE_HOLD := 'HOLD_MARGIN=10'
 TILE_CLOCK_TREE := 'CTS_BUFFERS=BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
-  'CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'CTS_CLUSTER_SIZE=64' 'CTS_MAX_SLEW=50' $(TILE_HOLD)
+  'CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'CTS_CLUSTER_SIZE=64' 'CTS_MAX_SLEW=50' $(TILE_HOLD) \
+  'CLOCK_TREE_HOOK=tools/hooks/clock_tree.tcl'
 
 TILE_ENV = $(PLATFORM_ENV) $(TILE_LAYERS) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' \
   'RESULTS_DIR=$(TILE_BUILD)' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_SS)'
@@ -36,6 +37,10 @@ TILE_INPUTS = $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TILE_SDC)
 .PHONY: tile tile-ci tile-synth tile-floorplan tile-grid tile-io tile-scan tile-global-place tile-stitch tile-place
 .PHONY: tile-clock-tree
 .PHONY: tile-views tile-abstract $(addprefix tile-view-,SS TT FF) tile-equivalence tile-equivalence-placed tile-cases
+
+# The tile's signed-off layout was built at four threads, and the router repeats a run exactly only at the
+# same count.
+tile tile-%: THREADS := 4
 
 tile: tile-place tile-clock-tree tile-views tile-equivalence tile-equivalence-placed
 
@@ -76,8 +81,9 @@ tile-scan: tile-io
 
 tile-global-place: tile-scan
 	$(call layout_stage,3_1_global_place,flow/tile/global_place.tcl,$(TILE_BUILD),\
-	  $(TILE_ENV) $(TILE_PLACEMENT) 'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb',\
-	  $(TILE_INPUTS) $(TILE_BUILD)/2_4_scan.odb,\
+	  $(TILE_ENV) $(TILE_PLACEMENT) 'GLOBAL_PLACE_HOOK=tools/hooks/global_place.tcl' \
+	  'INPUT_DB=$(TILE_BUILD)/2_4_scan.odb',\
+	  $(TILE_INPUTS) tools/hooks/global_place.tcl $(TILE_BUILD)/2_4_scan.odb,\
 	  $(TILE_BUILD)/3_1_global_place.odb $(TILE_BUILD)/3_1_global_place.def $(TILE_BUILD)/3_1_global_place.v)
 
 tile-stitch: tile-global-place
@@ -95,7 +101,7 @@ tile-place: tile-stitch
 tile-clock-tree: tile-place
 	$(call layout_stage,4_1_cts,flow/tile/cts.tcl,$(TILE_BUILD),\
 	  $(TILE_ENV) $(TILE_PLACEMENT) $(TILE_CLOCK_TREE) 'INPUT_DB=$(TILE_BUILD)/3_place.odb',\
-	  $(TILE_INPUTS) $(TILE_BUILD)/3_place.odb,\
+	  $(TILE_INPUTS) tools/hooks/clock_tree.tcl $(TILE_BUILD)/3_place.odb,\
 	  $(TILE_BUILD)/4_1_cts.odb $(TILE_BUILD)/4_1_cts.def $(TILE_BUILD)/4_1_timing.rpt)
 
 # views for the top: an abstract and one timing model a corner, each in a session of its own

@@ -25,6 +25,16 @@ PIN_CHANNEL = 17.28
 TRACK_GRID = 0.192
 ROW_TRACK_GRID = 2.16
 
+# The regfile's M4 pins are 0.024 um deep and stand 0.024 um from the ends of its own supply rails. A via
+# dropped from an M5 track inside that strip breaks the end-of-line rules of the rails, so each strip is
+# centred between two M5 tracks and crossed by an M3 track. The mirrored regfile of a pair therefore stands
+# a little apart, at least the M1 to M3 spacing, because both macros' obstructions reach their edges.
+M3_TRACK = (0.009, 0.036)
+M5_TRACK = (0.012, 0.048)
+REGFILE_PIN_DEPTH = 0.024
+REGFILE_GAP = 0.018
+MANUFACTURING_GRID = 0.001
+
 PIN_LAYER = "M5"
 PIN_TRACK = (0.012, 0.048)
 PIN_PITCH = 0.24
@@ -43,6 +53,22 @@ def snap_down(value, grid, origin=0.0):
 
 def snap_up(value, grid, origin=0.0):
     return origin + math.ceil((value - origin) / grid - 1e-9) * grid
+
+
+def pins_on_track(x, width, orient, depth):
+    start = x if orient == "R0" else x + width - depth
+    offset, pitch = M3_TRACK
+    crossed = offset + math.ceil((start - offset) / pitch - 1e-9) * pitch <= start + depth + 1e-9
+    offset, pitch = M5_TRACK
+    centred = abs((start + depth / 2 - offset) % pitch - pitch / 2) < 1e-6
+    return crossed and centred
+
+
+def pin_aligned(x, width, orient, depth, step):
+    for count in range(1000):
+        if pins_on_track(x + count * step, width, orient, depth):
+            return round(x + count * step, 3)
+    sys.exit(f"floorplan: no place near {x:.3f} puts the {orient} macro's pins between tracks")
 
 
 def natural_key(name):
@@ -163,9 +189,11 @@ class Plan:
         centers[0] = (self.act.x1 + centers[1] - width) / 2
         self.pairs = []
         for pair, center in enumerate(centers):
-            x = snap_down(center - width, self.site_w, self.core.x0)
+            x = pin_aligned(snap_down(center - width, self.site_w, self.core.x0), width, "R0", REGFILE_PIN_DEPTH,
+                            -self.site_w)
+            mirrored = pin_aligned(x + width + REGFILE_GAP, width, "MY", REGFILE_PIN_DEPTH, MANUFACTURING_GRID)
             self.places.append((names[2 * pair], round(x, 3), y, "R0"))
-            self.places.append((names[2 * pair + 1], round(x + width, 3), y, "MY"))
+            self.places.append((names[2 * pair + 1], mirrored, y, "MY"))
             self.pairs.append(Box(x, y, x + 2 * width, y + height))
         gap = min(self.pairs[0].x0 - self.act.x1, self.pairs[1].x0 - self.pairs[0].x1)
         if gap < PIN_CHANNEL:

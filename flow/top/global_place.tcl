@@ -37,8 +37,12 @@ foreach group [$block getGroups] {
 # scan_en is under case analysis, which buffer_ports passes over, so repair_design buffers it later.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-    -random_seed $::env(PLACE_SEED)
+# The placer's seed is an option of the router's own, so its hook places where the stage names one.
+if {[info exists ::env(GLOBAL_PLACE_HOOK)]} {
+    source $::env(GLOBAL_PLACE_HOOK)
+} else {
+    global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+}
 
 check_macros
 check_supplies {VDD VSS}

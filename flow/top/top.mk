@@ -2,7 +2,7 @@ TOP_TOP := moe_engine
 TOP_BUILD := build/moe_engine
 TOP_RTL := rtl/moe_pkg.sv $(filter-out rtl/moe_pkg.sv rtl/moe_pe.sv rtl/moe_tile.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/moe_engine.sdc
-TOP_SCRIPTS := $(wildcard flow/common/*.tcl flow/top/*.tcl flow/top/*.py) flow/top/pins.txt
+TOP_SCRIPTS := $(wildcard flow/common/*.tcl) flow/top/floorplan.py flow/top/pins.txt
 
 # the tile as a black box, by its abstract and its slow-corner timing view
 TOP_TILE_LEF ?= $(TILE_VIEWS)/moe_tile.lef
@@ -28,13 +28,19 @@ TOP_PLACEMENT := 'PLACE_DENSITY=0.60' 'PLACE_SEED=1' 'PORT_BUFFER=BUFx2_ASAP7_75
   'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*'
 
 # scan chains
-# Chains 0 to 7 run through their two tiles first and then through an even share of the clk flops to their
-# port, so that each scan output is driven from a flop near the south edge. Chain 8 holds the pclk flops.
-# Each synchronizer's first stage is kept directly ahead of its second.
-TOP_SCAN := 'SCAN_CHAINS={clk u_tile_0_1/scan_out scan_out[0]} {clk u_tile_0_3/scan_out scan_out[1]} \
-  {clk u_tile_1_1/scan_out scan_out[2]} {clk u_tile_1_3/scan_out scan_out[3]} \
-  {clk u_tile_2_1/scan_out scan_out[4]} {clk u_tile_2_3/scan_out scan_out[5]} \
-  {clk u_tile_3_1/scan_out scan_out[6]} {clk u_tile_3_3/scan_out scan_out[7]} \
+# Each of chains 0 to 7 holds two shares of the top's clk flops: one from its scan input to its first tile,
+# and one from its second tile to its scan output. Both ends of a chain are then flops near the south edge,
+# and only flop-to-flop paths cross the die. Chain 8 holds the pclk flops. Each synchronizer's first stage
+# is kept directly ahead of its second.
+TOP_SCAN := 'SCAN_CHAINS=\
+  {clk scan_in[0] u_tile_0_0/scan_in} {clk u_tile_0_1/scan_out scan_out[0]} \
+  {clk scan_in[1] u_tile_0_2/scan_in} {clk u_tile_0_3/scan_out scan_out[1]} \
+  {clk scan_in[2] u_tile_1_0/scan_in} {clk u_tile_1_1/scan_out scan_out[2]} \
+  {clk scan_in[3] u_tile_1_2/scan_in} {clk u_tile_1_3/scan_out scan_out[3]} \
+  {clk scan_in[4] u_tile_2_0/scan_in} {clk u_tile_2_1/scan_out scan_out[4]} \
+  {clk scan_in[5] u_tile_2_2/scan_in} {clk u_tile_2_3/scan_out scan_out[5]} \
+  {clk scan_in[6] u_tile_3_0/scan_in} {clk u_tile_3_1/scan_out scan_out[6]} \
+  {clk scan_in[7] u_tile_3_2/scan_in} {clk u_tile_3_3/scan_out scan_out[7]} \
   {pclk scan_in[8] scan_out[8]}' 'SCAN_SYNC_FIRST=*_sync.meta*'
 
 # picture of the placed top, 800 pixels wide
@@ -46,7 +52,8 @@ TOP_ENV = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' 'RE
 TOP_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) \
   $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_SDC)
 
-TOP_TARGETS := top-place top-timing top-image
+TOP_TARGETS := top-place top-timing top-image top-clock-tree top-global-route top-route top-finish top-gds \
+  top-routed-image
 TOP_CI_TARGETS := top-synth
 
 .PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-timing top-image
@@ -76,8 +83,9 @@ top-scan: top-grid
 
 top-global-place: top-scan
 	$(call layout_stage,3_1_global_place,flow/top/global_place.tcl,$(TOP_BUILD),\
-	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/2_4_scan.odb',\
-	  $(TOP_INPUTS) $(TOP_BUILD)/2_4_scan.odb,\
+	  $(TOP_ENV) $(TOP_PLACEMENT) 'GLOBAL_PLACE_HOOK=tools/hooks/global_place.tcl' \
+	  'INPUT_DB=$(TOP_BUILD)/2_4_scan.odb',\
+	  $(TOP_INPUTS) tools/hooks/global_place.tcl $(TOP_BUILD)/2_4_scan.odb,\
 	  $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/3_1_global_place.def $(TOP_BUILD)/3_1_global_place.v)
 
 top-stitch: top-global-place
@@ -106,3 +114,78 @@ top-image: top-place
 	    'IMAGE_DEF=$(TOP_BUILD)/3_place.def' 'IMAGE_FILE=$(TOP_BUILD)/placed_full.png' \
 	    openroad -no_splash -exit flow/top/image.tcl && \
 	    convert $(TOP_BUILD)/placed_full.png -resize $(TOP_IMAGE_WIDTH)x $(TOP_BUILD)/placed.png"
+
+# clock tree, routing and the final database, timed at SS and FF
+# Signals route on M2 to M7, because M1 belongs to the cells and M8 and M9 to the power mesh. Over the tiles
+# only M7 is free.
+TOP_LAYERS := 'MIN_ROUTING_LAYER=M2' 'MIN_CLK_ROUTING_LAYER=M4' 'MAX_ROUTING_LAYER=M7'
+
+# HOLD_MARGIN keeps 10 ps over the hold uncertainty, as in the tile.
+TOP_HOLD := 'HOLD_MARGIN=10'
+TOP_CLOCK_TREE := 'CTS_BUFFERS=BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+  'CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L' 'CTS_MAX_SKEW=30' 'CTS_CLUSTER_SIZE=32' 'CTS_MAX_SLEW=50' $(TOP_HOLD) \
+  'CLOCK_TREE_HOOK=tools/hooks/clock_tree.tcl'
+
+TOP_TILE_FAST_LIB ?= $(TILE_VIEWS)/moe_tile_FF.lib
+TOP_CORNER_LIBS := 'LIB_FILES=' 'SLOW_LIB_FILES=$(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)' \
+  'FAST_LIB_FILES=$(LIBS_FF) $(TOP_SRAM_LIBS) $(TOP_TILE_FAST_LIB)'
+# The floor is wider than the tile's, because the top's setup on the global routes moved between -64 and
+# +3 ps from one placement of a netlist to the next (scan inputs to the far tiles, result and weight skid
+# registers), and routed timing is the figure that counts. A far worse route, as from a broken constraint,
+# still stops before detailed routing.
+TOP_ROUTE := $(TOP_HOLD) 'ROUTE_SLACK_FLOOR=-100' $(TOP_CORNER_LIBS)
+TOP_FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+TOP_FINISH := 'FILL_CELLS=$(TOP_FILL_CELLS)' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' $(TOP_CORNER_LIBS)
+TOP_ROUTE_ENV = $(TOP_ENV) $(TOP_LAYERS)
+TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
+
+
+.PHONY: top-clock-tree top-global-route top-route top-finish top-gds top-routed-image
+
+top-clock-tree: top-place
+	$(call layout_stage,4_1_cts,flow/top/cts.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_CLOCK_TREE) 'INPUT_DB=$(TOP_BUILD)/3_place.odb',\
+	  $(TOP_INPUTS) flow/top/clock_report.tcl tools/hooks/clock_tree.tcl $(TOP_BUILD)/3_place.odb,\
+	  $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/4_1_cts.def $(TOP_BUILD)/4_1_timing.rpt)
+
+top-global-route: top-clock-tree
+	$(call layout_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/4_1_cts.odb',\
+	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/4_1_cts.odb,\
+	  $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_1_timing.rpt)
+
+top-route: top-global-route
+	$(call layout_stage,5_2_route,flow/top/route.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
+	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_global_route.odb,\
+	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_2_route_drc.rpt \
+	  $(TOP_BUILD)/5_2_antenna.rpt)
+
+top-finish: top-route
+	$(call layout_stage,6_finish,flow/top/finish.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_FINISH) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb',\
+	  $(TOP_ROUTE_INPUTS) flow/top/clock_report.tcl $(TOP_BUILD)/5_2_route.odb,\
+	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	  $(TOP_BUILD)/6_timing.rpt)
+
+# GDS: kit cells, the tile's own GDS, and empty cells for the kit's SRAMs, which ship no layout
+TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds
+TOP_GDS_EMPTY := fakeram7_* fakeregfile_*
+
+top-gds: top-finish
+	$(STAMP) $(TOP_BUILD)/.stamp/6_gds --log $(TOP_BUILD)/logs/6_gds.log \
+	  --in flow/top/gds.py flow/common/gds.py $(TOP_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) \
+	    $(TOP_TILE_LEF) $(SC_GDS) $(TOP_TILE_GDS) $(KLAYOUT_TECH) \
+	  --out $(TOP_BUILD)/6_final.gds \
+	  -- $(PYTHON) flow/top/gds.py --def $(TOP_BUILD)/6_final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF) --gds $(SC_GDS) $(TOP_TILE_GDS) \
+	    --empty $(TOP_GDS_EMPTY) --out $(TOP_BUILD)/6_final.gds
+
+top-routed-image: top-finish
+	$(STAMP) $(TOP_BUILD)/.stamp/6_image --log $(TOP_BUILD)/logs/6_image.log \
+	  --in flow/top/image.tcl $(TOP_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF) \
+	  --out $(TOP_BUILD)/routed.png \
+	  -- bash -c "env $(PLATFORM_ENV) 'QT_QPA_PLATFORM=offscreen' 'EXTRA_LEFS=$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)' \
+	    'IMAGE_DEF=$(TOP_BUILD)/6_final.def' 'IMAGE_FILE=$(TOP_BUILD)/routed_full.png' \
+	    openroad -no_splash -exit flow/top/image.tcl && \
+	    convert $(TOP_BUILD)/routed_full.png -resize $(TOP_IMAGE_WIDTH)x $(TOP_BUILD)/routed.png"

@@ -1,0 +1,152 @@
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Every endpoint is checked on the constraints as first read. Once the input delays name a reference pin,
+# the router also lists the two unused address ports (paddr[1:0]) as unconstrained endpoints, which
+# OpenSTA does not.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+check_constrained $::env(RESULTS_DIR)/4_1_unconstrained.rpt
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+# nets of a clock's tree, from its port through buffers and inverters
+proc tree_nets {port} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $found
+}
+
+# SRAM clock pins
+# The tree builder puts the SRAMs on the tiles' tree, which runs early by the tiles' own insertion delay,
+# and the SRAMs would then be clocked well before the registers that they talk to. Their clock pins are
+# taken off the clock net for the build and then joined to the register tree next to each macro.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        lappend sram_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# The platform's clock wire estimate is that of a thin layer. The tree's upper levels run on M5.
+set_wire_rc -clock -layer M5
+
+# The tiles' clock pins are balanced with their own insertion delay from the tile's timing view.
+# The bounds on skew and leaf slew are options of the router's own, so its hook builds the tree where the
+# stage names one.
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+    source $::env(CLOCK_TREE_HOOK)
+} else {
+    clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+set_propagated_clock [all_clocks]
+
+# each SRAM gets a buffer of its own beside the leaf buffer nearest to it, fed from the same net
+# The two clock pins of a regfile add 50 fF, three times the load of a leaf's 32 registers, and leaves that
+# took them missed the 60 ps clock-pin slew at TT. A buffer of the leaf level keeps the SRAM at the arrival
+# of the registers around it.
+set leaves {}
+foreach net [tree_nets clk] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list [$driver getInst] {*}[$driver getAvgXY]]
+            break
+        }
+    }
+}
+set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set sram_nets [dict create]
+foreach entry $sram_pins {
+    lassign $entry iterm old
+    set sram [$iterm getInst]
+    if {![dict exists $sram_nets [$sram getName]]} {
+        lassign [$iterm getAvgXY] - x y
+        set nearest inf
+        foreach leaf $leaves {
+            lassign $leaf inst - leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $inst
+            }
+        }
+        set index [dict size $sram_nets]
+        set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$best getLocation]
+        $buffer setPlacementStatus PLACED
+        dict set sram_nets [$sram getName] $net
+        puts [format "cts: %s on clkbuf_sram_%d beside %s, %.1f um from it" [$sram getName] $index \
+            [$best getName] [ord::dbu_to_microns $nearest]]
+    }
+    $iterm connect [dict get $sram_nets [$sram getName]]
+}
+foreach entry $sram_pins {
+    set old [lindex $entry 1]
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+}
+global_connect
+
+# Port budgets count from the mean clock arrival at the registers, which the constraints find once the
+# tree stands, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The tree builder fails with a second corner loaded, so this stage repairs at SS alone and
+# the routing stage repairs hold at FF.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS} 1
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+write_def $::env(RESULTS_DIR)/4_1_cts.def
+
+# latency and skew at SS
+source [file dirname [info script]]/clock_report.tcl
+estimate_parasitics -placement
+set report $::env(RESULTS_DIR)/4_1_timing.rpt
+close [open $report w]
+report_clock_arrivals $report
+puts [exec cat $report]
+report_clock_latency -include_internal_latency -digits 1 >> $report
+report_clock_skew -include_internal_latency -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -format full_clock -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report

@@ -1,0 +1,81 @@
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+
+# setup at SS, hold at SS and FF
+# The wire values are read again once the libraries have set the units.
+define_corners SS FF
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner SS $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# hold at FF, which the clock tree stage does not time
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# Part of M2, M4 and M5 is held back for the pins of the cells and the SRAMs, because without it the
+# detailed route left over 10,000 shorts in the strip south of the activation SRAMs, where the stream
+# ports' buffers and skid registers stand. M3 keeps its whole capacity, which the global route needs under
+# the corners of the SRAMs, and M6 and M7 keep theirs for the port wires that cross the SRAM row. A fifth
+# on M4 and M5 left one full cell at an SRAM corner.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M4-M5 0.15
+
+# Overflow is judged here, before any detailed routing.
+set congestion $::env(RESULTS_DIR)/5_1_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflows [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    if {$overflows > 0} {
+        error "global route overflows in $overflows places, see $congestion"
+    }
+}
+
+# repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+# Slews keep a tenth of their limit in hand, because the extracted scan enable tree of the skew unit
+# came out 4.5% over the 320 ps limit at SS where the global routes had met it.
+repair_design -slew_margin 10
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS} 1
+
+write_db $::env(RESULTS_DIR)/5_1_global_route.odb
+
+# timing on the global routes
+estimate_parasitics -global_routing
+set report $::env(RESULTS_DIR)/5_1_timing.rpt
+set handle [open $report w]
+foreach corner {SS FF} {
+    puts $handle [format "%s setup %.1f tns %.1f hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+        [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $handle
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock -digits 1 >> $report
+report_checks -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0 \
+    -format end -digits 1 >> $report
+report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec head -2 $report]
+
+# Detailed routing starts only from a global route that is nearly met at both corners.
+foreach corner {SS FF} {
+    if {[worst_slack -max -corner $corner] < $::env(ROUTE_SLACK_FLOOR) ||
+        [worst_slack -min -corner $corner] < $::env(ROUTE_SLACK_FLOOR)} {
+        error "timing at global route is short of $::env(ROUTE_SLACK_FLOOR) ps at $corner, see $report"
+    }
+}

@@ -8,33 +8,34 @@ expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the po
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed top level](doc/images/moe_engine_placed.png)
+![Routed top level](doc/images/moe_engine_routed.png)
 
-The picture shows the placed top level: the 4 x 4 tiles in the north-east, the skew unit in the west column,
+The picture shows the routed top level (`make top-routed-image`): the 4 x 4 tiles in the north-east, the skew unit in the west column,
 the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south
 edge.
 
 **Status: not signed off.** The tile `moe_tile` gives SIGNOFF PASS on its routed layout. The top level
-`moe_engine` is synthesized and placed on its floorplan with scan chains and clock gates, and both
-testbenches pass; its clock tree, routing, GDS and sign-off run are the next work.
+`moe_engine` is routed with no router violation and meets setup at SS and hold at FF, also flat across the
+hierarchy, and both testbenches pass. The top's whole sign-off run is the open item; its state is in
+[runs/](runs) and [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top placed +72.6 ps at ideal clocks | tile `signoff_2` (de869c8), top `place_1` (a98ecfb) |
-| Hold at FF | slack >= 0 | tile +8.5 ps; top not yet timed at FF | tile `signoff_2` (de869c8) |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top routed +5.4 ps; flat across the hierarchy +4.4 ps | tile `signoff_2` (de869c8), top `route_3` and `flat_1` (a7b680d) |
+| Hold at FF | slack >= 0 | tile +8.5 ps; top routed +5.6 ps; flat +5.6 ps | tile `signoff_2` (de869c8), top `route_3`, `flat_1` (a7b680d) |
 | Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` (2c67e2e) |
 | Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 61.8% after placement | `synth_1`, `place_1` (83e2dbf) |
 | Top's own cells | planned 20,000, limit 30,000 | 42,994 after synthesis | `synth_2` (aa3edb3) |
-| Outline | 3:2, long side south | 424.98 x 283.23 um (120,370 um2) | top `place_1` (a98ecfb) |
+| Outline | 3:2, long side south | 424.98 x 283.23 um (120,367 um2) | top `route_3` (a7b680d) |
 | Channels between tiles | at most 10 um | 9.92 um (x), 9.86 um (y) | top `place_1` (a98ecfb) |
-| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew | tile `signoff_2` (de869c8) |
-| SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` on the routed tile and the top's synthesis (de869c8) |
-| RVT share after recovery | at least 35% of cells, tile and top | recovery not run; tile 63.7% RVT before it | tile `route_1` (de869c8) |
+| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.7 to 135.6 ps inside the top | tile `signoff_2` (de869c8), `flat_1` (a7b680d) |
+| SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` on both routed levels (a7b680d) |
+| RVT share after recovery | at least 35% of cells, tile and top | recovery not run; before it, tile 63.7% and top 81.6% RVT | `scripts/vt_mix.py` on both routed levels (a7b680d) |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top not measured yet | tile `signoff_2` (de869c8) |
-| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, 0 router and DRC violations; top not routed yet | tile `signoff_2` (de869c8) |
-| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 509 (pclk) flops; shift simulation passes | e1b7c19 |
+| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_2` (de869c8), top `route_3` (a7b680d) |
+| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 509 (pclk) flops; shift simulation passes | 9c4fa5e |
 | Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: not run yet | tile `signoff_2` (de869c8) |
 
 ## What is needed
