@@ -499,6 +499,19 @@ Total                                 722
 The 722 pins on the 455 um edge are 0.63 um apart on average. The activation group sits under the activation
 buffer.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 9c4fa5e. The placed tile at 60% utilization of its scan-swapped cells is
+85.698 x 44.280 um, smaller than the planned 91 x 46 um because the element needs fewer cells than planned.
+The width of the top is 40 um of skew column, a 10 um channel, four tiles and three channels:
+40 + 10 + 4 x 85.698 + 3 x 10 = 422.79 um, rounded up to whole sites and given a 1.08 um core margin on each
+side, 424.98 um. The height is the width divided by 1.5, rounded down to whole rows, 283.23 um. The die area
+is therefore 424.98 x 283.23 = 120,367 um2. The channels come out at 9.92 um between tile columns and 9.86 um
+between tile rows, so that the tiles' pins stay on the routing tracks. The south band under the array is
+72.84 um. The pin order of the south edge is given in *Integration of moe_engine*, section Outline and pins.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Routing layers and power
 ------------------------
 

@@ -19,6 +19,11 @@ edge.
 hierarchy, and both testbenches pass. The top's whole sign-off run is the open item; its state is in
 [runs/](runs) and [signoff/pending](signoff/pending).
 
+**RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
+that the tile at 60% utilization gives, and the south-edge pin order of
+[doc/integration.rst](doc/integration.rst). Later RTL changes need a reason from a report, a review or a
+failing test.
+
 ## Targets and results
 
 | Target | Specification | Result | Run |
