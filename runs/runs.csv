@@ -15,3 +15,4 @@ moe_engine,route_1,detailed route,-4.7,-4.7,10.1,0,2402,,first top route on an e
 moe_engine,route_2,global route,3.0,0,10.2,0,,80711,regfile pairs centred between M5 tracks; adjustment 0.2 on M2 and 0.15 on M4 and M5; hold is FF
 moe_engine,route_3,detailed route,5.4,0,5.6,0,0,80711,653 markers after the first call and none after the second; extracted SS setup and FF hold; SS hold 29.2 ps
 moe_engine,flat_1,flat timing,4.4,0,5.6,,,,routed top with the routed tiles by netlist and SPEF; SS setup 4.4 and hold 29.2, FF hold 5.6; worst sum hop 80.1 ps at SS and 9.4 ps hold at FF
+moe_engine,signoff_1,signoff,7.7,0,5.2,0,0,10987,route_3 in both modes; SIGNOFF FAIL on equiv and rtl (tile scan_in) ir (11.4%) clocks (slew at TT) electrical (scan enable slew) structure and crossings (config) and record; drc lvs routing levels pass

@@ -60,4 +60,5 @@ Not checked here
 The tree builder fails with a second corner loaded, so this stage times SS alone. The router reports the
 two unused address inputs (``paddr[1:0]``) as unconstrained endpoints once the input delays name a reference
 pin, and OpenSTA does not, so the stage checks the constraints before the tree. The largest register slew
-of 84.8 ps at SS is above the 50 ps aim and is judged by sign-off at TT.
+of 84.8 ps at SS is above the 50 ps aim. Sign-off found 83.6 ps at TT, on the leaves that also drive
+the regfiles (see *Top sign-off*).

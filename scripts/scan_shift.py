@@ -117,12 +117,13 @@ def main():
     # takes in that tile and the one the RTL wires beside it.
     ports_of = {}
     for _, clock, source, sink, length in chains:
-        number = re.search(r"scan_(?:in|out)\[(\d+)\]", source + " " + sink)
+        number = re.search(r"(?:^|\s)scan_(?:in|out)(?:\[(\d+)\])?(?:\s|$)", source + " " + sink)
         if number is None:
             sys.exit(f"segment {source} to {sink} reaches no scan port")
-        entry = ports_of.setdefault(int(number.group(1)), {"clock": clock, "flops": 0, "tiles": False, "ends": []})
+        port = int(number.group(1) or 0)
+        entry = ports_of.setdefault(port, {"clock": clock, "flops": 0, "tiles": False, "ends": []})
         if entry["clock"] != clock:
-            sys.exit(f"chain {number.group(1)} mixes the clocks {entry['clock']} and {clock}")
+            sys.exit(f"chain {port} mixes the clocks {entry['clock']} and {clock}")
         entry["flops"] += length
         entry["tiles"] |= "/" in source + sink
         entry["ends"].append(f"{source} to {sink}")

@@ -65,56 +65,39 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 set_propagated_clock [all_clocks]
 
-# each SRAM gets a buffer of its own beside the leaf buffer nearest to it, fed from the same net
-# The two clock pins of a regfile add 50 fF, three times the load of a leaf's 32 registers, and leaves that
-# took them missed the 60 ps clock-pin slew at TT. A buffer of the leaf level keeps the SRAM at the arrival
-# of the registers around it.
+# each SRAM clock pin joins the leaf net whose driver is nearest
 set leaves {}
 foreach net [tree_nets clk] {
     set driver [net_driver $net]
     if {$driver eq ""} continue
     foreach iterm [$net getITerms] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list [$driver getInst] {*}[$driver getAvgXY]]
+            lappend leaves [list $net {*}[$driver getAvgXY]]
             break
         }
     }
 }
-set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set sram_nets [dict create]
 foreach entry $sram_pins {
     lassign $entry iterm old
-    set sram [$iterm getInst]
-    if {![dict exists $sram_nets [$sram getName]]} {
-        lassign [$iterm getAvgXY] - x y
-        set nearest inf
-        foreach leaf $leaves {
-            lassign $leaf inst - leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best $inst
-            }
+    lassign [$iterm getAvgXY] - x y
+    set best ""
+    set nearest inf
+    foreach leaf $leaves {
+        lassign $leaf net - leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $net
         }
-        set index [dict size $sram_nets]
-        set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        set net [odb::dbNet_create $block clknet_sram_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$best getLocation]
-        $buffer setPlacementStatus PLACED
-        dict set sram_nets [$sram getName] $net
-        puts [format "cts: %s on clkbuf_sram_%d beside %s, %.1f um from it" [$sram getName] $index \
-            [$best getName] [ord::dbu_to_microns $nearest]]
     }
-    $iterm connect [dict get $sram_nets [$sram getName]]
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $nearest]]
 }
 foreach entry $sram_pins {
     set old [lindex $entry 1]
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
 }
-global_connect
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the
 # tree stands, so they are read again.

@@ -42,9 +42,7 @@ if {[file exists $congestion]} {
 # repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-# Slews keep a tenth of their limit in hand, because the extracted scan enable tree of the skew unit
-# came out 4.5% over the 320 ps limit at SS where the global routes had met it.
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
