@@ -77,7 +77,7 @@ fix and its present state.
      - A tile's clock enable is a valid slot or weight beat in the tile or at its inputs, held two cycles
        after the last one, and forced on during reset.
      - Bench run ``idle`` and the tile bench, both with the clock-gate cells in the RTL.
-     - Passes in the RTL runs and in the tile's gate-level runs of its sign-off (``signoff_2``). The top's gate-level runs wait for its sign-off run.
+     - Passes in the RTL runs and in the gate-level runs of both levels' sign-off (tile ``signoff_2``, top ``signoff_1``)
    * - DR-8
      - A regfile holds columns 2 *k* and 2 *k* + 1, which leave the array a cycle apart, so it would need two
        reads and two writes in one cycle.
@@ -98,7 +98,7 @@ fix and its present state.
      - Tile port budgets count from the mean clock arrival at the tile's registers. The tile's insertion delay
        is budgeted at 180 ps at SS, and the top's tree balances the tiles' registers with its own.
      - Flat timing across the hierarchy at SS and FF on the first routed top.
-     - The tile's insertion is 151.2 ps at SS (``signoff_2``). Flat timing waits for the routed top.
+     - Flat timing of the routed top (``flat_1``): the worst sum hop has 80.1 ps of setup slack at SS and 9.4 ps of hold at FF, and the tiles' insertion inside the top is 126.7 to 135.6 ps
    * - DR-11
      - The south band is 79.3 um tall, and an activation SRAM above a regfile needs 80.4 um. Rotating either
        macro puts its M4 pins on an edge parallel to M4.

@@ -15,9 +15,11 @@ the activation SRAMs in the south-west, the accumulator regfiles under the array
 edge.
 
 **Status: not signed off.** The tile `moe_tile` gives SIGNOFF PASS on its routed layout. The top level
-`moe_engine` is routed with no router violation and meets setup at SS and hold at FF, also flat across the
-hierarchy, and both testbenches pass. The top's whole sign-off run is the open item; its state is in
-[runs/](runs) and [signoff/pending](signoff/pending).
+`moe_engine` is routed with no router violation and meets setup and hold in both modes at every corner,
+also flat across the hierarchy, and both testbenches pass. Its first whole sign-off run failed on the static
+IR drop (10.3% and 11.4% against 2%), clock-pin slew at eight leaves, six pins of the scan-enable tree, and
+the equivalence checks at the eight tile scan inputs that the stitch feeds from top flops. Each miss stands
+in [signoff/pending](signoff/pending) with its figure and cause, and [runs/](runs) has the records.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
@@ -28,8 +30,8 @@ failing test.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top routed +5.4 ps; flat across the hierarchy +4.4 ps | tile `signoff_2` (de869c8), top `route_3` and `flat_1` (a7b680d) |
-| Hold at FF | slack >= 0 | tile +8.5 ps; top routed +5.6 ps; flat +5.6 ps | tile `signoff_2` (de869c8), top `route_3`, `flat_1` (a7b680d) |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +7.7 ps (func), +395.3 ps (shift); flat across the hierarchy +4.4 ps | tile `signoff_2` (de869c8), top `signoff_1` (597d0e1), `flat_1` (a7b680d) |
+| Hold at FF | slack >= 0 | tile +8.5 ps; top +5.2 ps; flat +5.6 ps | tile `signoff_2` (de869c8), top `signoff_1` (597d0e1), `flat_1` (a7b680d) |
 | Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` (2c67e2e) |
 | Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 61.8% after placement | `synth_1`, `place_1` (83e2dbf) |
 | Top's own cells | planned 20,000, limit 30,000 | 42,994 after synthesis | `synth_2` (aa3edb3) |
@@ -38,10 +40,10 @@ failing test.
 | Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.7 to 135.6 ps inside the top | tile `signoff_2` (de869c8), `flat_1` (a7b680d) |
 | SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` on both routed levels (a7b680d) |
 | RVT share after recovery | at least 35% of cells, tile and top | recovery not run; before it, tile 63.7% and top 81.6% RVT | `scripts/vt_mix.py` on both routed levels (a7b680d) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top not measured yet | tile `signoff_2` (de869c8) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 10.3% (VDD) and 11.4% (VSS), **missed** | tile `signoff_2` (de869c8), top `signoff_1` (597d0e1) |
 | Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_2` (de869c8), top `route_3` (a7b680d) |
 | Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 509 (pclk) flops; shift simulation passes | 9c4fa5e |
-| Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: not run yet | tile `signoff_2` (de869c8) |
+| Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: SIGNOFF FAIL, open items in [signoff/pending](signoff/pending) | tile `signoff_2` (de869c8), top `signoff_1` (597d0e1) |
 
 ## What is needed
 
