@@ -67,3 +67,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 4700
+
+# outline fixed at RTL freeze: 424.98 x 283.23 um, from the tile at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 120368
