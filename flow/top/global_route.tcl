@@ -1,15 +1,11 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
+source $::env(FLOW_COMMON)/corners.tcl
+
 # setup at SS, hold at SS and FF
-# The wire values are read again once the libraries have set the units.
-define_corners SS FF
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner SS $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
-source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_corners SS FF
+read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 # hold at FF, which the clock tree stage does not time
@@ -21,28 +17,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10
 detailed_placement
 
-# Part of M2, M4 and M5 is held back for the pins of the cells and the SRAMs, because without it the
-# detailed route left over 10,000 shorts in the strip south of the activation SRAMs, where the stream
-# ports' buffers and skid registers stand. M3 keeps its whole capacity, which the global route needs under
-# the corners of the SRAMs, and M6 and M7 keep theirs for the port wires that cross the SRAM row. A fifth
-# on M4 and M5 left one full cell at an SRAM corner.
-set_global_routing_layer_adjustment M2 0.2
-set_global_routing_layer_adjustment M4-M5 0.15
-
-# The west column above the SRAM row holds only rows of skew flops, and the climbing bytes run north through
-# it on M5, where the held-back share overflowed a track at its east edge. There M5 keeps its whole capacity.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set column_x1 [$core xMax]
-set column_y0 [$core yMin]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "moe_tile"} { set column_x1 [expr {min($column_x1, [[$inst getBBox] xMin])}] }
-    if {$master eq "fakeram7_64x256"} { set column_y0 [expr {max($column_y0, [[$inst getBBox] yMax])}] }
-}
-set_global_routing_region_adjustment [lmap value [list [$core xMin] $column_y0 $column_x1 [$core yMax]] {
-    ord::dbu_to_microns $value
-}] -layer M5 -adjustment 0.0
+source [file dirname [info script]]/route_layers.tcl
 
 # Overflow is judged here, before any detailed routing.
 set congestion $::env(RESULTS_DIR)/5_1_congestion.rpt
@@ -65,6 +40,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10
+
+# A hold buffer can sit at the far end of a long wire, as two did across an activation SRAM at 421 ps, so
+# slew is repaired again after the hold buffers.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -99,7 +99,7 @@ top-stitch: top-global-place
 top-place: top-stitch
 	$(call layout_stage,3_2_detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),\
 	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/3_1_stitch.odb',\
-	  $(TOP_INPUTS) $(TOP_BUILD)/3_1_stitch.odb,\
+	  $(TOP_INPUTS) flow/top/scan_enable.tcl $(TOP_BUILD)/3_1_stitch.odb,\
 	  $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v)
 
 top-timing: top-place
@@ -142,7 +142,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) $(TOP_LAYERS)
 TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
 
 
-.PHONY: top-clock-tree top-global-route top-route top-finish top-gds top-routed-image
+.PHONY: top-clock-tree top-global-route top-global-route-hold top-route top-finish top-gds top-routed-image
 
 top-clock-tree: top-place
 	$(call layout_stage,4_1_cts,flow/top/cts.tcl,$(TOP_BUILD),\
@@ -153,13 +153,20 @@ top-clock-tree: top-place
 top-global-route: top-clock-tree
 	$(call layout_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/4_1_cts.odb',\
-	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/4_1_cts.odb,\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl $(TOP_BUILD)/4_1_cts.odb,\
 	  $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_1_timing.rpt)
 
-top-route: top-global-route
+# hold at FF in a session of its own, as sign-off times it
+top-global-route-hold: top-global-route
+	$(call layout_stage,5_1_hold,flow/top/global_route_hold.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl $(TOP_BUILD)/5_1_global_route.odb,\
+	  $(TOP_BUILD)/5_1_hold.odb $(TOP_BUILD)/5_1_hold.rpt)
+
+top-route: top-global-route-hold
 	$(call layout_stage,5_2_route,flow/top/route.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
-	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_global_route.odb,\
+	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_hold.odb',\
+	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_hold.odb,\
 	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_2_route_drc.rpt \
 	  $(TOP_BUILD)/5_2_antenna.rpt)
 
