@@ -3,8 +3,6 @@ source $::env(FLOW_COMMON)/checks.tcl
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-source [file dirname [info script]]/scan_enable.tcl
-
 # repair on placed wires
 estimate_parasitics -placement
 repair_design

@@ -99,7 +99,7 @@ top-stitch: top-global-place
 top-place: top-stitch
 	$(call layout_stage,3_2_detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),\
 	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/3_1_stitch.odb',\
-	  $(TOP_INPUTS) flow/top/scan_enable.tcl $(TOP_BUILD)/3_1_stitch.odb,\
+	  $(TOP_INPUTS) $(TOP_BUILD)/3_1_stitch.odb,\
 	  $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v)
 
 top-timing: top-place
