@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and its level's flow settings to the floorplan and scan targets of moe_tile or moe_engine."""
+"""Hold a placed DEF, or the top's floorplan, and its level's flow settings to the floorplan and scan targets of
+moe_tile or moe_engine."""
 
 import argparse
 import bisect
+import fnmatch
 import glob
 import os
 import re
@@ -21,6 +23,9 @@ TOP_SIGNAL_LAYER = "M7"
 TILE_GRID = 4
 CHANNEL_MAX = 10.0
 MACRO_ORIENTS = ("N", "FN")
+TILE_ORIENT = "N"
+SRAM_COUNTS = {"fakeram7_64x256": 4, "fakeram7_64x28": 4, "fakeregfile_128x64": 8}
+SUPPLY_LAYERS = ("M8", "M9")
 OPENDB_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 TILE_MASTER = "moe_tile"
 TILE_NAME = re.compile(r"^u_tile_(\d+)_(\d+)$")
@@ -144,6 +149,8 @@ class Def:
         self.regions = {}
         self.groups = {}
         self.nets = {}
+        self.special = {}
+        self.special_net = None
         self.sections = set()
 
 
@@ -177,6 +184,8 @@ def read_def(path, wanted):
                     design.sections.add(section)
                     section = None
                     body = []
+                elif section == "SPECIALNETS" and section in wanted:
+                    parse_special(design, words)
                 elif section in wanted:
                     body.append(line)
                 continue
@@ -214,10 +223,12 @@ def parse_section(design, section, body):
         name = unescape(words[1])
         if section == "COMPONENTS":
             place = None
+            status = None
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     place = (point(words, index + 1), words[index + 5])
-            design.components[name] = {"master": words[2], "place": place}
+                    status = word
+            design.components[name] = {"master": words[2], "place": place, "status": status}
         elif section == "PINS":
             design.pins[name] = parse_pin(words)
         elif section == "REGIONS":
@@ -246,6 +257,25 @@ def parse_section(design, section, body):
                 else:
                     index += 1
             design.nets[name] = connections
+
+
+def parse_special(design, words):
+    # The grid's special nets run to hundreds of thousands of lines, so each line is read on its own and only
+    # the layers of wires with a width are kept. Vias are written with a width of 0.
+    if words[0] == "-":
+        design.special_net = unescape(words[1])
+        design.special[design.special_net] = {"use": None, "layers": set()}
+    net = design.special.get(design.special_net)
+    if net is None:
+        return
+    for index, word in enumerate(words[:-1]):
+        if word == "USE":
+            net["use"] = words[index + 1]
+        elif word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 2 < len(words):
+            if re.fullmatch(r"\d+", words[index + 2]) and int(words[index + 2]) > 0:
+                net["layers"].add(words[index + 1])
+        elif word in ("RECT", "POLYGON"):
+            net["layers"].add(words[index + 1])
 
 
 def parse_pin(words):
@@ -526,16 +556,28 @@ def check_chain(report, design, flops, demanded):
 def check_top(args):
     report = Report("top")
     settings = read_settings(args.settings)
-    masters, _ = read_lefs(platform_lefs(args.platform_dir) + args.lef)
-    design = read_def(args.def_file, ("COMPONENTS", "PINS", "REGIONS", "GROUPS"))
+    groups = read_pin_groups(args.pins)
+    masters, sites = read_lefs(platform_lefs(args.platform_dir) + args.lef)
+    floorplan = args.stage == "floorplan"
+    sections = ["COMPONENTS", "PINS", "REGIONS"] + ([] if floorplan else ["GROUPS"])
+    if args.grid is None:
+        sections.append("SPECIALNETS")
+    design = read_def(args.def_file, sections)
+    grid = design if args.grid is None else read_def(args.grid, ("PINS", "SPECIALNETS"))
     units = design.units
     unknown = unknown_masters(design, masters)
     if unknown:
         raise InputError(f"{args.def_file}: masters without a LEF size: {sample(unknown)}")
 
-    check_placed(report, design)
     placed = {name: component for name, component in design.components.items() if component["place"]}
     boxes = {name: component_box(component, masters, units) for name, component in placed.items()}
+    if floorplan:
+        waiting = len(design.components) - len(placed)
+        report.item("placement", "NOT PLACED", f"floorplan stage, {waiting} of {len(design.components)} instances "
+                    "wait for placement")
+    else:
+        check_placed(report, design)
+    check_macro_placement(report, design, masters)
 
     # outline
     width = (design.die[2] - design.die[0]) / units
@@ -551,6 +593,7 @@ def check_top(args):
            if not pin["ports"] or any(pin_edge(box, design.die) != "south" for _, box in pin["ports"])]
     report.check("port sides", not off and pins,
                  f"{len(pins)} ports on the south edge" if not off else f"{len(off)} ports off the south edge: {sample(off)}")
+    check_pin_order(report, pins, groups, units, args.pins)
 
     # tile grid
     tiles = {}
@@ -566,33 +609,154 @@ def check_top(args):
     check_grid(report, tiles, units)
 
     # macros
-    srams = {name: component for name, component in placed.items()
-             if component["master"].startswith(("fakeram", "fakeregfile"))}
+    srams = {name: component for name, component in placed.items() if component["master"] in SRAM_COUNTS}
     turned = [f"{name} {component['place'][1]} ({OPENDB_ORIENT.get(component['place'][1], '?')})"
-              for name, component in srams.items()
-              if component["place"][1] not in MACRO_ORIENTS]
-    report.check("macro orientation", not turned and srams,
-                 f"{len(srams)} SRAMs in {' or '.join(MACRO_ORIENTS)}" if not turned
-                 else f"{len(turned)} SRAMs turned: {sample(turned)}")
+              for name, component in placed.items()
+              if (component["master"] == TILE_MASTER and component["place"][1] != TILE_ORIENT)
+              or (name in srams and component["place"][1] not in MACRO_ORIENTS)]
+    report.check("macro orientation", not turned and srams and tiles,
+                 f"{len(tiles)} tiles in {TILE_ORIENT}, {len(srams)} SRAMs in {' or '.join(MACRO_ORIENTS)}"
+                 if not turned else f"{len(turned)} macros turned: {sample(turned)}")
 
-    # keep-outs
-    cells = [name for name in placed if masters[placed[name]["master"]]["class"] == "CORE"]
+    # keep-outs of rows and placed cells
+    rows = row_boxes(design, sites, args.def_file)
+    blockers = {name: boxes[name] for name in placed if masters[placed[name]["master"]]["class"] == "CORE"}
+    blockers.update({f"row {name}": box for name, box in rows.items()})
     halo = settings.get("MACRO_ROWS_HALO")
     if halo is None:
         report.item("sram halos", "FAIL", f"no MACRO_ROWS_HALO in {args.settings}")
     else:
         margin = round(float(halo) * units)
-        check_keepout(report, "sram halos", {name: bloat(boxes[name], margin) for name in srams}, cells, boxes,
+        check_keepout(report, "sram halos", {name: bloat(boxes[name], margin) for name in srams}, blockers,
                       f"{halo} um halo")
     tile_boxes = {name: boxes[name] for name, component in placed.items() if component["master"] == TILE_MASTER}
-    check_keepout(report, "tile keep-out", tile_boxes, cells, boxes, "tile outline")
+    check_keepout(report, "tile keep-out", tile_boxes, blockers, "tile outline")
 
     # routing layers
     check_pin_layers(report, design, TOP_SIGNAL_LAYER)
     check_routing_setting(report, args.settings, settings, TOP_SIGNAL_LAYER)
+    check_supply_layers(report, grid, args.grid or args.def_file)
 
-    check_skew(report, design, placed, boxes, tiles, units)
+    check_skew(report, design, placed, boxes, tiles, units, floorplan)
     return report
+
+
+def check_macro_placement(report, design, masters):
+    faults = []
+    counts = {master: 0 for master in SRAM_COUNTS}
+    for name, component in design.components.items():
+        if masters[component["master"]]["class"] != "BLOCK":
+            continue
+        if component["master"] in counts:
+            counts[component["master"]] += 1
+        if component["status"] != "FIXED":
+            faults.append(f"{name} {component['status'].lower() if component['status'] else 'unplaced'}")
+    wrong = [f"{count} {master}, {SRAM_COUNTS[master]} expected" for master, count in counts.items()
+             if count != SRAM_COUNTS[master]]
+    detail = []
+    if faults:
+        detail.append(f"{len(faults)} macros not fixed: {sample(faults)}")
+    if wrong:
+        detail.append("; ".join(wrong))
+    report.check("macro placement", not faults and not wrong,
+                 f"{sum(counts.values())} SRAMs and every macro fixed" if not detail else "; ".join(detail))
+
+
+def read_pin_groups(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"cannot read pin order {path}: {error.strerror}")
+    groups = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 3:
+            raise InputError(f"{path} line {number}: a group needs a name, an anchor and its ports")
+        groups.append((words[0], words[2:]))
+    if not groups:
+        raise InputError(f"{path}: no pin groups")
+    return groups
+
+
+def natural_key(name):
+    return [int(text) if text.isdigit() else text for text in re.split(r"(\d+)", name)]
+
+
+def check_pin_order(report, pins, groups, units, source):
+    # Within a group, ports come in the order of their patterns and buses from bit 0, as the floorplan
+    # places them.
+    expected = []
+    empty = []
+    for group, patterns in groups:
+        members = []
+        for pattern in patterns:
+            matched = sorted((name for name in pins if fnmatch.fnmatchcase(name.split("[")[0], pattern)),
+                             key=natural_key)
+            members += [name for name in matched if name not in members and name not in expected]
+        if not members:
+            empty.append(group)
+        expected += members
+
+    faults = []
+    stray = set(pins) - set(expected)
+    if stray:
+        faults.append(f"{len(stray)} ports in no group of {source}: {sample(stray)}")
+    if empty:
+        faults.append(f"groups without ports: {', '.join(empty)}")
+    order = [name for name in expected if pins[name]["ports"]]
+    crossed = []
+    for west, east in zip(order, order[1:]):
+        west_box = pins[west]["ports"][0][1]
+        east_box = pins[east]["ports"][0][1]
+        if east_box[0] <= west_box[2]:
+            crossed.append(f"{east} at {centre(east_box)[0] / units:.3f} um not clear east of {west} "
+                           f"at {centre(west_box)[0] / units:.3f} um")
+    if crossed:
+        faults.append(f"{len(crossed)} out of order: " + "; ".join(crossed[:3]) + (" and more" if len(crossed) > 3 else ""))
+    report.check("pin order", not faults and order,
+                 f"{len(order)} ports west to east in the {len(groups)} groups of {source}" if not faults
+                 else "; ".join(faults))
+
+
+def row_boxes(design, sites, source):
+    boxes = {}
+    for words in design.rows:
+        site = sites.get(words[2])
+        if site is None:
+            raise InputError(f"{source}: row site {words[2]} not in the LEF files")
+        x, y = int(words[3]), int(words[4])
+        columns = int(words[words.index("DO") + 1])
+        lines = int(words[words.index("BY") + 1])
+        step = words.index("STEP") if "STEP" in words else None
+        step_x = int(words[step + 1]) if step else 0
+        step_y = int(words[step + 2]) if step else 0
+        width = round(site[0] * design.units)
+        height = round(site[1] * design.units)
+        boxes[words[1]] = (x, y, x + max(step_x * (columns - 1), 0) + width, y + max(step_y * (lines - 1), 0) + height)
+    return boxes
+
+
+def check_supply_layers(report, grid, source):
+    supplies = {name: net for name, net in grid.special.items() if net["use"] in ("POWER", "GROUND")}
+    faults = []
+    if not supplies:
+        faults.append(f"no power or ground net in {source}")
+    for name, net in sorted(supplies.items()):
+        missing = [layer for layer in SUPPLY_LAYERS if layer not in net["layers"]]
+        if missing:
+            faults.append(f"{name} has no straps on {' or '.join(missing)}")
+    power_pins = {name: pin for name, pin in grid.pins.items() if pin["use"] in ("POWER", "GROUND")}
+    if not power_pins:
+        faults.append(f"no power pins in {source}")
+    for name, pin in sorted(power_pins.items()):
+        layers = {layer for layer, _ in pin["ports"]}
+        if layers != {SUPPLY_LAYERS[-1]}:
+            faults.append(f"pin {name} on {' and '.join(sorted(layers)) or 'no layer'}")
+    report.check("supply layers", not faults,
+                 f"{' and '.join(sorted(supplies))} strapped on {' and '.join(SUPPLY_LAYERS)}, "
+                 f"pins on {SUPPLY_LAYERS[-1]}" if not faults else "; ".join(faults))
 
 
 def check_grid(report, tiles, units):
@@ -625,26 +789,26 @@ def check_grid(report, tiles, units):
                  f"at most {CHANNEL_MAX:.0f} um" if not faults else f"{len(faults)} faults: {sample(faults)}")
 
 
-def check_keepout(report, item, areas, cells, boxes, what):
-    # Sort by x so that each area scans only the cells that can reach it.
-    order = sorted(cells, key=lambda name: boxes[name][0])
-    starts = [boxes[name][0] for name in order]
-    widest = max((boxes[name][2] - boxes[name][0] for name in order), default=0)
+def check_keepout(report, item, areas, blockers, what):
+    # Sort by x so that each area scans only the cells and rows that can reach it.
+    order = sorted(blockers, key=lambda name: blockers[name][0])
+    starts = [blockers[name][0] for name in order]
+    widest = max((blockers[name][2] - blockers[name][0] for name in order), default=0)
     intruders = []
     for area_name, area in areas.items():
         low = bisect.bisect_left(starts, area[0] - widest)
         for name in order[low:]:
-            box = boxes[name]
+            box = blockers[name]
             if box[0] >= area[2]:
                 break
             if overlap(box, area):
                 intruders.append(f"{name} in {area_name}")
     report.check(item, not intruders and areas,
-                 f"{len(areas)} areas ({what}) free of standard cells" if not intruders
-                 else f"{len(intruders)} cells inside: {sample(intruders)}")
+                 f"{len(areas)} areas ({what}) free of rows and standard cells" if not intruders
+                 else f"{len(intruders)} intrusions: {sample(intruders)}")
 
 
-def check_skew(report, design, placed, boxes, tiles, units):
+def check_skew(report, design, placed, boxes, tiles, units, floorplan):
     regions = {name: boxes_ for name, boxes_ in design.regions.items() if SKEW_REGION.match(name)}
     if not regions or len(tiles) != TILE_GRID * TILE_GRID:
         report.item("skew regions", "FAIL", "no skew_row_* regions in the DEF" if not regions else "tiles missing")
@@ -652,6 +816,14 @@ def check_skew(report, design, placed, boxes, tiles, units):
     array_west = min(box[0] for box in tiles.values())
     faults = [f"region {name} reaches into the array" for name, shapes in regions.items()
               if any(shape[2] > array_west for shape in shapes)]
+    wanted = {f"skew_row_{row}" for row in range(TILE_GRID)}
+    if set(regions) != wanted:
+        faults.append(f"regions {', '.join(sorted(regions))}, one per tile row expected")
+    if floorplan:
+        report.check("skew regions", not faults,
+                     f"{len(regions)} regions west of x {array_west / units:.3f} um, cells not yet placed"
+                     if not faults else "; ".join(faults))
+        return
     grouped = set()
     for group, (region, members) in design.groups.items():
         if region not in regions:
@@ -681,6 +853,11 @@ def main():
             "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
         if level == "tile":
             sub.add_argument("--stitched", action="store_true", help="demand one stitched scan chain")
+        else:
+            sub.add_argument("--pins", required=True, help="pin order of the south edge")
+            sub.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
+                             help="floorplan: standard cells and skew unit cells are not placed yet")
+            sub.add_argument("--grid", help="DEF with the power grid, when --def has none")
     args = parser.parse_args()
 
     try:

@@ -25,8 +25,13 @@ def check_tile(definition, *extra, settings=FLOORPLAN / "tile.mk"):
     return run(CHECK, "tile", "--def", definition, "--settings", settings, *extra)
 
 
-def check_top(definition, settings=FLOORPLAN / "top.mk"):
-    return run(CHECK, "top", "--def", definition, "--settings", settings, "--lef", FLOORPLAN / "moe_tile.lef")
+def check_top(definition, *extra, settings=FLOORPLAN / "top.mk"):
+    return run(CHECK, "top", "--def", definition, "--settings", settings, "--pins", FLOORPLAN / "pins.txt",
+               "--lef", FLOORPLAN / "moe_tile.lef", *extra)
+
+
+def check_top_floorplan(definition, grid=FLOORPLAN / "top_grid.def", settings=FLOORPLAN / "top.mk"):
+    return check_top(definition, "--stage", "floorplan", "--grid", grid, settings=settings)
 
 
 # threshold-voltage mix
@@ -110,8 +115,15 @@ def test_unreadable_inputs_fail(tmp_path):
     code, output = check_tile(FLOORPLAN / "tile_good.def", settings=tmp_path / "absent.mk")
     assert code == 1 and "cannot read settings" in output
 
-    code, output = run(CHECK, "top", "--def", FLOORPLAN / "top_good.def", "--settings", FLOORPLAN / "top.mk")
+    code, output = run(CHECK, "top", "--def", FLOORPLAN / "top_good.def", "--settings", FLOORPLAN / "top.mk",
+                       "--pins", FLOORPLAN / "pins.txt")
     assert code == 1 and "masters without a LEF size: moe_tile" in output
+
+    code, output = check_top_floorplan(FLOORPLAN / "top_floorplan.def", grid=tmp_path / "absent.def")
+    assert code == 1 and "top input: FAIL cannot read DEF" in output
+
+    code, output = check_top(FLOORPLAN / "top_floorplan.def")
+    assert code == 1 and "no GROUPS, SPECIALNETS section" in output
 
 
 def placed_tile():
@@ -136,7 +148,7 @@ def test_top_good_case_passes():
 
 
 @pytest.mark.parametrize("case, item", [
-    ("top_sram_r90.def", "macro orientation"),
+    ("top_sram_r180.def", "macro orientation"),
     ("top_channel.def", "tile grid"),
     ("top_port_side.def", "port sides"),
     ("top_outline.def", "outline"),
@@ -148,6 +160,57 @@ def test_top_bad_case_fails_on_its_item(case, item):
     code, output = check_top(FLOORPLAN / case)
     assert code == 1, output
     assert failed_items(output, "top") == {item}, output
+
+
+def test_top_floorplan_case_passes_before_placement():
+    code, output = check_top_floorplan(FLOORPLAN / "top_floorplan.def")
+    assert code == 0, output
+    assert "top placement: NOT PLACED floorplan stage, 3 of 38 instances" in output
+    assert "top pin order: PASS 17 ports" in output
+
+    code, output = check_top(FLOORPLAN / "top_floorplan.def", "--grid", FLOORPLAN / "top_grid.def")
+    assert code == 1, output
+
+
+@pytest.mark.parametrize("case, item", [
+    ("top_floorplan_pin_order.def", "pin order"),
+    ("top_floorplan_halo.def", "sram halos"),
+    ("top_floorplan_row_tile.def", "tile keep-out"),
+    ("top_floorplan_channel.def", "tile grid"),
+    ("top_floorplan_tile_flip.def", "macro orientation"),
+    ("top_floorplan_unplaced_sram.def", "macro placement"),
+    ("top_floorplan_skew_region.def", "skew regions"),
+])
+def test_top_floorplan_bad_case_fails_on_its_item(case, item):
+    code, output = check_top_floorplan(FLOORPLAN / case)
+    assert code == 1, output
+    assert failed_items(output, "top") == {item}, output
+
+
+def test_top_grid_without_m9_fails():
+    code, output = check_top_floorplan(FLOORPLAN / "top_floorplan.def", grid=FLOORPLAN / "top_grid_no_m9.def")
+    assert code == 1, output
+    assert failed_items(output, "top") == {"supply layers"}, output
+    assert "VSS has no straps on M9" in output
+
+
+def test_top_routing_layer_setting_above_m7_fails(tmp_path):
+    settings = tmp_path / "top.mk"
+    settings.write_text((FLOORPLAN / "top.mk").read_text().replace("MAX_ROUTING_LAYER=M7", "MAX_ROUTING_LAYER=M8"))
+    code, output = check_top_floorplan(FLOORPLAN / "top_floorplan.def", settings=settings)
+    assert code == 1, output
+    assert failed_items(output, "top") == {"routing layer setting"}, output
+
+
+def test_top_port_outside_the_pin_order_fails(tmp_path):
+    order = tmp_path / "pins.txt"
+    order.write_text((FLOORPLAN / "pins.txt").read_text().replace(" scan_en scan_in scan_out", " scan_en scan_in"))
+    code, output = run(CHECK, "top", "--def", FLOORPLAN / "top_floorplan.def", "--settings", FLOORPLAN / "top.mk",
+                       "--pins", order, "--lef", FLOORPLAN / "moe_tile.lef", "--stage", "floorplan",
+                       "--grid", FLOORPLAN / "top_grid.def")
+    assert code == 1, output
+    assert failed_items(output, "top") == {"pin order"}, output
+    assert "1 ports in no group" in output
 
 
 # IR-drop split between the levels

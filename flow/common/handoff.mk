@@ -50,7 +50,7 @@ signoff: handoff
 	$(MAKE) scan-shift xcheck flat-timing clock-report
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
-	  --lef $(TILE_VIEWS)/moe_tile.lef
+	  --pins flow/top/pins.txt --lef $(TILE_VIEWS)/moe_tile.lef
 	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def
 	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def
 	$(PYTHON) scripts/ir_split.py --tile build/signoff/moe_tile/report.json --top build/signoff/moe_engine/report.json
