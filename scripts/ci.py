@@ -17,6 +17,8 @@ STEPS = [
     ("tile early", "signoff run signoff/moe_tile.toml --early build/moe_tile/3_1_stitch.def --out build/ci/tile_early", "SIGNOFF "),
     ("engine synthesis", "make top-synth", None),
     ("engine early", "signoff run signoff/moe_engine.toml --early build/moe_engine/1_synth.v --out build/ci/engine_early", "SIGNOFF "),
+    ("engine floorplan and grid", "make top-grid", None),
+    ("engine floorplan targets", "python3 scripts/check_floorplan.py top --stage floorplan --def build/moe_engine/2_1_floorplan.def --grid build/moe_engine/2_2_pdn.def --settings flow/top/top.mk --pins flow/top/pins.txt --lef build/moe_tile/views/moe_tile.lef", None),
 ]
 
 ACCEPTED = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")
