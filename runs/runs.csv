@@ -29,3 +29,5 @@ moe_engine,route_10,detailed route,22.1,0,5.1,0,0,,clock buffers moved after eve
 moe_engine,route_11,detailed route,23.2,0,2.2,0,0,,3d43018 channels include the SRAM halo rows; 40 clock buffers moved; global route +8.2 ps; 0 router violations after 2 calls
 moe_engine,signoff_5,signoff,36.2,0,-5.3,0,0,10821,route_11 both modes with --record; SIGNOFF FAIL 27 passed; hold at FF -5.3 ps at 23 weight input registers and slew at 15 pins (hold-buffer wires and scan enable tree); IR 1.47% VDD 1.26% VSS; DRC LVS routing clocks pass
 moe_engine,flat_2,flat timing,17.3,0,2.2,,,,route_11 with the routed tiles by netlist and SPEF; worst sum hop 82.9 ps setup at SS and 18.2 ps hold at FF
+moe_engine,synth_3,synthesis,,,,,,51044.7,c89652a; 42978 cells with the 16 tiles and 16 SRAMs so 42946 of the top's own; 17582 registers: skew 9224 drain 2897 accum 1417 sched 1141 assign 927 dispatch 747 weight_in 519 config_sync 352 apb_regs 334 reset_tree 22 presetn_sync 2; cell counts only
+moe_engine,synth_4,synthesis,,,,,,51024.5,5eadfd7 before the one-setup-per-commit change; 42611 cells with the 16 tiles and 16 SRAMs so 42579 of the top's own; 17577 registers: config_sync 348 and apb_regs 333 and every other unit as in synth_3

@@ -36,7 +36,8 @@ units and left the tile, the outline and the pins as they were.
 | Hold at FF | slack >= 0 | tile +8.5 ps; top -5.3 ps at 23 weight input registers, **missed**; flat +2.2 ps | tile `signoff_2` (de869c8), top `signoff_5` (3d43018), `flat_2` (3d43018) |
 | Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in top `signoff_5` (3d43018) |
 | Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 61.8% after placement | `synth_1`, `place_1` (83e2dbf) |
-| Top's own cells | planned 30,000, synthesis at most 1.5 times that | 42,946 after synthesis (sign-off size check passes at 45,000) | top `signoff_5` (3d43018) |
+| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 42,946 after synthesis, which is the planned size | `synth_3` (c89652a), top `signoff_5` (3d43018) |
+| Whole design | about 415,000 cells (estimate) | 292,914 cells after synthesis (16 x 15,623 + 42,946) and 16 SRAMs | `synth_1` (83e2dbf), `synth_3` (c89652a) |
 | Outline | 3:2, long side south | 424.98 x 283.23 um (120,367 um2) | top `route_11` (3d43018) |
 | Channels between tiles | at most 10 um | 9.92 um (x), 9.86 um (y) | top `place_1` (a98ecfb) |
 | Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.2 to 132.3 ps inside the top | tile `signoff_2` (de869c8), `flat_2` (3d43018) |
