@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
 source $::env(FLOW_COMMON)/corners.tcl
+source [file dirname [info script]]/hold_buffers.tcl
 
 # setup at SS, hold at SS and FF
 read_corners SS FF
@@ -40,10 +41,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10
-
-# A hold buffer can sit at the far end of a long wire, as two did across an activation SRAM at 421 ps, so
-# slew is repaired again after the hold buffers.
-repair_design -slew_margin 10 -cap_margin 10
+place_hold_buffers_at_loads 20
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

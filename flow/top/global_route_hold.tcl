@@ -1,6 +1,7 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/corners.tcl
+source [file dirname [info script]]/hold_buffers.tcl
 
 # hold at FF alone
 # Port budgets count from the register nearest the mean clock arrival, which sign-off picks at each corner
@@ -16,6 +17,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 puts [format "hold at FF alone before repair: %.1f ps" [worst_slack -min]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+place_hold_buffers_at_loads 20
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

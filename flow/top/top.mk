@@ -153,14 +153,14 @@ top-clock-tree: top-place
 top-global-route: top-clock-tree
 	$(call layout_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/4_1_cts.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl $(TOP_BUILD)/4_1_cts.odb,\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/4_1_cts.odb,\
 	  $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_1_timing.rpt)
 
 # hold at FF in a session of its own, as sign-off times it
 top-global-route-hold: top-global-route
 	$(call layout_stage,5_1_hold,flow/top/global_route_hold.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl $(TOP_BUILD)/5_1_global_route.odb,\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_1_global_route.odb,\
 	  $(TOP_BUILD)/5_1_hold.odb $(TOP_BUILD)/5_1_hold.rpt)
 
 top-route: top-global-route-hold
