@@ -49,7 +49,7 @@ TOP_ENV = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' 'RE
 TOP_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) \
   $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_SDC)
 
-TOP_TARGETS := top-place top-timing top-image top-clock-tree top-global-route top-route top-finish top-gds \
+TOP_TARGETS := top-place top-timing top-image top-ir top-clock-tree top-global-route top-route top-finish top-gds \
   top-routed-image
 TOP_CI_TARGETS := top-synth
 
@@ -116,6 +116,55 @@ top-image: top-place
 	    'IMAGE_DEF=$(TOP_BUILD)/3_place.def' 'IMAGE_FILE=$(TOP_BUILD)/placed_full.png' \
 	    openroad -no_splash -exit flow/top/image.tcl && \
 	    convert $(TOP_BUILD)/placed_full.png -resize $(TOP_IMAGE_WIDTH)x $(TOP_BUILD)/placed.png"
+
+# static IR drop estimate of the grid on the placed top
+# Feed points, locked macro powers and the tile's power from its own run are sign-off's. The top's own cells
+# draw their power at TT with every input at 0.5 transitions a cycle, as random bytes at one beat a cycle give
+# (the workload's weight stream comes close), and every clock at its period, because the top gates no clock.
+# M8 and M9 have no resistance in the kit and take sign-off's 0.01. TOP_IR_STAGE=final reads the routed
+# database instead.
+TOP_IR_STAGE ?= placed
+ifeq ($(TOP_IR_STAGE),final)
+TOP_IR_DB := $(TOP_BUILD)/6_final.odb
+TOP_IR_AFTER := top-finish
+TOP_IR_NAME := 6_ir
+else
+TOP_IR_DB := $(TOP_BUILD)/3_place.odb
+TOP_IR_AFTER := top-place
+TOP_IR_NAME := 2_2_ir
+endif
+TOP_TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/moe_tile_TT.lib
+TOP_IR_FILES := signoff/moe_engine.bumps.toml signoff/moe_engine.limits.toml runs/signoff.csv
+TOP_IR := 'SUPPLY_VOLTAGE=0.70' 'SUPPLY_LAYER_RC=M8 0.01 M9 0.01' 'INPUT_ACTIVITY=0.5' \
+  'BUMPS=signoff/moe_engine.bumps.toml' 'LIMITS=signoff/moe_engine.limits.toml' 'BLOCK_FIGURES=runs/signoff.csv'
+
+.PHONY: top-ir
+
+top-ir: $(TOP_IR_AFTER)
+	$(call layout_stage,$(TOP_IR_NAME),flow/top/ir_estimate.tcl,$(TOP_BUILD),\
+	  $(TOP_ENV) $(TOP_IR) 'LIB_FILES=$(LIBS_TT) $(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)' \
+	  'INPUT_DB=$(TOP_IR_DB)' 'REPORT=$(TOP_BUILD)/reports/$(TOP_IR_NAME).rpt',\
+	  $(TOP_SCRIPTS) $(PLATFORM_FILES) $(LIBS_TT) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(TOP_TILE_TYPICAL_LIB) \
+	  $(TOP_TILE_LEF) $(TOP_SDC) $(TOP_IR_FILES) $(TOP_IR_DB),\
+	  $(TOP_BUILD)/reports/$(TOP_IR_NAME).rpt)
+
+# The estimate is shown to stop once on each missing input from tests/cases/ir, and once without the
+# resistance of M8 and M9.
+TOP_IR_CASES := $(TOP_BUILD)/cases
+TOP_IR_CASE_ENV = $(TOP_ENV) $(TOP_IR) 'LIB_FILES=$(LIBS_TT) $(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)' \
+  'INPUT_DB=$(TOP_IR_DB)' 'REPORT=$(TOP_IR_CASES)/ir.rpt'
+
+.PHONY: top-ir-cases
+
+top-ir-cases: $(TOP_IR_AFTER)
+	$(call layout_must_fail,ir_no_vdd_source,flow/top/ir_estimate.tcl,$(TOP_IR_CASES),\
+	  no feed point on VDD,$(TOP_IR_CASE_ENV) 'BUMPS=tests/cases/ir/no_vdd.bumps.toml')
+	$(call layout_must_fail,ir_no_macro_power,flow/top/ir_estimate.tcl,$(TOP_IR_CASES),\
+	  gives no macro power,$(TOP_IR_CASE_ENV) 'LIMITS=tests/cases/ir/no_macro_power.limits.toml')
+	$(call layout_must_fail,ir_no_tile_power,flow/top/ir_estimate.tcl,$(TOP_IR_CASES),\
+	  records no power_mw of moe_tile,$(TOP_IR_CASE_ENV) 'BLOCK_FIGURES=tests/cases/ir/no_tile_power.csv')
+	$(call layout_must_fail,ir_no_supply_resistance,flow/top/ir_estimate.tcl,$(TOP_IR_CASES),\
+	  PSM-0021,$(TOP_IR_CASE_ENV) 'SUPPLY_LAYER_RC=')
 
 # clock tree, routing and the final database, timed at SS and FF
 # Signals route on M2 to M7, because M1 belongs to the cells and M8 and M9 to the power mesh. Over the tiles
