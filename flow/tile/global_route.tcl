@@ -1,15 +1,10 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/corners.tcl
+source $::env(FLOW_COMMON)/timing_report.tcl
 
-# setup at SS, hold at SS and FF
-# The wire values are read again once the libraries have set the units.
-define_corners SS FF
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner SS $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
-source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_corners SS FF
+read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 # hold at FF, which the clock tree stage does not time
@@ -34,24 +29,4 @@ check_supplies {VDD VSS} 1
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 
 # timing on the global routes
-estimate_parasitics -global_routing
-set report $::env(RESULTS_DIR)/5_1_timing.rpt
-set handle [open $report w]
-foreach corner {SS FF} {
-    puts $handle [format "%s setup %.1f tns %.1f hold %.1f ps" $corner [worst_slack -max -corner $corner] \
-        [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-close $handle
-report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock -digits 1 >> $report
-report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout >> $report
-report_design_area >> $report
-puts [exec head -2 $report]
-
-# Detailed routing starts only from a global route that is nearly met at both corners.
-foreach corner {SS FF} {
-    if {[worst_slack -max -corner $corner] < $::env(ROUTE_SLACK_FLOOR) ||
-        [worst_slack -min -corner $corner] < $::env(ROUTE_SLACK_FLOOR)} {
-        error "timing at global route is short of $::env(ROUTE_SLACK_FLOOR) ps at $corner, see $report"
-    }
-}
+report_global_route_timing

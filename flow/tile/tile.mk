@@ -184,14 +184,14 @@ tile-global-route: tile-clock-tree
 	  $(TILE_BUILD)/5_1_global_route.odb $(TILE_BUILD)/5_1_timing.rpt)
 
 tile-route: tile-global-route
-	$(call layout_stage,5_2_route,flow/tile/route.tcl,$(TILE_BUILD),\
+	$(call layout_stage,5_2_route,flow/common/route.tcl,$(TILE_BUILD),\
 	  $(TILE_ENV) $(TILE_ROUTE) 'INPUT_DB=$(TILE_BUILD)/5_1_global_route.odb',\
 	  $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/5_1_global_route.odb,\
 	  $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/5_2_route.def $(TILE_BUILD)/5_2_route_drc.rpt \
 	  $(TILE_BUILD)/5_2_antenna.rpt)
 
 tile-finish: tile-route
-	$(call layout_stage,6_finish,flow/tile/finish.tcl,$(TILE_BUILD),\
+	$(call layout_stage,6_finish,flow/common/finish.tcl,$(TILE_BUILD),\
 	  $(TILE_ENV) $(TILE_FINISH) 'INPUT_DB=$(TILE_BUILD)/5_2_route.odb',\
 	  $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/5_2_route.odb,\
 	  $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \

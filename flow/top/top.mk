@@ -186,7 +186,11 @@ TOP_CORNER_LIBS := 'LIB_FILES=' 'SLOW_LIB_FILES=$(LIBS_SS) $(TOP_SRAM_LIBS) $(TO
 # still stops before detailed routing.
 TOP_ROUTE := $(TOP_HOLD) 'ROUTE_SLACK_FLOOR=-100' $(TOP_CORNER_LIBS)
 TOP_FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
-TOP_FINISH := 'FILL_CELLS=$(TOP_FILL_CELLS)' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' $(TOP_CORNER_LIBS)
+# The router gives up after a few rounds where the pins of facing SRAMs crowd the channels between them, so it
+# is called again while violations remain, three times at most.
+TOP_DETAILED_ROUTE := 'ROUTE_SEEDS=1 2 3'
+TOP_FINISH := 'FILL_CELLS=$(TOP_FILL_CELLS)' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' $(TOP_CORNER_LIBS) \
+  'CLOCK_REPORT=flow/top/clock_report.tcl' 'REPORT_VIOLATORS=1'
 TOP_ROUTE_ENV = $(TOP_ENV) $(TOP_LAYERS)
 TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
 
@@ -213,14 +217,14 @@ top-global-route-hold: top-global-route
 	  $(TOP_BUILD)/5_1_hold.odb $(TOP_BUILD)/5_1_hold.rpt)
 
 top-route: top-global-route-hold
-	$(call layout_stage,5_2_route,flow/top/route.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_hold.odb',\
+	$(call layout_stage,5_2_route,flow/common/route.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) $(TOP_DETAILED_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_hold.odb',\
 	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_hold.odb,\
 	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_2_route_drc.rpt \
 	  $(TOP_BUILD)/5_2_antenna.rpt)
 
 top-finish: top-route
-	$(call layout_stage,6_finish,flow/top/finish.tcl,$(TOP_BUILD),\
+	$(call layout_stage,6_finish,flow/common/finish.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb',\
 	  $(TOP_ROUTE_INPUTS) flow/top/clock_report.tcl $(TOP_BUILD)/5_2_route.odb,\
 	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
