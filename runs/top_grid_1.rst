@@ -26,11 +26,13 @@ Grid trials
 The grid was redrawn on the routed database of ``signoff_1`` in a scratch session, and each trial was read
 with the router's own power-grid analyzer. The instance powers came from ``signoff_1``
 (``power/instances.tsv``, with the macro powers added), and the layer resistances were those that sign-off
-uses. On the old grid this read 10.06% against sign-off's 10.29%. The scratch script is not part of the
-project, and its figures are estimates for choosing the grid. Sign-off is the measure.
+uses. The scratch script was never committed, so every figure of this table, and the analyzer's figures
+below it, are from an uncommitted estimate that cannot be repeated from the repository. On the old grid it
+read 10.06% against sign-off's 10.29%. Sign-off is the measure. The flow has since a stage of its own for
+this estimate, described in *Top IR drop estimate*.
 
 =======================================================================  ==========  ==========
-Trial                                                                    VDD         VSS
+Trial, uncommitted estimate                                              VDD         VSS
 =======================================================================  ==========  ==========
 Old grid, bumps in columns, three points a bump                          10.06%
 M8 and M9 of 2 um every 6 um, one point a bump                           4.81%
@@ -68,7 +70,7 @@ delay in mode ``func``, where the input is static. It is now 5% of the period, b
 refuses an input budget of zero (``input_delay/func: scan_in[0] ... [0, 0] ns as written at SS (max above
 0)``). The global route then met timing with
 +21.7 ps at SS and +10.3 ps of hold at FF, and the routed trial had no router violation after two calls.
-The same analyzer read 1.67% (VDD) and 1.33% (VSS) on it.
+The uncommitted estimate read 1.67% (VDD) and 1.33% (VSS) on it.
 
 Result
 ------

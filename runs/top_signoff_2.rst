@@ -76,8 +76,9 @@ SRAM's north-east corner fed from one side only, and a clock leaf buffer stood a
 the worst VDD pin was in the same corner (10.9 mV, ``clkbuf_10_25__f_clk`` at 37.3, 61.8) with the stacks
 whole. The stacks now stay whole in the west column, and M5 keeps its whole global-route capacity there
 instead, which cleared the overflow that the thinning had been for (``route_8``: no overflow, +28.8 ps setup
-at SS, +3.7 ps hold at FF). The scratch IR analysis reads 1.67% (VDD) and 1.52% (VSS) on ``route_8``, and an
-own static timing run reads 56.6 ps as the worst clock-pin slew at TT.
+at SS, +3.7 ps hold at FF). The uncommitted scratch estimate of *Top power grid and second route* read 1.67% (VDD)
+and 1.52% (VSS) on ``route_8``, and an own static timing run reads 56.6 ps as the worst clock-pin slew at
+TT.
 
 Fourth run
 ----------
@@ -95,18 +96,21 @@ M7 only through the few via stacks between the two SRAMs' halos.
 The clock tree stage now moves every clock buffer that stands in such a channel, rows up to the north edge of
 the SRAMs' halo included, to the rows north of it, after each legalization of the stage, and stops with an
 error if one is left. A first version that stopped at the SRAMs' north edge (``route_10``) left two leaf
-buffers in the halo's rows, at 13.7 mV on VSS by the scratch analysis. ``route_11`` moved 40 buffers.
+buffers in the halo's rows, at 13.7 mV on VSS by the uncommitted scratch estimate. ``route_11`` moved 40 buffers.
 
-With ``signoff_4``'s instance powers, the scratch analysis read 2.47% on ``route_8`` against sign-off's 2.03%,
-so it reads about a fifth high there.
+With ``signoff_4``'s instance powers, the uncommitted scratch estimate read 2.47% on ``route_8`` against
+sign-off's 2.03%, so it reads about a fifth high there. The flow's own estimate, stage ``6_ir`` at 24ecbbc
+(*Top IR drop estimate*), read 1.52% (VDD) and 1.62% (VSS) on the routed ``route_11``.
 
 ==============================  ===============  ===============  ===============
 Figure                          ``route_8``      ``route_10``     ``route_11``
 ==============================  ===============  ===============  ===============
 SS setup (flow's report)        +28.8 ps         +22.1 ps         +23.2 ps
 FF hold (flow's report)         +3.7 ps          +5.1 ps          +2.2 ps
-Scratch IR, VDD                 2.47%            1.40%            1.46%
-Scratch IR, VSS                                  1.96%            1.24%
+IR, uncommitted estimate, VDD   2.47%            1.40%            1.46%
+IR, uncommitted estimate, VSS                    1.96%            1.24%
+IR, ``6_ir`` at 24ecbbc, VDD                                      1.52%
+IR, ``6_ir`` at 24ecbbc, VSS                                      1.62%
 Sign-off IR, VDD                2.03%
 ==============================  ===============  ===============  ===============
 
