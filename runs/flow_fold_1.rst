@@ -2,7 +2,7 @@ Shared route and finish stages
 ==============================
 
 The detailed route and the finish stage of both levels now run one script each, ``flow/common/route.tcl`` and
-``flow/common/finish.tcl`` (7a9795e), which load their corners with ``read_corners`` and
+``flow/common/finish.tcl`` (85111d5), which load their corners with ``read_corners`` and
 ``read_built_constraints``. The top's differences are settings in ``flow/top/top.mk``.
 
 ====================  ==================================================  ==========================================
@@ -26,7 +26,7 @@ Proof
 
 Each level was built before and after the change in a build folder of its own at four threads, and the
 outputs were compared byte for byte. Before is c89652a. After is the change on top of c89652a, which differs
-from 7a9795e only in the database that the top's route reads, since 064d375 put a hold stage in front of it.
+from 85111d5 only in the database that the top's route reads, since 064d375 put a hold stage in front of it.
 The tile ran ``make THREADS=4 tile``, which reran every stage from the floorplan, because the shared scripts are
 inputs of every stage. The top ran ``make THREADS=4 -o top-global-route top-route top-finish`` on the global
 route database of ``route_11``, rebuilt at c89652a.
@@ -42,7 +42,7 @@ File                Tile                          Top, ``route_11``             
 ``6_timing.rpt``    identical                     identical                     identical
 ==================  ============================  ============================  ============================
 
-The last column repeats the top's route and finish with 7a9795e itself, on the hold stage's database of the
+The last column repeats the top's route and finish with 85111d5 itself, on the hold stage's database of the
 main build at 064d375, against that build's own outputs. The top's router needed two calls in ``route_11``, as
 before::
 

@@ -31,6 +31,6 @@ moe_engine,signoff_5,signoff,36.2,0,-5.3,0,0,10821,route_11 both modes with --re
 moe_engine,flat_2,flat timing,17.3,0,2.2,,,,route_11 with the routed tiles by netlist and SPEF; worst sum hop 82.9 ps setup at SS and 18.2 ps hold at FF
 moe_engine,synth_3,synthesis,,,,,,51044.7,c89652a; 42978 cells with the 16 tiles and 16 SRAMs so 42946 of the top's own; 17582 registers: skew 9224 drain 2897 accum 1417 sched 1141 assign 927 dispatch 747 weight_in 519 config_sync 352 apb_regs 334 reset_tree 22 presetn_sync 2; cell counts only
 moe_engine,synth_4,synthesis,,,,,,51024.5,5eadfd7 before the one-setup-per-commit change; 42611 cells with the 16 tiles and 16 SRAMs so 42579 of the top's own; 17577 registers: config_sync 348 and apb_regs 333 and every other unit as in synth_3
-moe_engine,ir_1,IR estimate,,,,,,,2_2_ir at 24ecbbc on route_11 placed: VDD 1.88% VSS 1.87%; 6_ir on route_11 final: VDD 1.52% VSS 1.62% against signoff_5 1.47% and 1.26%; 387.7 mW with the top's cells at 0.5 input activity against 321.1 mW
-moe_tile,fold_1,detailed route,11.0,0,8.9,0,0,2223,7a9795e shared route and finish scripts with make tile at 4 threads; 5_1_timing.rpt 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a
-moe_engine,fold_1,detailed route,23.2,0,2.2,0,0,,7a9795e route and finish on route_11's global route; 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a; 167 router violations after seed 1 and none after seed 2; also identical on the hold database of 064d375
+moe_engine,ir_1,IR estimate,,,,,,,2_2_ir at ba2a7d3 on route_11 placed: VDD 1.88% VSS 1.87%; 6_ir on route_11 final: VDD 1.52% VSS 1.62% against signoff_5 1.47% and 1.26%; 387.7 mW with the top's cells at 0.5 input activity against 321.1 mW
+moe_tile,fold_1,detailed route,11.0,0,8.9,0,0,2223,85111d5 shared route and finish scripts with make tile at 4 threads; 5_1_timing.rpt 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a
+moe_engine,fold_1,detailed route,23.2,0,2.2,0,0,,85111d5 route and finish on route_11's global route; 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a; 167 router violations after seed 1 and none after seed 2; also identical on the hold database of 064d375

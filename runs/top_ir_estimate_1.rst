@@ -3,7 +3,7 @@ Top IR drop estimate
 
 The top's power grid is now judged by a stage of the flow before sign-off. ``make top-ir`` reads the placed
 top, prices every instance at TT, and solves the static drop of VDD and VSS from the bumps with the router's
-power-grid analyzer (``flow/top/ir_estimate.tcl``, 24ecbbc). It writes ``reports/2_2_ir.rpt`` beside the
+power-grid analyzer (``flow/top/ir_estimate.tcl``, ba2a7d3). It writes ``reports/2_2_ir.rpt`` beside the
 grid's outputs, with the worst drop of each net in percent of the 0.7 V supply, the pin where it lies, the
 five worst instances that draw current and the power that it assumed. ``TOP_IR_STAGE=final`` reads the
 routed and filled database and writes ``reports/6_ir.rpt``. The stage takes the place of the scratch analysis

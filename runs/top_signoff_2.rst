@@ -99,7 +99,7 @@ error if one is left. A first version that stopped at the SRAMs' north edge (``r
 buffers in the halo's rows, at 13.7 mV on VSS by the uncommitted scratch estimate. ``route_11`` moved 40 buffers.
 
 With ``signoff_4``'s instance powers, the uncommitted scratch estimate read 2.47% on ``route_8`` against
-sign-off's 2.03%, so it reads about a fifth high there. The flow's own estimate, stage ``6_ir`` at 24ecbbc
+sign-off's 2.03%, so it reads about a fifth high there. The flow's own estimate, stage ``6_ir`` at ba2a7d3
 (*Top IR drop estimate*), read 1.52% (VDD) and 1.62% (VSS) on the routed ``route_11``.
 
 ==============================  ===============  ===============  ===============
@@ -109,8 +109,8 @@ SS setup (flow's report)        +28.8 ps         +22.1 ps         +23.2 ps
 FF hold (flow's report)         +3.7 ps          +5.1 ps          +2.2 ps
 IR, uncommitted estimate, VDD   2.47%            1.40%            1.46%
 IR, uncommitted estimate, VSS                    1.96%            1.24%
-IR, ``6_ir`` at 24ecbbc, VDD                                      1.52%
-IR, ``6_ir`` at 24ecbbc, VSS                                      1.62%
+IR, ``6_ir`` at ba2a7d3, VDD                                      1.52%
+IR, ``6_ir`` at ba2a7d3, VSS                                      1.62%
 Sign-off IR, VDD                2.03%
 ==============================  ===============  ===============  ===============
 
