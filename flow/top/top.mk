@@ -195,7 +195,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) $(TOP_LAYERS)
 TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
 
 
-.PHONY: top-clock-tree top-global-route top-global-route-hold top-route top-finish top-gds top-routed-image
+.PHONY: top-clock-tree top-global-route top-route top-eco-hold top-finish top-gds top-routed-image
 
 top-clock-tree: top-place
 	$(call layout_stage,4_1_cts,flow/top/cts.tcl,$(TOP_BUILD),\
@@ -209,24 +209,26 @@ top-global-route: top-clock-tree
 	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/4_1_cts.odb,\
 	  $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_1_timing.rpt)
 
-# hold at FF in a session of its own, as sign-off times it
-top-global-route-hold: top-global-route
-	$(call layout_stage,5_1_hold,flow/top/global_route_hold.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_1_global_route.odb,\
-	  $(TOP_BUILD)/5_1_hold.odb $(TOP_BUILD)/5_1_hold.rpt)
-
-top-route: top-global-route-hold
+top-route: top-global-route
 	$(call layout_stage,5_2_route,flow/common/route.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) $(TOP_DETAILED_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_hold.odb',\
-	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_hold.odb,\
+	  $(TOP_ROUTE_ENV) $(TOP_ROUTE) $(TOP_DETAILED_ROUTE) 'INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb',\
+	  $(TOP_ROUTE_INPUTS) $(TOP_BUILD)/5_1_global_route.odb,\
 	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_2_route_drc.rpt \
 	  $(TOP_BUILD)/5_2_antenna.rpt)
 
-top-finish: top-route
+# hold at FF in a session of its own, on the routed wires, as sign-off times it
+TOP_ECO_HOLD := 'ECO_HOLD_MARGIN=5' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules'
+
+top-eco-hold: top-route
+	$(call layout_stage,5_3_eco_hold,flow/top/eco_hold.tcl,$(TOP_BUILD),\
+	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) $(TOP_ECO_HOLD) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb',\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_2_route.odb,\
+	  $(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BUILD)/5_3_eco_hold.rpt)
+
+top-finish: top-eco-hold
 	$(call layout_stage,6_finish,flow/common/finish.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_FINISH) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/clock_report.tcl $(TOP_BUILD)/5_2_route.odb,\
+	  $(TOP_ROUTE_ENV) $(TOP_FINISH) 'INPUT_DB=$(TOP_BUILD)/5_3_eco_hold.odb',\
+	  $(TOP_ROUTE_INPUTS) flow/top/clock_report.tcl $(TOP_BUILD)/5_3_eco_hold.odb,\
 	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  $(TOP_BUILD)/6_timing.rpt)
 

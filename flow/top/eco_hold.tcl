@@ -1,0 +1,81 @@
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/corners.tcl
+source [file dirname [info script]]/hold_buffers.tcl
+
+# hold at FF alone, on the routed wires
+# Port budgets count from the register nearest the mean clock arrival, which sign-off picks at each corner
+# on its own. With SS and FF loaded together the flow picks another one, and 23 weight input registers ended
+# 5.3 ps short of hold at FF in sign-off. Here FF is loaded alone, as sign-off loads it, with the extracted
+# routes. The same repair on the global routes read -21 ps and took 2,032 buffers, which crowded a regfile's
+# pins into three router violations.
+read_corners FF
+read_built_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
+set report $::env(RESULTS_DIR)/5_3_eco_hold.rpt
+set handle [open $report w]
+puts $handle [format "FF alone, routed, before: setup %.1f hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+close $handle
+report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
+
+# Only the new buffers move. Every other cell is locked while they are legalized.
+set block [ord::get_db_block]
+set locked {}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source [file dirname [info script]]/route_layers.tcl
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set added [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+puts "eco: [llength $added] cells added"
+place_hold_buffers_at_loads 20
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The nets of the new cells lose their old wires and are routed again.
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set drc_report $::env(RESULTS_DIR)/5_3_eco_hold_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+check_placement -verbose
+check_supplies {VDD VSS} 1
+
+write_db $::env(RESULTS_DIR)/5_3_eco_hold.odb
+if {$violations > 0} {
+    error "the hold repair's route left $violations violations, see $drc_report"
+}
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
+set handle [open $report a]
+puts $handle [format "FF alone, routed, after %d cells: setup %.1f hold %.1f ps" [llength $added] \
+    [worst_slack -max] [worst_slack -min]]
+close $handle
+report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
+puts [exec grep {^FF alone} $report]
