@@ -106,9 +106,12 @@ tile-clock-tree: tile-place
 
 # views for the top: an abstract and one timing model a corner, each in a session of its own
 # They come from the final database. TILE_VIEW_DB and TILE_VIEW_STAGE can name an earlier stage, so that
-# the top can start before the tile is routed.
+# the top can start before the tile is routed; TILE_VIEW_NETLIST and TILE_VIEW_SPEF then name a netlist
+# and parasitics written from that stage.
 TILE_VIEW_DB ?= $(TILE_BUILD)/6_final.odb
 TILE_VIEW_STAGE ?= tile-finish
+TILE_VIEW_NETLIST ?= $(TILE_BUILD)/6_final.v
+TILE_VIEW_SPEF ?= $(TILE_BUILD)/6_final.spef
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_CORNERS := SS TT FF
 
@@ -120,12 +123,28 @@ tile-abstract: $(TILE_VIEW_STAGE)
 	  $(TILE_INPUTS) $(TILE_VIEW_DB),\
 	  $(TILE_VIEWS)/moe_tile.lef)
 
+# The router leaves out of a model the delay of gate inputs that switch together wherever one of them comes
+# from an input port, and draws the gates that get it by instance name. Each corner's model is therefore
+# written from the tile alone first, then the array of u_tile_R_C that the top builds is timed with and
+# without that delay, and the model's setup and hold tables take the most that any copy needs.
+TILE_VIEW_CONTEXT := 'CONTEXT_GRID=4 4' 'CONTEXT_NAME=u_tile_%d_%d' 'CONTEXT_FEEDS=north_ south_ -1 0 west_ east_ 0 -1' \
+  'JOINT_INPUTS_HOOK=tools/hooks/joint_inputs.tcl'
+
 $(addprefix tile-view-,$(TILE_CORNERS)): tile-view-%: $(TILE_VIEW_STAGE)
 	$(call layout_stage,4_3_view_$*,flow/common/views.tcl,$(TILE_BUILD),\
 	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' 'SDC_FILE=$(TILE_SDC)' 'LIB_FILES=$(LIBS_$*)' \
-	  'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)',\
+	  'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(TILE_VIEW_DB)' 'VIEW_DIR=$(TILE_VIEWS)/alone',\
 	  $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TILE_SDC) $(TILE_VIEW_DB),\
-	  $(TILE_VIEWS)/moe_tile_$*.lib)
+	  $(TILE_VIEWS)/alone/moe_tile_$*.lib $(TILE_VIEWS)/alone/moe_tile_$*.sdc)
+	@mkdir -p $(TILE_VIEWS)/context
+	$(call layout_stage,4_4_view_context_$*,flow/tile/view_context.tcl,$(TILE_BUILD),\
+	  $(PLATFORM_ENV) $(TILE_VIEW_CONTEXT) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' 'LIB_FILES=$(LIBS_$*)' \
+	  'CORNER=$*' 'MODEL_FILE=$(TILE_VIEWS)/alone/moe_tile_$*.lib' 'MODEL_SDC=$(TILE_VIEWS)/alone/moe_tile_$*.sdc' \
+	  'CONTEXT_NETLIST=$(TILE_VIEW_NETLIST)' 'CONTEXT_SPEF=$(TILE_VIEW_SPEF)' \
+	  'VIEW_FILE=$(TILE_VIEWS)/moe_tile_$*.lib' 'REPORT=$(TILE_VIEWS)/context/moe_tile_$*.rpt',\
+	  flow/tile/view_context.tcl flow/common/checks.tcl tools/hooks/joint_inputs.tcl $(PLATFORM_FILES) $(LIBS_$*) \
+	    $(TILE_VIEW_NETLIST) $(TILE_VIEW_SPEF) $(TILE_VIEWS)/alone/moe_tile_$*.lib $(TILE_VIEWS)/alone/moe_tile_$*.sdc,\
+	  $(TILE_VIEWS)/moe_tile_$*.lib $(TILE_VIEWS)/context/moe_tile_$*.rpt)
 
 # equivalence with the RTL, of the synthesized and of the placed netlist
 TILE_PROOF := --constant scan_en=0 --remove-port scan_out
