@@ -410,6 +410,14 @@ budgeted at 180 ps or less at SS and is carried in its timing views. The top's c
 registers against the top's own, so it reaches each tile's clock pin earlier by that insertion. Flat timing
 across the hierarchy checks these assumptions.
 
+Hold inside a tile is repaired with 10 ps of margin beyond the 8 ps hold uncertainty (``HOLD_MARGIN`` of the
+tile's flow), because each copy is timed differently at the top: the router draws by instance name which gates
+see their inputs switch together, and counts data from the tile above, which the tile alone takes from ports.
+In flat timing of the routed top at FF (``views_1``), the worst hold between registers inside every tile is
+8.9 ps, the same as alone, and paths with less than 30 ps alone move by 0.01 ps at most. Paths with less than
+50 ps alone lose up to 13 ps, and the closest of them keeps 22.6 ps. Paths with more lose up to 60 ps. The
+tile's timing views take the same delay at the sum inputs from all 16 copies.
+
 Clock gating
 ------------
 
