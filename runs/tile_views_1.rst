@@ -9,18 +9,21 @@ of views that corrects it.
 Every figure below comes from the routed tile of ``tile_route_1`` (the tile's own netlist and SPEF) and from
 the current routed top, whose ``6_final.v`` and ``6_final.spef`` have the SHA-256 prefixes ``4fa4fd99`` and
 ``e1a79d36``. Each corner was timed in a session of its own, with ``constraints/moe_engine.sdc``: flat by
-``make flat-timing``, and through the views by a script of the same reads, constraints and hop table with the
-tile's Liberty in place of its netlist. The views of ``views_1`` were made by ``make tile-views THREADS=4`` at
-6f6aa84.
+``make flat-timing`` with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` naming those files, and through the views
+by a script of the same reads, constraints and hop table with the tile's Liberty in place of its netlist. The
+views of ``views_1`` were made by ``make tile-views THREADS=4`` at 6f6aa84.
 
 Cause
 -----
 
-The views themselves are written correctly. At ``north_sum[96]`` the SS view's setup table gives 454.67 ps at
-zero slews, and the tile alone, timed with the same constraints, gives the same figure: 540.10 ps from the pin
-to ``south_sum[17]``, less 112.94 ps of capture clock, plus 27.51 ps of setup. The derates, the uncertainty,
-the loads, the dropped driving cells and the clock latency all enter the model as the tile's own timing has
-them, and the top's CRPR is the same flat and through the views (38.4 ps on the hop below).
+The views themselves are written correctly, as a session on the routed tile alone shows at SS. The check arcs
+carry the tile's derates: at zero slews ``north_sum[96]`` has 454.67 ps of setup and 63.65 ps of hold in the
+view, and the tile alone gives 454.67 ps (540.10 ps from the pin to ``south_sum[17]``, less 112.94 ps of
+capture clock, plus 27.51 ps of setup) and 63.64 ps. The clock-to-output arcs are written without derates,
+which the top applies: ``south_sum[96]`` with 5 fF reads 275.7 and 225.7 ps through the view with 5% derates
+against 275.4 and 225.8 ps alone. Uncertainty, loads, the dropped driving cells and the clock latency enter
+the model as the tile's own timing has them, and the top's CRPR is the same flat and through the views
+(38.4 ps on the hop below).
 
 The difference is the router's delay for gate inputs that switch together. The router slows a gate's late
 edge, and speeds its early one, where it draws two of its inputs as switching together. It draws only among
@@ -49,9 +52,9 @@ links the 4 x 4 array that the top builds, ``u_tile_R_C`` with ``south_sum`` int
 below and ``east_*`` into the ``west_*`` of the column to the east, from the tile's netlist and SPEF, under
 the tile's constraints. It times every fed input pin with the draw and without, and raises every entry of the
 pin's setup or hold table by the largest difference that any copy shows. A table is never lowered. Scan and
-reset inputs are not fed. They reach a flop directly, so no gate can draw them. The script is in ``flow/tile``
-rather than in ``views.tcl``, because every file in ``flow/common`` is an input of every layout stage of both
-levels and a change there would rerun them.
+reset inputs are not fed. They reach a flop through buffers and an inverter alone, where nothing is drawn. The
+script is in ``flow/tile`` rather than in ``views.tcl``, because every file in ``flow/common`` is an input of
+every layout stage of both levels and a change there would rerun them.
 
 From ``views/context/moe_tile_SS.rpt`` and the reports of the other corners::
 
