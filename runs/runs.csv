@@ -34,4 +34,4 @@ moe_engine,synth_4,synthesis,,,,,,51024.5,5eadfd7 before the one-setup-per-commi
 moe_engine,ir_1,IR estimate,,,,,,,2_2_ir at ba2a7d3 on route_11 placed: VDD 1.88% VSS 1.87%; 6_ir on route_11 final: VDD 1.52% VSS 1.62% against signoff_5 1.47% and 1.26%; 387.7 mW with the top's cells at 0.5 input activity against 321.1 mW
 moe_tile,fold_1,detailed route,11.0,0,8.9,0,0,2223,85111d5 shared route and finish scripts with make tile at 4 threads; 5_1_timing.rpt 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a
 moe_engine,fold_1,detailed route,23.2,0,2.2,0,0,,85111d5 route and finish on route_11's global route; 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a; 167 router violations after seed 1 and none after seed 2; also identical on the hold database of 064d375
-moe_tile,views_1,timing views,81.7,0,19.4,,,,6f6aa84 models raised in the 4x4 array for inputs switching together; worst sum hop through the views 81.7 ps setup at SS and 19.4 ps hold at FF on the current routed top against 82.8 and 19.6 flat (old views 167.3 and 42.0); array hops unchanged
+moe_tile,views_1,timing views,81.7,0,19.4,,,,f00c148 models raised in the 4x4 array for inputs switching together; worst sum hop through the views 81.7 ps setup at SS and 19.4 ps hold at FF on the current routed top against 82.8 and 19.6 flat (old views 167.3 and 42.0); array hops unchanged

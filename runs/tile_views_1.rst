@@ -11,7 +11,7 @@ the current routed top, whose ``6_final.v`` and ``6_final.spef`` have the SHA-25
 ``e1a79d36``. Each corner was timed in a session of its own, with ``constraints/moe_engine.sdc``: flat by
 ``make flat-timing`` with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` naming those files, and through the views
 by a script of the same reads, constraints and hop table with the tile's Liberty in place of its netlist. The
-views of ``views_1`` were made by ``make tile-views THREADS=4`` at 6f6aa84.
+views of ``views_1`` were made by ``make tile-views THREADS=4`` at f00c148.
 
 Cause
 -----
