@@ -39,10 +39,11 @@ draw adds less than 0.01 ps in any copy, so their hops agreed all along.
 The draw depends on each gate's full instance name. On the same tile pin and edge (``north_sum[82]`` rising,
 setup at SS) the delay is 92.9 ps in ``u_tile_1_0`` and ``u_tile_2_3``, 82.7 ps in ``u_tile_2_0`` and
 ``u_tile_3_3``, and 40.3 to 69.0 ps in the other eight tiles that have a tile above. A wrapper of two tiles
-gives the same figures when its instances carry those names, and none of them changed when the upstream clock
-was moved by -150 to +200 ps, when each sum bit was given up to 20 ps of wire, or when the wires were loaded.
-The tile's own timing draws under the names it has alone, which is why no constraint of the tile can bring the
-delay into its model.
+gives the same figures when its instances carry those names. Its figures did not change when the upstream
+clock was moved by -150 to +200 ps, when each sum bit was given up to 20 ps of wire, or when the wires were
+loaded, and those of the top did not change when the clock of ``u_tile_2_2`` or ``u_tile_3_2`` was moved by 60
+ps. The tile's own timing draws under the names it has alone, which is why no constraint of the tile can bring
+the delay into its model.
 
 Fix
 ---
