@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
 source $::env(FLOW_COMMON)/corners.tcl
+source $::env(FLOW_COMMON)/timing_report.tcl
 source [file dirname [info script]]/hold_buffers.tcl
 
 # setup at SS, hold at SS and FF
@@ -50,27 +51,4 @@ check_supplies {VDD VSS} 1
 
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 
-# timing on the global routes
-estimate_parasitics -global_routing
-set report $::env(RESULTS_DIR)/5_1_timing.rpt
-set handle [open $report w]
-foreach corner {SS FF} {
-    puts $handle [format "%s setup %.1f tns %.1f hold %.1f ps" $corner [worst_slack -max -corner $corner] \
-        [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-close $handle
-report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock -digits 1 >> $report
-report_checks -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0 \
-    -format end -digits 1 >> $report
-report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-puts [exec head -2 $report]
-
-# Detailed routing starts only from a global route that is nearly met at both corners.
-foreach corner {SS FF} {
-    if {[worst_slack -max -corner $corner] < $::env(ROUTE_SLACK_FLOOR) ||
-        [worst_slack -min -corner $corner] < $::env(ROUTE_SLACK_FLOOR)} {
-        error "timing at global route is short of $::env(ROUTE_SLACK_FLOOR) ps at $corner, see $report"
-    }
-}
+report_global_route_timing -violators
