@@ -21,16 +21,27 @@ detailed_placement
 
 source [file dirname [info script]]/route_layers.tcl
 
-# Overflow is judged here, before any detailed routing.
+# Overflow is judged here, before any detailed routing. The first routes overflow about 30,000 tracks in
+# the strip south of the activation SRAMs, and the global router's rounds end with none or one track left,
+# which moves from one M4 gcell of the strip to the next as the netlist changes. Up to three single tracks
+# go on to the detailed router, whose violations stop the flow; one such track routed clean after the
+# second call. More stop here.
 set congestion $::env(RESULTS_DIR)/5_1_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -verbose
 if {[file exists $congestion]} {
     set handle [open $congestion]
-    set overflows [regexp -all -line {^violation type} [read $handle]]
+    set text [read $handle]
     close $handle
-    if {$overflows > 0} {
+    set overflows [regexp -all -line {^violation type} $text]
+    puts "global route: $overflows gcell edges over capacity"
+    if {$overflows > 3} {
         error "global route overflows in $overflows places, see $congestion"
+    }
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        if {$usage > $capacity + 1} {
+            error "global route overflows one place by [expr {$usage - $capacity}] tracks, see $congestion"
+        }
     }
 }
 
