@@ -44,9 +44,12 @@ handoff: tile top-gds top-views
 
 # Every level from the RTL to GDS, the sign-off command on each, and the project's own checks. The
 # sign-off runs take the better part of an hour together and are not part of the landing checks.
+# Each run records its figures in runs/signoff.csv.
+SIGNOFF_JOBS := 8
+
 signoff: handoff
-	signoff run signoff/moe_tile.toml --out build/signoff/moe_tile
-	signoff run signoff/moe_engine.toml --out build/signoff/moe_engine
+	signoff run signoff/moe_tile.toml --out build/signoff/moe_tile -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/moe_engine.toml --out build/signoff/moe_engine -j $(SIGNOFF_JOBS) --record
 	$(MAKE) scan-shift xcheck flat-timing clock-report
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
