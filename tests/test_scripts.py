@@ -239,3 +239,37 @@ def test_ir_split_fails_without_the_figure():
     code, output = ir_split(IR_SPLIT / "tile_within.json", IR_SPLIT / "no_figure.json")
     assert code == 1, output
     assert "no ir_drop_pct" in output
+
+
+# repair cells by cause
+
+BUFFERS = CASES / "buffers"
+
+
+def buffer_causes(definition, synth=BUFFERS / "synth.v"):
+    return run(ROOT / "scripts" / "buffer_causes.py", definition, "--synth", synth, "--liberty", BUFFERS / "cells.lib")
+
+
+def test_buffer_causes_counts_each_tree_once():
+    code, output = buffer_causes(BUFFERS / "placed.def")
+    assert code == 0, output
+    assert "2 cells added after synthesis in 2 trees" in output
+    assert re.search(r"^INVxp33\s+1\s+0\.1\s+1$", output, flags=re.M), output
+    assert re.search(r"^u_lane data\s+2\s", output, flags=re.M), output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("no_nets.def", "FAIL no NETS"),
+    ("unknown_cell.def", "FAIL cells in no library: BUFx3_ASAP7_75t_R"),
+    ("unparsed_net.def", "FAIL unparsed net net2"),
+])
+def test_buffer_causes_stops_on_bad_def(case, message):
+    code, output = buffer_causes(BUFFERS / case)
+    assert code == 1, output
+    assert message in output, output
+
+
+def test_buffer_causes_stops_without_netlist(tmp_path):
+    code, output = buffer_causes(BUFFERS / "placed.def", synth=tmp_path / "absent.v")
+    assert code == 1, output
+    assert "FAIL cannot read" in output

@@ -86,3 +86,15 @@ flat-cases:
 	  'BUDGET=$(TILE_INSERTION_BUDGET)')
 	$(call layout_must_fail,clock_insertion_budget,flow/common/clock_report.tcl,$(FLAT_CASES),\
 	  over the 100 ps budget,$(FLAT_CASE_ENV) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=100')
+
+# cells that layout added to the top after synthesis, by cause
+# BUFFER_STAGES lists the DEFs of the stages before BUFFER_DEF, and each cell counts for the first that holds
+# it. Global routing writes no DEF, so its cells count for detailed routing unless a DEF of its database is
+# named.
+BUFFER_DEF ?= $(TOP_BUILD)/6_final.def
+BUFFER_STAGES ?= $(addprefix $(TOP_BUILD)/,3_1_global_place.def 3_1_stitch.def 3_place.def 4_1_cts.def 5_2_route.def)
+
+.PHONY: top-buffers
+top-buffers:
+	$(PYTHON) scripts/buffer_causes.py $(BUFFER_DEF) --synth $(TOP_BUILD)/1_synth.v \
+	  --liberty $(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB) --stages $(filter-out $(BUFFER_DEF),$(BUFFER_STAGES))
