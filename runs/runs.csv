@@ -35,3 +35,8 @@ moe_engine,ir_1,IR estimate,,,,,,,2_2_ir at ba2a7d3 on route_11 placed: VDD 1.88
 moe_tile,fold_1,detailed route,11.0,0,8.9,0,0,2223,85111d5 shared route and finish scripts with make tile at 4 threads; 5_1_timing.rpt 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a
 moe_engine,fold_1,detailed route,23.2,0,2.2,0,0,,85111d5 route and finish on route_11's global route; 5_2_route.def 6_final.def 6_final.v 6_final.spef 6_timing.rpt identical to those of c89652a; 167 router violations after seed 1 and none after seed 2; also identical on the hold database of 064d375
 moe_tile,views_1,timing views,81.7,0,19.4,,,,f00c148 models raised in the 4x4 array for inputs switching together; worst sum hop through the views 81.7 ps setup at SS and 19.4 ps hold at FF on the current routed top against 82.8 and 19.6 flat (old views 167.3 and 42.0); array hops unchanged
+moe_engine,buffers_1,detailed route,,,,,,,c89652a routed top counted by scripts/buffer_causes.py; 42946 synthesized cells and 27258 added (16131 global placement 3423 detailed placement 1039 clock tree 6665 global route); 21370 on data nets 2336 scan enable 1391 control 1296 constant 674 clock 191 reset
+moe_engine,buffers_2,detailed placement,53.3,0,36.6,,,79934,fcbf02d at 4 threads and placer seed 1; 63088 cells; seeds 2 and 3 gave 62761 and 62903 cells
+moe_engine,buffers_2,global route,30.2,0,10.5,1,,80627,fcbf02d seed 1; 71417 cells; hold at FF; seeds 2 and 3 +4.9 and +28.9 ps; 184.8 mW vectorless at TT
+moe_engine,buffers_3,detailed placement,69.7,0,36.6,,,79786,fcbf02d with the change of 93335f5 (global placer's buffers removed before the placed repairs); seed 1; 58648 cells; seeds 2 and 3 gave 58586 and 58658 cells
+moe_engine,buffers_3,global route,32.9,0,10.1,0,,80497,fcbf02d with the change of 93335f5; seed 1; 66939 cells; hold at FF; seeds 2 and 3 +32.2 and +34.2 ps; 186.1 mW vectorless at TT
