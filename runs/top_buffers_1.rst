@@ -174,6 +174,10 @@ the placed setup repair of seed 2 then took back every buffering step and ended 
 alone gave 182.4 to 183.3 mW and 67,455 to 69,741 cells at global routing, with placed WNS of 37.7, 18.3
 and 34.0 ps. Both trade placed slack for power, and neither is part of the fix.
 
+The change is not in the flow on main. The closed top (``route_13``) and its whole sign-off run were
+built before it was measured, and taking it in means a new placement, route and whole sign-off of the top,
+with the Vt recovery after them. It is the first change for the next layout of the top.
+
 Synthesis
 ---------
 
