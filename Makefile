@@ -7,6 +7,7 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/common/checks.mk
 -include flow/common/handoff.mk
+-include eco/eco.mk
 
 .PHONY: all ci
 

@@ -1,0 +1,193 @@
+# threshold-voltage recovery on the closed routed databases
+# Each level's cells go from LVT to RVT where their slack allows. A swap keeps the footprint and the pins,
+# so placement and routing stay, and only the database, DEF, netlist, SPEF, GDS and views are written anew.
+ECO_SCRIPTS := eco/vt.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/corners.tcl
+
+# margins, in ps
+# Setup keeps 5 ps at SS. Paths to and from the sum ports keep 90 ps, because the tile's views read the sum
+# hop between tiles about 83 ps better than flat timing does. Hold keeps what the closed database had, up
+# to the flow's 10 ps.
+ECO_SETUP_MARGIN := 5
+ECO_PORT_MARGIN := 90
+ECO_HOLD_FLOOR := 10
+
+# closed databases, which may be any routed build of the level
+ECO_TILE_SOURCE ?= $(TILE_BUILD)
+ECO_TILE_CLOSED ?= tile-finish
+ECO_TOP_SOURCE ?= $(TOP_BUILD)
+ECO_TOP_CLOSED ?= top-finish
+
+ECO_TILE_BUILD := build/moe_tile_eco
+ECO_TOP_BUILD := build/moe_engine_eco
+ECO_TILE_VIEWS := $(ECO_TILE_BUILD)/views
+
+# the tile against its own constraints
+ECO_TILE_SDC_func := $(TILE_SDC)
+ECO_TILE_SDC_shift := constraints/moe_tile_shift.sdc
+ECO_TILE_LIBS_SS := $(LIBS_SS)
+ECO_TILE_LIBS_FF := $(LIBS_FF)
+ECO_TILE_LIBS_TT := $(LIBS_TT)
+ECO_TILE_CLOSED_LIBS_SS := $(LIBS_SS)
+ECO_TILE_CLOSED_LIBS_FF := $(LIBS_FF)
+ECO_TILE_CLOSED_LIBS_TT := $(LIBS_TT)
+ECO_TILE_GUARDED_INPUTS := north_sum*
+ECO_TILE_GUARDED_OUTPUTS := south_sum*
+ECO_TILE_FILL_CELLS := $(TILE_FILL_CELLS)
+ECO_TILE_PREREQUISITES := $(ECO_TILE_CLOSED)
+
+# the top against the recovered tile's views, and against the closed tile's for the figures before
+ECO_TOP_SDC_func := $(TOP_SDC)
+ECO_TOP_SDC_shift := constraints/moe_engine_shift.sdc
+ECO_TOP_LIBS_SS := $(LIBS_SS) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_SS.lib
+ECO_TOP_LIBS_FF := $(LIBS_FF) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_FF.lib
+ECO_TOP_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_TT.lib
+ECO_TOP_CLOSED_LIBS_SS := $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
+ECO_TOP_CLOSED_LIBS_FF := $(LIBS_FF) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_FF.lib
+ECO_TOP_CLOSED_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_TT.lib
+ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum*
+ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum*
+ECO_TOP_FILL_CELLS := $(TOP_FILL_CELLS)
+ECO_TOP_PREREQUISITES := $(ECO_TOP_CLOSED) eco-tile-views
+
+eco_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' \
+  'SLOW_LIB_FILES=$($(1)_LIBS_SS)' 'FAST_LIB_FILES=$($(1)_LIBS_FF)' 'TYPICAL_LIB_FILES=$($(1)_LIBS_TT)' \
+  'GUARDED_INPUTS=$($(1)_GUARDED_INPUTS)' 'GUARDED_OUTPUTS=$($(1)_GUARDED_OUTPUTS)'
+eco_closed_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' \
+  'SLOW_LIB_FILES=$($(1)_CLOSED_LIBS_SS)' 'FAST_LIB_FILES=$($(1)_CLOSED_LIBS_FF)' \
+  'TYPICAL_LIB_FILES=$($(1)_CLOSED_LIBS_TT)' \
+  'GUARDED_INPUTS=$($(1)_GUARDED_INPUTS)' 'GUARDED_OUTPUTS=$($(1)_GUARDED_OUTPUTS)'
+eco_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_LIBS_TT) \
+  $($(1)_SDC_func) $($(1)_SDC_shift)
+
+# The swaps are chosen at SS in the functional mode. Four sessions then take back any swap that fails hold,
+# setup or a slew limit, at FF and SS in both modes, each one corner and one mode as sign-off times them.
+# $(1) level prefix, $(2) target prefix, $(3) step, $(4) previous step, $(5) corner, $(6) mode
+define eco_back_out
+$(2)-$(3): $(2)-$(4)
+	$$(call layout_stage,$(3),eco/vt_check.tcl,$$($(1)_BUILD),\
+	  $$(call eco_env,$(1)) 'CORNER=$(5)' 'SDC_FILE=$$($(1)_SDC_$(6))' \
+	  'INPUT_DB=$$($(1)_BUILD)/$(4).odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'SWAP_LIST=$$($(1)_BUILD)/$(4)_swaps.txt' 'BACK_OUT=1' \
+	  'SETUP_FLOOR=$$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$$(ECO_HOLD_FLOOR)' \
+	  'OUTPUT_DB=$$($(1)_BUILD)/$(3).odb' 'OUTPUT_SWAP_LIST=$$($(1)_BUILD)/$(3)_swaps.txt' \
+	  'REPORT=$$($(1)_BUILD)/reports/$(3).rpt',\
+	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/$(4).odb $$($(1)_BUILD)/$(4)_swaps.txt \
+	    $$($(1)_SOURCE)/6_final.spef,\
+	  $$($(1)_BUILD)/$(3).odb $$($(1)_BUILD)/$(3)_swaps.txt $$($(1)_BUILD)/reports/$(3).rpt)
+endef
+
+# Timing of the final database on its own extraction, against the closed one, at each corner and mode.
+# The check fails where a swap left a path worse than in the closed database.
+# $(1) level prefix, $(2) target prefix, $(3) corner, $(4) mode
+define eco_report
+$(2)-report-$(3)-$(4): $(2)-finish
+	$$(call layout_stage,7_report_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
+	  $$(call eco_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
+	  'INPUT_DB=$$($(1)_BUILD)/6_final.odb' 'INPUT_SPEF=$$($(1)_BUILD)/6_final.spef' \
+	  'SWAP_LIST=$$($(1)_BUILD)/6_final_swaps.txt' 'BACK_OUT=0' 'REPORT=$$($(1)_BUILD)/reports/$(3)_$(4).rpt',\
+	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.spef \
+	    $$($(1)_BUILD)/6_final_swaps.txt,\
+	  $$($(1)_BUILD)/reports/$(3)_$(4).rpt)
+
+$(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES)
+	$$(call layout_stage,7_closed_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
+	  $$(call eco_closed_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
+	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'SWAP_LIST=/dev/null' 'BACK_OUT=0' 'REPORT=$$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt',\
+	  $$(ECO_SCRIPTS) $$(PLATFORM_FILES) $$($(1)_CLOSED_LIBS_$(3)) $$($(1)_SDC_$(4)) eco/vt_check.tcl \
+	    $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
+	  $$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt)
+endef
+
+ECO_CHECKS := SS-func SS-shift FF-func FF-shift TT-func
+
+# $(1) level prefix, $(2) target prefix
+define eco_level
+.PHONY: $(2)-6_1_swap $(2)-6_2_ff_func $(2)-6_3_ff_shift $(2)-6_4_ss_shift $(2)-6_5_ss_func $(2)-finish $(2)-mix
+.PHONY: $(2)-reports $(addprefix $(2)-report-,$(ECO_CHECKS)) $(addprefix $(2)-closed-,$(ECO_CHECKS))
+
+$(2)-6_1_swap: $$($(1)_PREREQUISITES)
+	$$(call layout_stage,6_1_swap,eco/vt_swap.tcl,$$($(1)_BUILD),\
+	  $$(call eco_env,$(1)) 'SDC_FILE=$$($(1)_SDC_func)' \
+	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_MARGIN=$$(ECO_PORT_MARGIN)' \
+	  'OUTPUT_DB=$$($(1)_BUILD)/6_1_swap.odb' 'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt',\
+	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
+	  $$($(1)_BUILD)/6_1_swap.odb $$($(1)_BUILD)/6_1_swap_swaps.txt)
+
+$(call eco_back_out,$(1),$(2),6_2_ff_func,6_1_swap,FF,func)
+$(call eco_back_out,$(1),$(2),6_3_ff_shift,6_2_ff_func,FF,shift)
+$(call eco_back_out,$(1),$(2),6_4_ss_shift,6_3_ff_shift,SS,shift)
+$(call eco_back_out,$(1),$(2),6_5_ss_func,6_4_ss_shift,SS,func)
+
+$(2)-finish: $(2)-6_5_ss_func
+	$$(call layout_stage,6_finish,eco/finish.tcl,$$($(1)_BUILD),\
+	  $$(call eco_env,$(1)) 'RESULTS_DIR=$$($(1)_BUILD)' \
+	  'INPUT_DB=$$($(1)_BUILD)/6_5_ss_func.odb' 'FILL_CELLS=$$($(1)_FILL_CELLS)' \
+	  'EXTRACTION_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules',\
+	  $$(call eco_inputs,$(1)) eco/finish.tcl $$($(1)_BUILD)/6_5_ss_func.odb,\
+	  $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef)
+	cp $$($(1)_BUILD)/6_5_ss_func_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
+
+$(call eco_report,$(1),$(2),SS,func)
+$(call eco_report,$(1),$(2),SS,shift)
+$(call eco_report,$(1),$(2),FF,func)
+$(call eco_report,$(1),$(2),FF,shift)
+$(call eco_report,$(1),$(2),TT,func)
+
+$(2)-reports: $(addprefix $(2)-report-,$(ECO_CHECKS)) $(addprefix $(2)-closed-,$(ECO_CHECKS))
+
+# RVT at least 35% of the cells and SLVT at most 25%, after the recovery
+$(2)-mix: $(2)-finish
+	mkdir -p $$($(1)_BUILD)/reports
+	$$(PYTHON) scripts/vt_mix.py $$($(1)_SOURCE)/6_final.def > $$($(1)_BUILD)/reports/vt_mix_closed.txt
+	$$(PYTHON) scripts/vt_mix.py $$($(1)_BUILD)/6_final.def --min-rvt 35 | tee $$($(1)_BUILD)/reports/vt_mix.txt
+endef
+
+$(eval $(call eco_level,ECO_TILE,eco-tile))
+$(eval $(call eco_level,ECO_TOP,eco-top))
+
+.PHONY: eco eco-tile eco-top eco-tile-gds eco-top-gds eco-tile-views eco-tile-abstract
+.PHONY: $(addprefix eco-tile-view-,$(TILE_CORNERS))
+
+eco: eco-tile eco-top
+
+eco-tile: eco-tile-gds eco-tile-views eco-tile-reports eco-tile-mix
+
+eco-top: eco-top-gds eco-top-reports eco-top-mix
+
+eco-tile-gds: eco-tile-finish
+	$(STAMP) $(ECO_TILE_BUILD)/.stamp/6_gds --log $(ECO_TILE_BUILD)/logs/6_gds.log \
+	  --in flow/common/gds.py $(ECO_TILE_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) $(SC_GDS) $(KLAYOUT_TECH) \
+	  --out $(ECO_TILE_BUILD)/6_final.gds \
+	  -- $(PYTHON) flow/common/gds.py --def $(ECO_TILE_BUILD)/6_final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEFS) --gds $(SC_GDS) --out $(ECO_TILE_BUILD)/6_final.gds
+
+# the tile's views for the top, as the closed tile's are written
+eco-tile-views: eco-tile-abstract $(addprefix eco-tile-view-,$(TILE_CORNERS))
+
+eco-tile-abstract: eco-tile-finish
+	$(call layout_stage,7_abstract,flow/common/abstract.tcl,$(ECO_TILE_BUILD),\
+	  $(TILE_ENV) 'INPUT_DB=$(ECO_TILE_BUILD)/6_final.odb' 'VIEW_DIR=$(ECO_TILE_VIEWS)' \
+	  'BLOCKED_LAYERS=M1 M2 M3 M4 M5 M6',\
+	  $(TILE_INPUTS) $(ECO_TILE_BUILD)/6_final.odb,\
+	  $(ECO_TILE_VIEWS)/moe_tile.lef)
+
+$(addprefix eco-tile-view-,$(TILE_CORNERS)): eco-tile-view-%: eco-tile-finish
+	$(call layout_stage,7_view_$*,flow/common/views.tcl,$(ECO_TILE_BUILD),\
+	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' 'SDC_FILE=$(TILE_SDC)' \
+	  'LIB_FILES=$(LIBS_$*)' 'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(ECO_TILE_BUILD)/6_final.odb' \
+	  'VIEW_DIR=$(ECO_TILE_VIEWS)',\
+	  $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TILE_SDC) $(ECO_TILE_BUILD)/6_final.odb \
+	    $(ECO_TILE_BUILD)/6_final.spef,\
+	  $(ECO_TILE_VIEWS)/moe_tile_$*.lib)
+
+# the top's GDS with the recovered tile's inside
+eco-top-gds: eco-top-finish eco-tile-gds eco-tile-abstract
+	$(STAMP) $(ECO_TOP_BUILD)/.stamp/6_gds --log $(ECO_TOP_BUILD)/logs/6_gds.log \
+	  --in flow/top/gds.py flow/common/gds.py $(ECO_TOP_BUILD)/6_final.def $(TECH_LEF) $(SC_LEFS) \
+	    $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef $(SC_GDS) $(ECO_TILE_BUILD)/6_final.gds $(KLAYOUT_TECH) \
+	  --out $(ECO_TOP_BUILD)/6_final.gds \
+	  -- $(PYTHON) flow/top/gds.py --def $(ECO_TOP_BUILD)/6_final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef \
+	    --gds $(SC_GDS) $(ECO_TILE_BUILD)/6_final.gds --empty $(TOP_GDS_EMPTY) --out $(ECO_TOP_BUILD)/6_final.gds

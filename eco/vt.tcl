@@ -1,0 +1,292 @@
+# threshold flavours by name suffix, lowest threshold first
+set ::vt_suffixes {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+
+proc get_pins_or_ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        if {[string first / $pattern] >= 0} {
+            set objects [get_pins -quiet $pattern]
+        } else {
+            set objects [get_ports -quiet $pattern]
+        }
+        if {![llength $objects]} {
+            error "eco: '$pattern' matches no pin or port"
+        }
+        lappend found {*}$objects
+    }
+    return $found
+}
+
+# names of the cells on paths from GUARDED_INPUTS or to GUARDED_OUTPUTS
+proc guarded_cells {} {
+    set guarded [dict create]
+    if {[llength $::env(GUARDED_INPUTS)]} {
+        foreach cell [get_fanout -from [get_pins_or_ports $::env(GUARDED_INPUTS)] -only_cells] {
+            dict set guarded [get_full_name $cell] 1
+        }
+    }
+    if {[llength $::env(GUARDED_OUTPUTS)]} {
+        foreach cell [get_fanin -to [get_pins_or_ports $::env(GUARDED_OUTPUTS)] -only_cells] {
+            dict set guarded [get_full_name $cell] 1
+        }
+    }
+    return $guarded
+}
+
+# masters of higher threshold than the given one, highest first
+proc higher_vts {master} {
+    set index 0
+    foreach suffix $::vt_suffixes {
+        if {[string match *$suffix $master]} {
+            set base [string range $master 0 end-[string length $suffix]]
+            set slower {}
+            foreach higher [lrange $::vt_suffixes [expr {$index + 1}] end] {
+                set candidate [[ord::get_db] findMaster $base$higher]
+                if {$candidate ne "NULL"} {
+                    set slower [linsert $slower 0 $base$higher]
+                }
+            }
+            return $slower
+        }
+        incr index
+    }
+    return {}
+}
+
+proc same_footprint {first second} {
+    if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight] ||
+        [$first getSite] ne [$second getSite]} {
+        return 0
+    }
+    set pins {}
+    foreach mterm [$first getMTerms] {
+        dict set pins [$mterm getName] [$mterm getBBox]
+    }
+    foreach mterm [$second getMTerms] {
+        set name [$mterm getName]
+        if {![dict exists $pins $name]} { return 0 }
+        set box [dict get $pins $name]
+        set other [$mterm getBBox]
+        foreach get {xMin yMin xMax yMax} {
+            if {[$box $get] != [$other $get]} { return 0 }
+        }
+        dict unset pins $name
+    }
+    return [expr {[dict size $pins] == 0}]
+}
+
+# why a cell keeps its threshold, or "" for a candidate
+# Clock-network cells keep theirs, because a slower buffer or gate moves the insertion that the port budgets
+# and the views count from.
+proc swap_refusal {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} {
+        return physical
+    }
+    set slower [higher_vts [$master getName]]
+    if {![llength $slower]} {
+        return highest
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return clock
+        }
+    }
+    if {[$inst isDoNotTouch]} {
+        return dont_touch
+    }
+    foreach name $slower {
+        if {![same_footprint $master [[ord::get_db] findMaster $name]]} {
+            return footprint
+        }
+    }
+    return ""
+}
+
+# worst setup slack of the paths through a cell, in ps
+proc instance_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc instance_hold_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                  [sta::max_fanout_violation_count]}]
+}
+
+proc undo_swap {swap} {
+    lassign $swap cell faster
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+}
+
+# Swaps on the paths that end under the floor go back, the latest first, until every path meets it.
+proc back_out {swapped floor delay} {
+    set rounds 0
+    while 1 {
+        set ends [find_timing_paths -path_delay $delay -slack_max [expr {$floor - 1e-3}] \
+            -group_path_count 100000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set index [dict create]
+        set position 0
+        foreach swap $swapped {
+            dict set index [get_full_name [lindex $swap 0]] $position
+            incr position
+        }
+        set undone {}
+        foreach end $ends {
+            set latest -1
+            foreach pin [[$end path] pins] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {![llength $cell]} continue
+                set name [get_full_name $cell]
+                if {[dict exists $index $name] && [dict get $index $name] > $latest} {
+                    set latest [dict get $index $name]
+                }
+            }
+            if {$latest >= 0} {
+                lappend undone $latest
+            }
+        }
+        set undone [lsort -unique -integer $undone]
+        if {![llength $undone]} {
+            puts [format "back out: %d endpoints under %.1f ps (%s) lie on no swapped cell" [llength $ends] \
+                $floor $delay]
+            break
+        }
+        foreach position [lsort -integer -decreasing $undone] {
+            undo_swap [lindex $swapped $position]
+            set swapped [lreplace $swapped $position $position]
+        }
+        incr rounds
+        puts [format "back out: %d swaps undone for %d endpoints under %.1f ps (%s)" [llength $undone] \
+            [llength $ends] $floor $delay]
+    }
+    return $swapped
+}
+
+proc back_out_setup {swapped floor} {
+    return [back_out $swapped $floor max]
+}
+
+proc back_out_hold {swapped floor} {
+    return [back_out $swapped $floor min]
+}
+
+# pins that break a slew, capacitance or fanout limit
+proc electrical_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Swapped cells that drive or load a net with a violation go back to their start.
+proc back_out_electrical {swapped allowed} {
+    while {[electrical_violations] > $allowed} {
+        set nets [dict create]
+        foreach name [electrical_violators] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                set pin [get_ports -quiet $name]
+            }
+            foreach net [get_nets -quiet -of_objects $pin] {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+        set kept {}
+        foreach swap $swapped {
+            set failing 0
+            foreach pin [get_pins -of_objects [lindex $swap 0]] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net] && [dict exists $nets [get_full_name $net]]} {
+                    set failing 1
+                }
+            }
+            if {$failing} {
+                undo_swap $swap
+            } else {
+                lappend kept $swap
+            }
+        }
+        puts "back out: [expr {[llength $swapped] - [llength $kept]}] swaps undone for slew, capacitance or fanout"
+        if {[llength $kept] == [llength $swapped]} {
+            error "eco: [electrical_violations] electrical violations remain beside no swapped cell"
+        }
+        set swapped $kept
+    }
+    return $swapped
+}
+
+proc write_swaps {file swapped kept} {
+    set handle [open $file w]
+    foreach swap $swapped {
+        lassign $swap cell faster slower slack
+        puts $handle [format "%s %s %s %.1f" [get_full_name $cell] $faster $slower $slack]
+    }
+    close $handle
+    set handle [open [file rootname $file]_kept.txt w]
+    dict for {reason names} $kept {
+        foreach name $names {
+            puts $handle "$name $reason"
+        }
+    }
+    close $handle
+}
+
+proc read_swaps {file} {
+    set block [ord::get_db_block]
+    set swapped {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign $line name faster slower slack
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: swapped cell $name is not in the database"
+        }
+        lappend swapped [list [sta::db_to_sta_inst $inst] $faster $slower $slack]
+    }
+    close $handle
+    return $swapped
+}
+
+# cells left below the highest threshold, by cause, with their count and leakage in uW
+proc lower_vt_summary {guarded} {
+    set summary [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set reason [swap_refusal $inst]
+        if {$reason in {physical highest}} continue
+        if {$reason eq ""} {
+            set reason [expr {[dict exists $guarded [$inst getName]] ? "port path" : "slack"}]
+        }
+        set leakage [lindex [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_corner]] 2]
+        dict update summary $reason entry {
+            if {![info exists entry]} { set entry {0 0.0} }
+            lassign $entry count sum
+            set entry [list [incr count] [expr {$sum + $leakage * 1e6}]]
+        }
+    }
+    return $summary
+}
