@@ -4,11 +4,8 @@
 ECO_SCRIPTS := eco/vt.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/corners.tcl
 
 # margins, in ps
-# Setup keeps 5 ps at SS. Paths to and from the sum ports keep 90 ps, because the tile's views read the sum
-# hop between tiles about 83 ps better than flat timing does. Hold keeps what the closed database had, up
-# to the flow's 10 ps.
+# Setup keeps 5 ps at SS, and hold what the closed database had, up to the flow's 10 ps.
 ECO_SETUP_MARGIN := 5
-ECO_PORT_MARGIN := 90
 ECO_HOLD_FLOOR := 10
 
 # closed databases, which may be any routed build of the level
@@ -30,8 +27,13 @@ ECO_TILE_LIBS_TT := $(LIBS_TT)
 ECO_TILE_CLOSED_LIBS_SS := $(LIBS_SS)
 ECO_TILE_CLOSED_LIBS_FF := $(LIBS_FF)
 ECO_TILE_CLOSED_LIBS_TT := $(LIBS_TT)
-ECO_TILE_GUARDED_INPUTS := north_sum*
-ECO_TILE_GUARDED_OUTPUTS := south_sum*
+# The worst setup path of each tile port loses at most 25 ps. The hops between tiles at the top spend the
+# slack of these paths beyond the port budgets (a weight-valid hop takes 229 ps of top wire against the
+# 47 ps that the budgets leave). The least slack at a tile pin of the top is 65 ps (west_wcol), and a hop
+# crosses two tiles, which leaves 15 ps.
+ECO_TILE_GUARDED_INPUTS := west_* north_sum* rst_n scan_in
+ECO_TILE_GUARDED_OUTPUTS := east_* south_sum* scan_out
+ECO_TILE_PORT_LOSS := 25
 ECO_TILE_FILL_CELLS := $(TILE_FILL_CELLS)
 ECO_TILE_PREREQUISITES := $(ECO_TILE_CLOSED)
 
@@ -44,8 +46,12 @@ ECO_TOP_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_TT.lib
 ECO_TOP_CLOSED_LIBS_SS := $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
 ECO_TOP_CLOSED_LIBS_FF := $(LIBS_FF) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_FF.lib
 ECO_TOP_CLOSED_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_TT.lib
+# The worst path of each sum pin of the tiles loses at most 10 ps at the top, because the views read the
+# sum hop about 83 ps better than flat timing does. Flat timing read 80 ps on the closed databases, and
+# the tiles may take 50 ps of it.
 ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum*
 ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum*
+ECO_TOP_PORT_LOSS := 10
 ECO_TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 ECO_TOP_PREREQUISITES := $(ECO_TOP_CLOSED) eco-tile-views
 
@@ -67,7 +73,7 @@ $(2)-$(3): $(2)-$(4)
 	$$(call layout_stage,$(3),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(5)' 'SDC_FILE=$$($(1)_SDC_$(6))' \
 	  'INPUT_DB=$$($(1)_BUILD)/$(4).odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
-	  'SWAP_LIST=$$($(1)_BUILD)/$(4)_swaps.txt' 'BACK_OUT=1' \
+	  'SWAP_LIST=$$($(1)_BUILD)/$(4)_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=1' \
 	  'SETUP_FLOOR=$$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$$(ECO_HOLD_FLOOR)' \
 	  'OUTPUT_DB=$$($(1)_BUILD)/$(3).odb' 'OUTPUT_SWAP_LIST=$$($(1)_BUILD)/$(3)_swaps.txt' \
 	  'REPORT=$$($(1)_BUILD)/reports/$(3).rpt',\
@@ -84,7 +90,8 @@ $(2)-report-$(3)-$(4): $(2)-finish
 	$$(call layout_stage,7_report_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
 	  'INPUT_DB=$$($(1)_BUILD)/6_final.odb' 'INPUT_SPEF=$$($(1)_BUILD)/6_final.spef' \
-	  'SWAP_LIST=$$($(1)_BUILD)/6_final_swaps.txt' 'BACK_OUT=0' 'REPORT=$$($(1)_BUILD)/reports/$(3)_$(4).rpt',\
+	  'SWAP_LIST=$$($(1)_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
+	  'REPORT=$$($(1)_BUILD)/reports/$(3)_$(4).rpt',\
 	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.spef \
 	    $$($(1)_BUILD)/6_final_swaps.txt,\
 	  $$($(1)_BUILD)/reports/$(3)_$(4).rpt)
@@ -93,7 +100,8 @@ $(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES)
 	$$(call layout_stage,7_closed_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_closed_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
 	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
-	  'SWAP_LIST=/dev/null' 'BACK_OUT=0' 'REPORT=$$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt',\
+	  'SWAP_LIST=/dev/null' 'KEPT_LIST=/dev/null' 'BACK_OUT=0' \
+	  'REPORT=$$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt',\
 	  $$(ECO_SCRIPTS) $$(PLATFORM_FILES) $$($(1)_CLOSED_LIBS_$(3)) $$($(1)_SDC_$(4)) eco/vt_check.tcl \
 	    $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
 	  $$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt)
@@ -110,10 +118,11 @@ $(2)-6_1_swap: $$($(1)_PREREQUISITES)
 	$$(call layout_stage,6_1_swap,eco/vt_swap.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'SDC_FILE=$$($(1)_SDC_func)' \
 	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
-	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_MARGIN=$$(ECO_PORT_MARGIN)' \
-	  'OUTPUT_DB=$$($(1)_BUILD)/6_1_swap.odb' 'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt',\
+	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_LOSS=$$($(1)_PORT_LOSS)' \
+	  'OUTPUT_DB=$$($(1)_BUILD)/6_1_swap.odb' 'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt' \
+	  'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt',\
 	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
-	  $$($(1)_BUILD)/6_1_swap.odb $$($(1)_BUILD)/6_1_swap_swaps.txt)
+	  $$($(1)_BUILD)/6_1_swap.odb $$($(1)_BUILD)/6_1_swap_swaps.txt $$($(1)_BUILD)/6_1_kept.txt)
 
 $(call eco_back_out,$(1),$(2),6_2_ff_func,6_1_swap,FF,func)
 $(call eco_back_out,$(1),$(2),6_3_ff_shift,6_2_ff_func,FF,shift)

@@ -17,20 +17,30 @@ proc get_pins_or_ports {patterns} {
     return $found
 }
 
-# names of the cells on paths from GUARDED_INPUTS or to GUARDED_OUTPUTS
+# the guarded pins and ports that each cell's paths reach, by the cell's database name
+# The timer names a cell g_row[7]... where the database escapes the brackets.
 proc guarded_cells {} {
     set guarded [dict create]
-    if {[llength $::env(GUARDED_INPUTS)]} {
-        foreach cell [get_fanout -from [get_pins_or_ports $::env(GUARDED_INPUTS)] -only_cells] {
-            dict set guarded [get_full_name $cell] 1
-        }
-    }
-    if {[llength $::env(GUARDED_OUTPUTS)]} {
-        foreach cell [get_fanin -to [get_pins_or_ports $::env(GUARDED_OUTPUTS)] -only_cells] {
-            dict set guarded [get_full_name $cell] 1
+    foreach {patterns direction} [list $::env(GUARDED_INPUTS) from $::env(GUARDED_OUTPUTS) to] {
+        if {![llength $patterns]} continue
+        foreach point [get_pins_or_ports $patterns] {
+            if {$direction eq "from"} {
+                set cells [get_fanout -from $point -only_cells]
+            } else {
+                set cells [get_fanin -to $point -only_cells]
+            }
+            foreach cell $cells {
+                if {[get_full_name $cell] eq ""} continue
+                dict lappend guarded [[sta::sta_to_db_inst $cell] getName] $point
+            }
         }
     }
     return $guarded
+}
+
+proc point_slack {point} {
+    set slack [get_property $point slack_max]
+    return [expr {[string is double -strict $slack] ? $slack : 1e30}]
 }
 
 # masters of higher threshold than the given one, highest first
@@ -239,14 +249,17 @@ proc back_out_electrical {swapped allowed} {
     return $swapped
 }
 
-proc write_swaps {file swapped kept} {
+proc write_swaps {file swapped} {
     set handle [open $file w]
     foreach swap $swapped {
         lassign $swap cell faster slower slack
         puts $handle [format "%s %s %s %.1f" [get_full_name $cell] $faster $slower $slack]
     }
     close $handle
-    set handle [open [file rootname $file]_kept.txt w]
+}
+
+proc write_kept {file kept} {
+    set handle [open $file w]
     dict for {reason names} $kept {
         foreach name $names {
             puts $handle "$name $reason"
@@ -273,15 +286,28 @@ proc read_swaps {file} {
 }
 
 # cells left below the highest threshold, by cause, with their count and leakage in uW
-proc lower_vt_summary {guarded} {
+# Causes come from the list that the swap step wrote. Other cells take the given cause, which for a swap
+# that a later step took back is a back-out.
+proc lower_vt_summary {kept_file other} {
+    set causes [dict create]
+    set handle [open $kept_file]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq ""} continue
+        dict set causes [lindex $line 0] [lrange $line 1 end]
+    }
+    close $handle
     set summary [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set reason [swap_refusal $inst]
         if {$reason in {physical highest}} continue
-        if {$reason eq ""} {
-            set reason [expr {[dict exists $guarded [$inst getName]] ? "port path" : "slack"}]
+        set cell [sta::db_to_sta_inst $inst]
+        set name [get_full_name $cell]
+        if {[dict exists $causes $name]} {
+            set reason [dict get $causes $name]
+        } elseif {$reason eq ""} {
+            set reason $other
         }
-        set leakage [lindex [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_corner]] 2]
+        set leakage [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]
         dict update summary $reason entry {
             if {![info exists entry]} { set entry {0 0.0} }
             lassign $entry count sum

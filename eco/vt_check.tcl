@@ -40,7 +40,7 @@ if {$::env(BACK_OUT)} {
     set swapped [back_out_setup $swapped $setup_floor]
     set swapped [back_out_hold $swapped $hold_floor]
     set swapped [back_out_electrical $swapped [dict get $before electrical]]
-    write_swaps $::env(OUTPUT_SWAP_LIST) $swapped {}
+    write_swaps $::env(OUTPUT_SWAP_LIST) $swapped
     write_db $::env(OUTPUT_DB)
 }
 set after [figures]
@@ -56,7 +56,8 @@ foreach {key label unit} {setup "worst setup" ps tns "setup TNS" ps hold "worst 
     puts $handle [format "%-28s %12.2f %12.2f %s" $label [dict get $before $key] [dict get $after $key] $unit]
 }
 puts $handle "\ncells below the highest threshold, by cause, with their leakage"
-dict for {reason entry} [lower_vt_summary [guarded_cells]] {
+set other [expr {[llength $swapped] ? "back-out" : "not swapped"}]
+dict for {reason entry} [lower_vt_summary $::env(KEPT_LIST) $other] {
     puts $handle [format "%-28s %8d %12.2f uW" $reason {*}$entry]
 }
 close $handle

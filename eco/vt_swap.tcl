@@ -13,9 +13,32 @@ set start_setup [worst_slack -max]
 set start_violations [electrical_violations]
 puts [format "start: setup %.1f ps, %d slew, capacitance or fanout violations" $start_setup $start_violations]
 
-# cells on the guarded port paths
+# Each guarded pin or port may lose PORT_LOSS of its worst setup slack, so that the level above sees its
+# timing arcs move by no more than that.
 set guarded [guarded_cells]
-puts "guarded: [dict size $guarded] cells on the paths of $::env(GUARDED_INPUTS) $::env(GUARDED_OUTPUTS)"
+set port_loss $::env(PORT_LOSS)
+set port_floor [dict create]
+foreach points [dict values $guarded] {
+    foreach point $points {
+        if {![dict exists $port_floor $point]} {
+            dict set port_floor $point [expr {[point_slack $point] - $port_loss}]
+        }
+    }
+}
+puts "guarded: [dict size $guarded] cells on the paths of [dict size $port_floor] pins and ports"
+
+# why a swapped cell must go back, or "" if it may stay
+proc swap_fault {cell floor points} {
+    if {[instance_slack $cell] < $floor} {
+        return slack
+    }
+    foreach point $points {
+        if {[point_slack $point] < [dict get $::port_floor $point]} {
+            return "port loss"
+        }
+    }
+    return ""
+}
 
 # candidates, the largest leakage saving first
 # Taken in this order, the same slack bought 7% less leakage on the tile than when the cells with the most
@@ -26,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set reason [swap_refusal $inst]
     if {$reason eq "physical"} continue
     if {$reason ne ""} {
-        dict lappend kept $reason [$inst getName]
+        dict lappend kept $reason [get_full_name [sta::db_to_sta_inst $inst]]
         continue
     }
     set cell [sta::db_to_sta_inst $inst]
@@ -36,38 +59,41 @@ foreach inst [[ord::get_db_block] getInsts] {
     replace_cell $cell [lindex [get_lib_cells */[lindex $slower 0]] 0]
     set saving [expr {$leakage - [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]}]
     replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-    set floor [expr {[dict exists $guarded [$inst getName]] ? $::env(PORT_MARGIN) : $margin}]
-    lappend candidates [list $cell [instance_slack $cell] $floor $slower $saving]
+    set points {}
+    if {[dict exists $guarded [$inst getName]]} {
+        set points [dict get $guarded [$inst getName]]
+    }
+    lappend candidates [list $cell [instance_slack $cell] $points $slower $saving]
 }
 set candidates [lsort -real -decreasing -index 4 $candidates]
 puts "candidates: [llength $candidates]"
 
 # one cell at a time, highest threshold first, timed again after each swap
 set swapped {}
-set refused 0
 foreach candidate $candidates {
-    lassign $candidate cell slack floor slower_masters
-    if {$slack < $floor} {
-        incr refused
+    lassign $candidate cell slack points slower_masters
+    if {$slack < $margin} {
+        dict lappend kept slack [get_full_name $cell]
         continue
     }
     set faster [get_property $cell ref_name]
     set taken ""
     foreach slower $slower_masters {
         replace_cell $cell [lindex [get_lib_cells */$slower] 0]
-        if {[instance_slack $cell] >= $floor} {
+        set fault [swap_fault $cell $margin $points]
+        if {$fault eq ""} {
             set taken $slower
             break
         }
     }
     if {$taken eq ""} {
         replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-        incr refused
+        dict lappend kept $fault [get_full_name $cell]
         continue
     }
     lappend swapped [list $cell $faster $taken $slack]
 }
-puts "swapped [llength $swapped], refused $refused"
+puts "swapped [llength $swapped]"
 
 # Another cell's input capacitance can move a path that the swapped cell is not on, so every endpoint is
 # checked once more and the swaps on a failing path go back, the latest first.
@@ -81,5 +107,6 @@ dict for {reason names} $kept {
     puts "kept as $reason: [llength $names]"
 }
 
-write_swaps $::env(SWAP_LIST) $swapped $kept
+write_swaps $::env(SWAP_LIST) $swapped
+write_kept $::env(KEPT_LIST) $kept
 write_db $::env(OUTPUT_DB)
