@@ -200,3 +200,16 @@ eco-top-gds: eco-top-finish eco-tile-gds eco-tile-abstract
 	  -- $(PYTHON) flow/top/gds.py --def $(ECO_TOP_BUILD)/6_final.def --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef \
 	    --gds $(SC_GDS) $(ECO_TILE_BUILD)/6_final.gds --empty $(TOP_GDS_EMPTY) --out $(ECO_TOP_BUILD)/6_final.gds
+
+# The final check is shown to stop once, on constraints from tests/cases/eco under which the swaps lose
+# setup that the closed tile had.
+ECO_CASES := $(ECO_TILE_BUILD)/cases
+
+.PHONY: eco-cases
+
+eco-cases: eco-tile-finish
+	$(call layout_must_fail,eco_setup_uncertainty,eco/vt_check.tcl,$(ECO_CASES),eco check failed,\
+	  $(call eco_env,ECO_TILE) 'CORNER=SS' 'SDC_FILE=tests/cases/eco/setup_uncertainty.sdc' \
+	  'INPUT_DB=$(ECO_TILE_BUILD)/6_final.odb' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
+	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$(ECO_TILE_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
+	  'REPORT=$(ECO_CASES)/setup_uncertainty.rpt')

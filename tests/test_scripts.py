@@ -42,6 +42,12 @@ def test_vt_mix_fails_on_slvt_heavy_netlist():
     assert "FAIL SLVT" in output
 
 
+def test_vt_mix_fails_under_rvt_share():
+    code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v", "--max-slvt", "100", "--min-rvt", "35")
+    assert code == 1, output
+    assert "FAIL RVT" in output
+
+
 def test_vt_mix_passes_on_rvt_netlist(tmp_path):
     netlist = tmp_path / "rvt_mostly.v"
     netlist.write_text(
