@@ -34,6 +34,9 @@ ECO_TILE_CLOSED_LIBS_TT := $(LIBS_TT)
 ECO_TILE_GUARDED_INPUTS := west_* north_sum* rst_n scan_in
 ECO_TILE_GUARDED_OUTPUTS := east_* south_sum* scan_out
 ECO_TILE_PORT_LOSS := 25
+ECO_TILE_DESIGN := $(TILE_TOP)
+ECO_TILE_LEFS :=
+ECO_TILE_CLOSED_LEFS :=
 ECO_TILE_FILL_CELLS := $(TILE_FILL_CELLS)
 ECO_TILE_PREREQUISITES := $(ECO_TILE_CLOSED)
 
@@ -52,58 +55,65 @@ ECO_TOP_CLOSED_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_TT.
 ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum*
 ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum*
 ECO_TOP_PORT_LOSS := 10
+ECO_TOP_DESIGN := $(TOP_TOP)
+ECO_TOP_LEFS := $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef
+ECO_TOP_CLOSED_LEFS := $(TOP_SRAM_LEFS) $(TILE_VIEWS)/moe_tile.lef
 ECO_TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 ECO_TOP_PREREQUISITES := $(ECO_TOP_CLOSED) eco-tile-views
 
-eco_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' \
+eco_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' 'DESIGN_NAME=$($(1)_DESIGN)' \
+  'EXTRA_LEFS=$($(1)_LEFS)' \
   'SLOW_LIB_FILES=$($(1)_LIBS_SS)' 'FAST_LIB_FILES=$($(1)_LIBS_FF)' 'TYPICAL_LIB_FILES=$($(1)_LIBS_TT)' \
   'GUARDED_INPUTS=$($(1)_GUARDED_INPUTS)' 'GUARDED_OUTPUTS=$($(1)_GUARDED_OUTPUTS)'
-eco_closed_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' \
+eco_closed_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' 'DESIGN_NAME=$($(1)_DESIGN)' \
+  'EXTRA_LEFS=$($(1)_CLOSED_LEFS)' \
   'SLOW_LIB_FILES=$($(1)_CLOSED_LIBS_SS)' 'FAST_LIB_FILES=$($(1)_CLOSED_LIBS_FF)' \
   'TYPICAL_LIB_FILES=$($(1)_CLOSED_LIBS_TT)' \
   'GUARDED_INPUTS=$($(1)_GUARDED_INPUTS)' 'GUARDED_OUTPUTS=$($(1)_GUARDED_OUTPUTS)'
 eco_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_LIBS_TT) \
-  $($(1)_SDC_func) $($(1)_SDC_shift)
+  $($(1)_LEFS) $($(1)_SDC_func) $($(1)_SDC_shift)
 
 # The swaps are chosen at SS in the functional mode. Four sessions then take back any swap that fails hold,
 # setup or a slew limit, at FF and SS in both modes, each one corner and one mode as sign-off times them.
+# Each reads the netlist that the step before wrote, with the closed parasitics, and a last one at SS
+# takes back what the four left.
 # $(1) level prefix, $(2) target prefix, $(3) step, $(4) previous step, $(5) corner, $(6) mode
 define eco_back_out
 $(2)-$(3): $(2)-$(4)
 	$$(call layout_stage,$(3),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(5)' 'SDC_FILE=$$($(1)_SDC_$(6))' \
-	  'INPUT_DB=$$($(1)_BUILD)/$(4).odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_BUILD)/$(4).v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
 	  'SWAP_LIST=$$($(1)_BUILD)/$(4)_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=1' \
 	  'SETUP_FLOOR=$$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$$(ECO_HOLD_FLOOR)' \
-	  'OUTPUT_DB=$$($(1)_BUILD)/$(3).odb' 'OUTPUT_SWAP_LIST=$$($(1)_BUILD)/$(3)_swaps.txt' \
+	  'OUTPUT_SWAP_LIST=$$($(1)_BUILD)/$(3)_swaps.txt' 'OUTPUT_NETLIST=$$($(1)_BUILD)/$(3).v' \
 	  'REPORT=$$($(1)_BUILD)/reports/$(3).rpt',\
-	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/$(4).odb $$($(1)_BUILD)/$(4)_swaps.txt \
+	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/$(4).v $$($(1)_BUILD)/$(4)_swaps.txt \
 	    $$($(1)_SOURCE)/6_final.spef,\
-	  $$($(1)_BUILD)/$(3).odb $$($(1)_BUILD)/$(3)_swaps.txt $$($(1)_BUILD)/reports/$(3).rpt)
+	  $$($(1)_BUILD)/$(3)_swaps.txt $$($(1)_BUILD)/$(3).v $$($(1)_BUILD)/reports/$(3).rpt)
 endef
 
-# Timing of the final database on its own extraction, against the closed one, at each corner and mode.
+# Timing of the final netlist on its own extraction, against the closed one, at each corner and mode.
 # The check fails where a swap left a path worse than in the closed database.
 # $(1) level prefix, $(2) target prefix, $(3) corner, $(4) mode
 define eco_report
 $(2)-report-$(3)-$(4): $(2)-finish
 	$$(call layout_stage,7_report_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
-	  'INPUT_DB=$$($(1)_BUILD)/6_final.odb' 'INPUT_SPEF=$$($(1)_BUILD)/6_final.spef' \
+	  'NETLIST=$$($(1)_BUILD)/6_final.v' 'INPUT_SPEF=$$($(1)_BUILD)/6_final.spef' \
 	  'SWAP_LIST=$$($(1)_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
 	  'REPORT=$$($(1)_BUILD)/reports/$(3)_$(4).rpt',\
-	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.spef \
+	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef \
 	    $$($(1)_BUILD)/6_final_swaps.txt,\
 	  $$($(1)_BUILD)/reports/$(3)_$(4).rpt)
 
 $(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES)
 	$$(call layout_stage,7_closed_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_closed_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
-	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
 	  'SWAP_LIST=/dev/null' 'KEPT_LIST=/dev/null' 'BACK_OUT=0' \
 	  'REPORT=$$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt',\
-	  $$(ECO_SCRIPTS) $$(PLATFORM_FILES) $$($(1)_CLOSED_LIBS_$(3)) $$($(1)_SDC_$(4)) eco/vt_check.tcl \
-	    $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
+	  $$(ECO_SCRIPTS) $$(PLATFORM_FILES) $$($(1)_CLOSED_LIBS_$(3)) $$($(1)_CLOSED_LEFS) $$($(1)_SDC_$(4)) \
+	    eco/vt_check.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_SOURCE)/6_final.spef,\
 	  $$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt)
 endef
 
@@ -111,32 +121,34 @@ ECO_CHECKS := SS-func SS-shift FF-func FF-shift TT-func
 
 # $(1) level prefix, $(2) target prefix
 define eco_level
-.PHONY: $(2)-6_1_swap $(2)-6_2_ff_func $(2)-6_3_ff_shift $(2)-6_4_ss_shift $(2)-6_5_ss_func $(2)-finish $(2)-mix
+.PHONY: $(2)-6_1_swap $(2)-6_2_ff_func $(2)-6_3_ff_shift $(2)-6_4_ss_shift $(2)-6_5_ss_func $(2)-6_6_ss_func
+.PHONY: $(2)-finish $(2)-mix
 .PHONY: $(2)-reports $(addprefix $(2)-report-,$(ECO_CHECKS)) $(addprefix $(2)-closed-,$(ECO_CHECKS))
 
 $(2)-6_1_swap: $$($(1)_PREREQUISITES)
 	$$(call layout_stage,6_1_swap,eco/vt_swap.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'SDC_FILE=$$($(1)_SDC_func)' \
-	  'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
 	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_LOSS=$$($(1)_PORT_LOSS)' \
-	  'OUTPUT_DB=$$($(1)_BUILD)/6_1_swap.odb' 'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt' \
-	  'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt',\
-	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef,\
-	  $$($(1)_BUILD)/6_1_swap.odb $$($(1)_BUILD)/6_1_swap_swaps.txt $$($(1)_BUILD)/6_1_kept.txt)
+	  'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' \
+	  'OUTPUT_NETLIST=$$($(1)_BUILD)/6_1_swap.v',\
+	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_SOURCE)/6_final.spef,\
+	  $$($(1)_BUILD)/6_1_swap_swaps.txt $$($(1)_BUILD)/6_1_kept.txt $$($(1)_BUILD)/6_1_swap.v)
 
 $(call eco_back_out,$(1),$(2),6_2_ff_func,6_1_swap,FF,func)
 $(call eco_back_out,$(1),$(2),6_3_ff_shift,6_2_ff_func,FF,shift)
 $(call eco_back_out,$(1),$(2),6_4_ss_shift,6_3_ff_shift,SS,shift)
 $(call eco_back_out,$(1),$(2),6_5_ss_func,6_4_ss_shift,SS,func)
+$(call eco_back_out,$(1),$(2),6_6_ss_func,6_5_ss_func,SS,func)
 
-$(2)-finish: $(2)-6_5_ss_func
+$(2)-finish: $(2)-6_6_ss_func
 	$$(call layout_stage,6_finish,eco/finish.tcl,$$($(1)_BUILD),\
-	  $$(call eco_env,$(1)) 'RESULTS_DIR=$$($(1)_BUILD)' \
-	  'INPUT_DB=$$($(1)_BUILD)/6_5_ss_func.odb' 'FILL_CELLS=$$($(1)_FILL_CELLS)' \
+	  $$(call eco_env,$(1)) 'RESULTS_DIR=$$($(1)_BUILD)' 'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' \
+	  'SWAP_LIST=$$($(1)_BUILD)/6_6_ss_func_swaps.txt' 'FILL_CELLS=$$($(1)_FILL_CELLS)' \
 	  'EXTRACTION_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules',\
-	  $$(call eco_inputs,$(1)) eco/finish.tcl $$($(1)_BUILD)/6_5_ss_func.odb,\
+	  $$(call eco_inputs,$(1)) eco/finish.tcl $$($(1)_SOURCE)/6_final.odb $$($(1)_BUILD)/6_6_ss_func_swaps.txt,\
 	  $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef)
-	cp $$($(1)_BUILD)/6_5_ss_func_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
+	cp $$($(1)_BUILD)/6_6_ss_func_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
 
 $(call eco_report,$(1),$(2),SS,func)
 $(call eco_report,$(1),$(2),SS,shift)
@@ -210,6 +222,6 @@ ECO_CASES := $(ECO_TILE_BUILD)/cases
 eco-cases: eco-tile-finish
 	$(call layout_must_fail,eco_setup_uncertainty,eco/vt_check.tcl,$(ECO_CASES),eco check failed,\
 	  $(call eco_env,ECO_TILE) 'CORNER=SS' 'SDC_FILE=tests/cases/eco/setup_uncertainty.sdc' \
-	  'INPUT_DB=$(ECO_TILE_BUILD)/6_final.odb' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
+	  'NETLIST=$(ECO_TILE_BUILD)/6_final.v' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
 	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$(ECO_TILE_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
 	  'REPORT=$(ECO_CASES)/setup_uncertainty.rpt')

@@ -1,10 +1,17 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/corners.tcl
+source $::env(ECO_DIR)/vt.tcl
 
 # Extraction takes the layer values of the wires, which are read once the libraries have set the units, so
 # both corners are loaded as in the closed database's final stage.
 read_corners SS FF
+
+# the swaps, each onto a cell that still has the master it had when the swap was chosen
+foreach swap [read_swaps $::env(SWAP_LIST) faster] {
+    lassign $swap cell faster slower
+    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+}
 
 check_placement -verbose
 check_supplies {VDD VSS} 1

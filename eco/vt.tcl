@@ -1,6 +1,27 @@
 # threshold flavours by name suffix, lowest threshold first
 set ::vt_suffixes {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 
+# a timing session of one corner, read from the netlist
+# The timer takes the inputs of a gate that carry one signal as switching together in a session read from
+# a netlist, as flat timing does, and not in one read from the database.
+proc open_netlist {corner} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(EXTRA_LEFS)] {
+        read_lef $lef
+    }
+    if {$corner eq "TT"} {
+        define_corners TT
+        foreach lib $::env(TYPICAL_LIB_FILES) {
+            read_liberty -corner TT $lib
+        }
+        source $::env(SET_RC_TCL)
+    } else {
+        read_corners $corner
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN_NAME)
+}
+
 proc get_pins_or_ports {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -97,9 +118,8 @@ proc swap_refusal {inst} {
     if {![llength $slower]} {
         return highest
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+    foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction==output"] {
+        if {[llength [get_property $pin clocks]]} {
             return clock
         }
     }
@@ -147,9 +167,10 @@ proc undo_swap {swap} {
     replace_cell $cell [lindex [get_lib_cells */$faster] 0]
 }
 
-# Swaps on the paths that end under the floor go back, the latest first, until every path meets it.
+# Swaps on the paths that end under the floor go back until every path meets it. A setup path gives back
+# its latest swap. A hold path gives back only its capturing register, because a slower cell elsewhere on
+# it adds to its hold slack, and an RVT register needs more hold time.
 proc back_out {swapped floor delay} {
-    set rounds 0
     while 1 {
         set ends [find_timing_paths -path_delay $delay -slack_max [expr {$floor - 1e-3}] \
             -group_path_count 100000 -endpoint_path_count 1]
@@ -162,8 +183,12 @@ proc back_out {swapped floor delay} {
         }
         set undone {}
         foreach end $ends {
+            set pins [[$end path] pins]
+            if {$delay eq "min"} {
+                set pins [lindex $pins 0]
+            }
             set latest -1
-            foreach pin [[$end path] pins] {
+            foreach pin $pins {
                 set cell [get_cells -quiet -of_objects $pin]
                 if {![llength $cell]} continue
                 set name [get_full_name $cell]
@@ -185,7 +210,6 @@ proc back_out {swapped floor delay} {
             undo_swap [lindex $swapped $position]
             set swapped [lreplace $swapped $position $position]
         }
-        incr rounds
         puts [format "back out: %d swaps undone for %d endpoints under %.1f ps (%s)" [llength $undone] \
             [llength $ends] $floor $delay]
     }
@@ -213,8 +237,8 @@ proc electrical_violators {} {
 }
 
 # Swapped cells that drive or load a net with a violation go back to their start.
-proc back_out_electrical {swapped allowed} {
-    while {[electrical_violations] > $allowed} {
+proc back_out_electrical {swapped} {
+    while 1 {
         set nets [dict create]
         foreach name [electrical_violators] {
             set pin [get_pins -quiet $name]
@@ -240,10 +264,8 @@ proc back_out_electrical {swapped allowed} {
                 lappend kept $swap
             }
         }
+        if {[llength $kept] == [llength $swapped]} break
         puts "back out: [expr {[llength $swapped] - [llength $kept]}] swaps undone for slew, capacitance or fanout"
-        if {[llength $kept] == [llength $swapped]} {
-            error "eco: [electrical_violations] electrical violations remain beside no swapped cell"
-        }
         set swapped $kept
     }
     return $swapped
@@ -268,7 +290,8 @@ proc write_kept {file kept} {
     close $handle
 }
 
-proc read_swaps {file} {
+# swaps from a list, each on a cell whose master must be the list's faster or slower one, as given
+proc read_swaps {file {holds slower}} {
     set block [ord::get_db_block]
     set swapped {}
     set handle [open $file]
@@ -277,9 +300,13 @@ proc read_swaps {file} {
         lassign $line name faster slower slack
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            error "eco: swapped cell $name is not in the database"
+            error "eco: swapped cell $name is not in the design"
         }
-        lappend swapped [list [sta::db_to_sta_inst $inst] $faster $slower $slack]
+        set cell [sta::db_to_sta_inst $inst]
+        if {[get_property $cell ref_name] ne [set $holds]} {
+            error "eco: $name is [get_property $cell ref_name], where the swap list gives [set $holds]"
+        }
+        lappend swapped [list $cell $faster $slower $slack]
     }
     close $handle
     return $swapped

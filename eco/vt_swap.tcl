@@ -1,10 +1,10 @@
-source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/corners.tcl
 source $::env(ECO_DIR)/vt.tcl
 
 # setup at SS on the routed parasitics
-read_corners SS
+# The swaps are chosen and checked on the netlist and written into the database at the end.
+open_netlist SS
 read_built_constraints
 read_spef $::env(INPUT_SPEF)
 
@@ -99,7 +99,7 @@ puts "swapped [llength $swapped]"
 # checked once more and the swaps on a failing path go back, the latest first.
 set floor [expr {min($margin, $start_setup)}]
 set swapped [back_out_setup $swapped $floor]
-set swapped [back_out_electrical $swapped $start_violations]
+set swapped [back_out_electrical $swapped]
 
 puts [format "end: %d swaps, setup %.1f ps, %d slew, capacitance or fanout violations" [llength $swapped] \
     [worst_slack -max] [electrical_violations]]
@@ -109,4 +109,4 @@ dict for {reason names} $kept {
 
 write_swaps $::env(SWAP_LIST) $swapped
 write_kept $::env(KEPT_LIST) $kept
-write_db $::env(OUTPUT_DB)
+write_verilog $::env(OUTPUT_NETLIST)
