@@ -34,6 +34,7 @@ ECO_TILE_CLOSED_LIBS_TT := $(LIBS_TT)
 ECO_TILE_GUARDED_INPUTS := west_* north_sum* rst_n scan_in
 ECO_TILE_GUARDED_OUTPUTS := east_* south_sum* scan_out
 ECO_TILE_PORT_LOSS := 25
+ECO_TILE_PORT_REGISTER_INPUTS :=
 ECO_TILE_DESIGN := $(TILE_TOP)
 ECO_TILE_LEFS :=
 ECO_TILE_CLOSED_LEFS :=
@@ -51,10 +52,16 @@ ECO_TOP_CLOSED_LIBS_FF := $(LIBS_FF) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_FF.
 ECO_TOP_CLOSED_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_TT.lib
 # The worst path of each sum pin of the tiles loses at most 10 ps at the top, because the views read the
 # sum hop about 83 ps better than flat timing does. Flat timing read 80 ps on the closed databases, and
-# the tiles may take 50 ps of it.
-ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum*
-ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum*
+# the tiles may take 50 ps of it. The paths from the tiles' scan outputs to the scan_out ports are guarded
+# too, because flat timing read scan_out[3] 7 ps worse than the views did.
+ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum* u_tile_*/scan_out
+ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum* scan_out*
 ECO_TOP_PORT_LOSS := 10
+
+# Registers that capture the stream inputs keep their threshold. An RVT register needs more hold time, and
+# sign-off counts these inputs' hold budget from a register that it picks at FF alone, which the sessions
+# here do not follow: with them swapped, flat timing read -1.7 ps of hold at u_assign.u_asg_skid.
+ECO_TOP_PORT_REGISTER_INPUTS := act_* wgt_* asg_* res_ready
 ECO_TOP_DESIGN := $(TOP_TOP)
 ECO_TOP_LEFS := $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef
 ECO_TOP_CLOSED_LEFS := $(TOP_SRAM_LEFS) $(TILE_VIEWS)/moe_tile.lef
@@ -130,6 +137,7 @@ $(2)-6_1_swap: $$($(1)_PREREQUISITES)
 	  $$(call eco_env,$(1)) 'SDC_FILE=$$($(1)_SDC_func)' \
 	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
 	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_LOSS=$$($(1)_PORT_LOSS)' \
+	  'PORT_REGISTER_INPUTS=$$($(1)_PORT_REGISTER_INPUTS)' \
 	  'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' \
 	  'OUTPUT_NETLIST=$$($(1)_BUILD)/6_1_swap.v',\
 	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_SOURCE)/6_final.spef,\

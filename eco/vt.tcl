@@ -59,6 +59,21 @@ proc guarded_cells {} {
     return $guarded
 }
 
+# database names of the registers that capture from the given input ports
+proc port_registers {patterns} {
+    set registers [dict create]
+    if {![llength $patterns]} {
+        return $registers
+    }
+    foreach pin [get_fanout -from [get_pins_or_ports $patterns] -endpoints_only] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [get_full_name $cell] ne ""} {
+            dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+        }
+    }
+    return $registers
+}
+
 proc point_slack {point} {
     set slack [get_property $point slack_max]
     return [expr {[string is double -strict $slack] ? $slack : 1e30}]

@@ -40,6 +40,8 @@ proc swap_fault {cell floor points} {
     return ""
 }
 
+set port_registers [port_registers $::env(PORT_REGISTER_INPUTS)]
+
 # candidates, the largest leakage saving first
 # Taken in this order, the same slack bought 7% less leakage on the tile than when the cells with the most
 # slack went first, though fewer cells changed.
@@ -53,6 +55,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set cell [sta::db_to_sta_inst $inst]
+    if {[dict exists $port_registers [$inst getName]]} {
+        dict lappend kept "port register" [get_full_name $cell]
+        continue
+    }
     set faster [get_property $cell ref_name]
     set slower [higher_vts $faster]
     set leakage [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]
