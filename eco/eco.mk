@@ -60,7 +60,8 @@ ECO_TOP_PORT_LOSS := 10
 
 # Registers that capture the stream inputs keep their threshold. An RVT register needs more hold time, and
 # sign-off counts these inputs' hold budget from a register that it picks at FF alone, which the sessions
-# here do not follow: with them swapped, flat timing read -1.7 ps of hold at u_assign.u_asg_skid.
+# here do not follow. Flat timing reads -1.3 ps of hold at u_assign.u_asg_skid on the closed databases,
+# and read -1.7 ps with these registers swapped.
 ECO_TOP_PORT_REGISTER_INPUTS := act_* wgt_* asg_* res_ready
 ECO_TOP_DESIGN := $(TOP_TOP)
 ECO_TOP_LEFS := $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef

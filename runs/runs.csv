@@ -40,3 +40,5 @@ moe_engine,buffers_2,detailed placement,53.3,0,36.6,,,79934,fcbf02d at 4 threads
 moe_engine,buffers_2,global route,30.2,0,10.5,1,,80627,fcbf02d seed 1; 71417 cells; hold at FF; seeds 2 and 3 +4.9 and +28.9 ps; 184.8 mW vectorless at TT
 moe_engine,buffers_3,detailed placement,69.7,0,36.6,,,79786,fcbf02d with the change of 93335f5 (global placer's buffers removed before the placed repairs); seed 1; 58648 cells; seeds 2 and 3 gave 58586 and 58658 cells
 moe_engine,buffers_3,global route,32.9,0,10.1,0,,80497,fcbf02d with the change of 93335f5; seed 1; 66939 cells; hold at FF; seeds 2 and 3 +32.2 and +34.2 ps; 186.1 mW vectorless at TT
+moe_tile,vt_recovery_1,eco,5.0,0,8.9,,0,2207,route_1 after the recovery; 3311 LVT cells made RVT (83.4% RVT); SS leakage 45.8 to 34.1 uW; sign-off --only 20 checks pass with setup 7.8 ps hold 8.8 ps and 10.256 mW
+moe_engine,vt_recovery_1,eco,5.0,0,2.2,,,,route_11 after the recovery against the recovered tile's views; 9835 LVT cells made RVT (95.6% RVT); SS cell leakage 243.1 to 158.2 uW; flat timing -47.7 ps with joint-input switching and +5.0 ps without
