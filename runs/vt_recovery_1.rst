@@ -5,8 +5,11 @@ The recovery is an ECO on the closed routed databases: the tile of ``route_1`` (
 ``signoff_2``) and the top of ``route_11``. It swaps LVT cells for the RVT cells of the same footprint and
 pins, so placement and routing stay, and only the database, DEF, netlist, SPEF, GDS and the tile's views are
 written anew, into ``build/moe_tile_eco`` and ``build/moe_engine_eco``. The run was
-``make THREADS=4 eco-tile eco-top`` (``eco/eco.mk``), at the commit that adds this record. The top was
-recovered against the recovered tile's views, and its GDS holds the recovered tile's GDS.
+``make THREADS=4 eco-tile eco-top`` (``eco/eco.mk``) on the flow of c89652a, with the ECO scripts of the
+commit that adds this record. The top was recovered against the recovered tile's views, and its GDS holds
+the recovered tile's GDS. Those views were then still written from the tile alone. The tile's views are
+now raised for the gates whose inputs switch together in the top's array, and ``make eco-tile`` writes the
+recovered tile's views so too. The recovered top was not made again against them.
 
 Method
 ------
@@ -202,5 +205,5 @@ Open
 * Flat timing with the switching of joint inputs, above.
 * The goals hold the closed databases' RVT counts (10,675 and 57,244), which change when a level is
   rebuilt.
-* The top is being rebuilt with hold and slew fixes, and the tile's views may change. ``make eco-tile
-  eco-top`` then redoes the recovery on the new databases.
+* The top is being rebuilt with hold and slew fixes, and its recovery was made against the tile's views
+  as written from the tile alone. ``make eco-tile eco-top`` redoes both on the new databases and views.
