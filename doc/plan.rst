@@ -603,8 +603,8 @@ is the Limit column.
 Item                                   Estimate            Plan                             Limit
 =====================================  ==================  ===============================  ====================
 Tile cells                             25,000              15,623 (``synth_1``, 83e2dbf)    75,000
-Top cells, tiles and macros excluded   15,000              42,946 (``synth_3``, c89652a)    45,000
-Whole design                           415,000             292,914
+Top cells, tiles and macros excluded   15,000              43,140 (``synth_5``, fcbf02d)    45,000
+Whole design                           415,000             293,108
 Tile utilization                                           60% at the start                 outline derived
                                                                                             from it
 Outline                                455 x 303 um        424.98 x 283.23 um               fixed at RTL freeze
@@ -616,7 +616,7 @@ Static IR drop                                                                  
 =====================================  ==================  ===============================  ====================
 
 The requirement's estimate for the whole design is 16 x 25,000 tile cells and 15,000 top cells. The plan is
-16 x 15,623 + 42,946 = 292,914 cells, and the 16 SRAMs come on top. The tile is below its estimate because an
+16 x 15,623 + 43,140 = 293,108 cells, and the 16 SRAMs come on top. The tile is below its estimate because an
 element needs 487 cells where the estimate allowed about 780 (25,000 / 32). The tile's synthesis inputs have
 not changed since ``synth_1``, and synthesis at c89652a gives the same 15,623 cells.
 
@@ -625,8 +625,9 @@ them by unit. The skew unit's delay lines, which are counted in the top (DR-9), 
 the drain with its four output lanes holds the next largest share. Before the change after RTL freeze (see
 Outline at RTL freeze), synthesis counted 17,577 registers, as in ``synth_1`` and ``synth_2``. That change added
 four flops to ``moe_config_sync`` and one to ``moe_apb_regs`` (``synth_4`` at 5eadfd7 against ``synth_3``). The
-top's 42,946 cells stay 2,054 cells, under 5%, below the sign-off ceiling, and every later change to the top
-must fit in that margin.
+tile's timing views, timed in the array since 70e8373, changed the top's synthesis from 42,946 cells
+(``synth_3``) to 43,140 (``synth_5``, the closed top) with the same registers. That leaves 1,860 cells, about
+4%, below the sign-off ceiling, and every later change to the top must fit in that margin.
 
 .. list-table::
    :header-rows: 1

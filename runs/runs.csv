@@ -14,14 +14,14 @@ moe_engine,cts_1,clock tree,-25.0,-57.5,14.6,,,80185,9c4fa5e with the routing st
 moe_engine,route_1,detailed route,-4.7,-4.7,10.1,0,2402,,first top route on an earlier placement; three quarters of the markers at regfile pin edges crossed by an M5 track
 moe_engine,route_2,global route,3.0,0,10.2,0,,80711,regfile pairs centred between M5 tracks; adjustment 0.2 on M2 and 0.15 on M4 and M5; hold is FF
 moe_engine,route_3,detailed route,5.4,0,5.6,0,0,80711,653 markers after the first call and none after the second; extracted SS setup and FF hold; SS hold 29.2 ps
-moe_engine,flat_1,flat timing,4.4,0,5.6,,,,routed top with the routed tiles by netlist and SPEF; SS setup 4.4 and hold 29.2, FF hold 5.6; worst sum hop 80.1 ps at SS and 9.4 ps hold at FF
+moe_engine,flat_1,flat timing,4.4,0,5.6,,,,routed top with the routed tiles by netlist and SPEF; SS setup 4.4 and hold 29.2; FF hold 5.6; worst sum hop 80.1 ps at SS and 9.4 ps hold at FF
 moe_engine,signoff_1,signoff,7.7,0,5.2,0,0,10987,route_3 in both modes; SIGNOFF FAIL on equiv and rtl (tile scan_in) ir (11.4%) clocks (slew at TT) electrical (scan enable slew) structure and crossings (config) and record; drc lvs routing levels pass
 moe_engine,route_4,detailed route,28.9,0,5.4,0,0,10928,f6f0b20 RTL (one setup per commit) on the new grid and chain order at 68db196; global route +18.8 ps and 0 overflow; extracted SS setup and FF hold
 moe_engine,signoff_2,signoff,34.6,0,4.6,0,0,10928,route_4 both modes; IR 1.56% VDD 1.19% VSS; DRC LVS routing timing pass; FAIL on 18 bench runs (at most 12) gatesim (regfile check before reset) sdc (scan_in 0 ns) clock slew 73.5 ps at TT on 2 pins and stale pending rows
 moe_engine,route_5,detailed route,-3.5,-3.5,1.9,0,0,,scan inputs at 5% and west-column stacks thinned; global route -0.4 ps; SS -3.5 ps at an SRAM ce_in behind 260 ps of hold buffers
 moe_engine,route_6,detailed route,12.5,0,2.6,0,0,,43e1a95 with setup margins in hold repair and setup repair at global route (+30.2 ps there)
 moe_engine,route_7,detailed route,25.8,0,4.4,0,0,,ac02141 SRAM clock buffers of their own; global route +31.0 ps; 0 router violations after 2 calls; worst clock-pin slew at TT 46.5 ps by own STA
-moe_engine,signoff_3,signoff,,,,0,,,route_7 with an empty pending list; stopped at 37 min after ir failed (VDD 2.89%, 20.3 mV at a clock leaf in the row beside the first activation SRAM's corner); clocks sdc gatesim design timing lvs passed
+moe_engine,signoff_3,signoff,,,,0,,,route_7 with an empty pending list; stopped at 37 min after ir failed (VDD 2.89%; 20.3 mV at a clock leaf in the row beside the first activation SRAM's corner); clocks sdc gatesim design timing lvs passed
 moe_engine,route_8,detailed route,28.8,0,3.7,0,0,,791117e west-column stacks kept whole and M5 at full global-route capacity there; global route +9.8 ps; 0 router violations after 1 call; worst clock-pin slew at TT 56.6 ps by own STA
 moe_engine,signoff_4,signoff,,,,0,,,route_8; stopped at 40 min after ir failed VDD 2.03% (14.2 mV at a clock BUFx16f at the north end of the channel between the first two activation SRAMs); clocks sdc gatesim design timing lvs electrical passed
 moe_engine,route_9,detailed route,27.4,0,6.7,0,0,,clock buffers moved out of the channels once before legalization; a leaf buffer was legalized back into the channel
@@ -42,3 +42,11 @@ moe_engine,buffers_3,detailed placement,69.7,0,36.6,,,79786,fcbf02d with the cha
 moe_engine,buffers_3,global route,32.9,0,10.1,0,,80497,fcbf02d with the change of 93335f5; seed 1; 66939 cells; hold at FF; seeds 2 and 3 +32.2 and +34.2 ps; 186.1 mW vectorless at TT
 moe_tile,vt_recovery_1,eco,5.0,0,8.9,,0,2207,route_1 after the recovery; 3311 LVT cells made RVT (83.4% RVT); SS leakage 45.8 to 34.1 uW; sign-off --only 20 checks pass with setup 7.8 ps hold 8.8 ps and 10.256 mW
 moe_engine,vt_recovery_1,eco,5.0,0,2.2,,,,route_11 after the recovery against the recovered tile's views; 9835 LVT cells made RVT (95.6% RVT); SS cell leakage 243.1 to 158.2 uW; flat timing -47.7 ps with joint-input switching and +5.0 ps without
+moe_engine,route_12,final,23.2,0,2.2,0,0,80544,rebuild of 6a4380e (flow of 3d43018) on the replaced machine; FF alone on its global routes read -21.0 ps at the weight skid registers
+moe_engine,signoff_se_1,sign-off slack and electrical,36.5,0,6.1,0,,,route_12 with the routed hold stage 5_3_eco_hold of 28bfdf3 (562 cells; FF alone +3.1 to +7.1 ps) and two hold buffers moved beside their loads; hold and slew pass
+moe_engine,route_13,final,37.6,0,6.7,1,0,,fcbf02d with the tile views of 70e8373; one M4 track over at global route routed clean after the second call; 51 cells in the routed hold stage
+moe_engine,signoff_se_2,sign-off slack and electrical,39.4,0,6.7,,,,route_13; both groups pass
+moe_tile,signoff_3,sign-off,15.9,0,8.5,,0,2207.0,make signoff in a clean clone of ef81298; SIGNOFF PASS with 25 passed; tile database equal to route_1
+moe_engine,signoff_6,sign-off,39.4,0,6.7,,0,10905.7,make signoff in a clean clone of ef81298 (route_13); SIGNOFF PASS with 28 passed; IR 1.10% VDD and 1.19% VSS; 321.2 mW at the workload
+moe_engine,flat_3,flat timing,17.3,0,6.7,,,,route_13 with the tile of route_1 and views of 70e8373; worst sum hop +91.2 ps setup at SS and +24.6 ps hold at FF; tile own insertion 126.9 to 132.3 ps
+moe_engine,synth_5,synthesis,,,,,,,fcbf02d with the tile views of 70e8373; 43140 cells of the top's own with 17582 registers

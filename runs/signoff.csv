@@ -1,18 +1,18 @@
 name,figure,value
 moe_engine,bench_batch_cycles,4656
-moe_engine,cell_area_um2,10820.7
+moe_engine,cell_area_um2,10905.7
 moe_engine,core_area_um2,118842
 moe_engine,die_area_um2,120367
 moe_engine,excepted_endpoints,708
 moe_engine,exceptions,18
-moe_engine,hold_slack_ns,-0.0053
+moe_engine,hold_slack_ns,0.006665
 moe_engine,max_delays_ns,5.941
 moe_engine,period_ns,0.941
-moe_engine,power_mw,321.114
-moe_engine,setup_slack_ns,0.03615
-moe_engine,synth_cells,42946
+moe_engine,power_mw,321.156
+moe_engine,setup_slack_ns,0.039378
+moe_engine,synth_cells,43140
 moe_engine,timed_endpoints,83518
-moe_engine,wire_length_um,676260
+moe_engine,wire_length_um,672105
 moe_tile,cell_area_um2,2207.03
 moe_tile,core_area_um2,3518.62
 moe_tile,die_area_um2,3794.71

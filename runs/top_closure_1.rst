@@ -93,18 +93,46 @@ second), and its violations still stop the flow.
 Results
 -------
 
-``route_13`` is the flow of fcbf02d with the tile's views of 70e8373, built from synthesis.
+``route_13`` is the flow of fcbf02d with the tile's views of 70e8373, built from synthesis (43,140 cells of
+the top's own). The closing run was one ``make signoff`` in a clean clone of ef81298 with ``build/`` empty,
+which rebuilt both levels (the top's DEF equal to ``route_13``'s byte for byte), ran the tile's sign-off
+(``signoff_3`` of the tile) and the top's (``signoff_6``), both with ``--record``, and then the project's
+checks. It took 87 minutes and ended::
+
+    SIGNOFF PASS moe_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals,
+    faults, record
+    SIGNOFF PASS moe_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a clone outside the project's own folder; ``signoff lock`` in the
+working copy compares the limits (the die-area goal of the frozen outline is among them and passes at
+120,367 um2). From the top's report::
+
+    slack        setup/func/SS pass 0.039378 ns, res_ready to u_drain.u_fifo.fifo_data[1][65]
+                 hold/func/FF  pass 0.006665 ns, u_skew.g_row[12].act_line[1] to u_skew.g_row[12].act_line[9]
+    electrical   slew/func/SS  pass 0 pins over; worst load_slew31196/A 0.2911 ns (at most 0.32)
+    ir           drop/VDD pass 1.1039 %, drop/VSS pass 1.1886 % (at most 2)
+    clocks       port_skew/func/SS/clk pass 0.0095141 ns (at most 0.04705)
+    drc          3 of 3 items passed; lvs 7 of 7; routing 6 of 6
+
+The project's checks in the same run: scan shift through every chain of both levels (62,190 clk flops and
+512 pclk flops at the top), the four-state reset check of both levels, flat timing (+17.3 ps setup at SS
+inside a tile, +6.7 ps hold at FF, worst sum hop +91.2 ps setup at SS and +24.6 ps hold at FF), the clock
+report (each tile's own insertion 126.9 to 132.3 ps against 180 ps, 8.5 ps spread inside a tile), the
+floorplan checks of both levels, the Vt mix (tile 63.7% RVT, top 83.5%, no SLVT) and the IR split (tile
+0.31%, top 1.19%, together 1.50% against 3%), all passing.
 
 =============================  ==================  ==================  ==================
-Figure                         ``signoff_5``       ``signoff_se_1``    ``signoff_se_2``
+Figure                         ``signoff_5``       ``signoff_se_1``    ``signoff_6``
 =============================  ==================  ==================  ==================
 Layout                         route 11            ``route_12`` with   ``route_13``
                                                    the routed hold
                                                    stage
-Setup at SS                    +36.2 ps            +36.5 ps            see below
-Hold at FF                     -5.3 ps (23 ends)   +6.1 ps             see below
-Slew at SS                     421.5 ps, 15 pins   within 320 ps       see below
-Hold buffers added at the end  none                562                 51
+Setup at SS                    +36.2 ps            +36.5 ps            +39.4 ps
+Hold at FF                     -5.3 ps (23 ends)   +6.1 ps             +6.7 ps
+Slew at SS                     421.5 ps, 15 pins   within 320 ps       291.1 ps worst
+Static drop, VDD and VSS       1.47%, 1.26%        not run             1.10%, 1.19%
+Hold buffers of the last stage none                562                 51
+Verdict                        FAIL (27 passed)    slack, electrical   PASS (28 passed)
 =============================  ==================  ==================  ==================
 
 The flow's final report on ``route_13``: +37.6 ps setup at SS, +6.7 ps hold at FF, no slew violator.

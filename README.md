@@ -10,17 +10,18 @@ expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the po
 
 ![Routed top level](doc/images/moe_engine_routed.png)
 
-The picture shows the routed top level (`make top-routed-image`): the 4 x 4 tiles in the north-east, the skew unit in the west column,
+The picture shows the routed top level of `signoff_6` (`make top-routed-image`): the 4 x 4 tiles in the north-east, the skew unit in the west column,
 the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south
 edge.
 
-**Status: not signed off.** The tile `moe_tile` gives SIGNOFF PASS on its routed layout. The top level
-`moe_engine`, in its latest whole sign-off run (`signoff_5`), passes the proofs, the bench, gate-level
-simulation, coverage, mutants, crossings, setup in both modes at every corner, the static IR drop (1.47% and
-1.26% against 2%, after the grid was redrawn), DRC, LVS, routing, the grid and the clock checks. It misses
-hold at FF by 5.3 ps at 23 weight input registers and the slew limit at 15 pins (two hold-buffer wires and
-the scan enable tree), both left by the hold repair at global route. Each miss stands in [signoff/pending](signoff/pending) with its figure and
-cause, and [runs/](runs) has the records.
+**Status: signed off.** One `make signoff` in a clean checkout of ef81298 with `build/` empty rebuilt both
+levels and gave SIGNOFF PASS at `moe_tile` (`signoff_3` of the tile, 25 checks passed) and at `moe_engine`
+(`signoff_6`, 28 checks passed), both with `--record` into [runs/signoff.csv](runs/signoff.csv), and every
+project check passed: scan shift through every chain, the four-state reset check, flat timing, the clock
+report, the floorplan checks of both levels, the Vt mix and the IR split. [signoff/pending](signoff/pending)
+is empty. The record is [runs/top_closure_1.rst](runs/top_closure_1.rst). The Vt recovery (an ECO under
+`eco/` with its own sign-off configurations) is not signed off yet, and the hand-off views are still built from
+the closed databases, not the recovered ones.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
@@ -32,21 +33,22 @@ units and left the tile, the outline and the pins as they were.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +36.2 ps (func), +406.8 ps (shift); flat across the hierarchy +17.3 ps | tile `signoff_2` (de869c8), top `signoff_5` (3d43018), `flat_2` (3d43018) |
-| Hold at FF | slack >= 0 | tile +8.5 ps; top -5.3 ps at 23 weight input registers, **missed**; flat +2.2 ps | tile `signoff_2` (de869c8), top `signoff_5` (3d43018), `flat_2` (3d43018) |
-| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in top `signoff_5` (3d43018) |
-| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 61.8% after placement | `synth_1`, `place_1` (83e2dbf) |
-| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 42,946 after synthesis, which is the planned size | `synth_3` (c89652a), top `signoff_5` (3d43018) |
-| Whole design | about 415,000 cells (estimate) | 292,914 cells after synthesis (16 x 15,623 + 42,946) and 16 SRAMs | `synth_1` (83e2dbf), `synth_3` (c89652a) |
-| Outline | 3:2, long side south | 424.98 x 283.23 um (120,367 um2) | top `route_11` (3d43018) |
-| Channels between tiles | at most 10 um | 9.92 um (x), 9.86 um (y) | top `place_1` (a98ecfb) |
-| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.2 to 132.3 ps inside the top | tile `signoff_2` (de869c8), `flat_2` (3d43018) |
-| SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` on both routed levels (3d43018) |
-| RVT share after recovery | at least 35% of cells, tile and top | recovery not run; before it, tile 63.7% and top 81.5% RVT | `scripts/vt_mix.py` on both routed levels (3d43018) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.47% (VDD) and 1.26% (VSS); both levels together 1.79% against 3% | tile `signoff_2` (de869c8), top `signoff_5` (3d43018), `scripts/ir_split.py` |
-| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_2` (de869c8), top `route_11` (3d43018) |
-| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `route_11` (3d43018) |
-| Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: SIGNOFF FAIL (27 passed, misses on hold at FF and slew at SS), open items in [signoff/pending](signoff/pending) | tile `signoff_2` (de869c8), top `signoff_5` (3d43018) |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +39.4 ps (func), +339.8 ps (shift); flat across the hierarchy +17.3 ps, worst sum hop +91.2 ps | tile `signoff_3`, top `signoff_6`, `flat_3` (ef81298) |
+| Hold at FF | slack >= 0 | tile +8.5 ps; top +6.7 ps; flat +6.7 ps, worst sum hop +24.6 ps | tile `signoff_3`, top `signoff_6`, `flat_3` (ef81298) |
+| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in top `signoff_6` (ef81298) |
+| Power at the workload, TT | not limited | top 321.2 mW with the 16 SRAMs' locked powers (266.5 mW of it) and the tiles; tile 10.33 mW | top `signoff_6`, tile `signoff_3` (ef81298) |
+| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.2% after routing | `synth_1` (83e2dbf), tile `signoff_3` (ef81298) |
+| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 43,140 after synthesis, which is the planned size | `synth_5` (fcbf02d), top `signoff_6` (ef81298) |
+| Whole design | about 415,000 cells (estimate) | 293,108 cells after synthesis (16 x 15,623 + 43,140) and 16 SRAMs | `synth_1` (83e2dbf), `synth_5` (fcbf02d) |
+| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top `signoff_6` (ef81298) |
+| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `make signoff` (ef81298) |
+| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.9 to 132.3 ps own insertion inside the top, 8.5 ps spread in a tile | tile `signoff_3`, `flat_3` clock report (ef81298) |
+| SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` in `make signoff` (ef81298) |
+| RVT share after recovery | at least 35% of cells, tile and top | before recovery tile 63.7% and top 83.5% RVT; the recovery ECO is not signed off (see [runs/vt_recovery_1.rst](runs/vt_recovery_1.rst)) | `scripts/vt_mix.py` in `make signoff` (ef81298) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.10% (VDD) and 1.19% (VSS); both levels together 1.50% against 3% | tile `signoff_3`, top `signoff_6`, `scripts/ir_split.py` (ef81298) |
+| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_3`, top `signoff_6` (ef81298) |
+| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make signoff` (ef81298) |
+| Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: SIGNOFF PASS; nothing pending | tile `signoff_3`, top `signoff_6` (ef81298) |
 
 ## What is needed
 
