@@ -121,18 +121,18 @@ report (each tile's own insertion 126.9 to 132.3 ps against 180 ps, 8.5 ps sprea
 floorplan checks of both levels, the Vt mix (tile 63.7% RVT, top 83.5%, no SLVT) and the IR split (tile
 0.31%, top 1.19%, together 1.50% against 3%), all passing.
 
-=============================  ==================  ==================  ==================
-Figure                         ``signoff_5``       ``signoff_se_1``    ``signoff_6``
-=============================  ==================  ==================  ==================
-Layout                         route 11            ``route_12`` with   ``route_13``
-                                                   the routed hold
-                                                   stage
-Setup at SS                    +36.2 ps            +36.5 ps            +39.4 ps
-Hold at FF                     -5.3 ps (23 ends)   +6.1 ps             +6.7 ps
-Slew at SS                     421.5 ps, 15 pins   within 320 ps       291.1 ps worst
-Static drop, VDD and VSS       1.47%, 1.26%        not run             1.10%, 1.19%
-Hold buffers of the last stage none                562                 51
-Verdict                        FAIL (27 passed)    slack, electrical   PASS (28 passed)
-=============================  ==================  ==================  ==================
+=================================  ==================  ==================  ==================
+Figure                             ``signoff_5``       ``signoff_se_1``    ``signoff_6``
+=================================  ==================  ==================  ==================
+Layout                             route 11            ``route_12`` with   ``route_13``
+                                                       the routed hold
+                                                       stage
+Setup at SS                        +36.2 ps            +36.5 ps            +39.4 ps
+Hold at FF                         -5.3 ps (23 ends)   +6.1 ps             +6.7 ps
+Slew at SS                         421.5 ps, 15 pins   within 320 ps       291.1 ps worst
+Static drop, VDD and VSS           1.47%, 1.26%        not run             1.10%, 1.19%
+Hold buffers of the last stage     none                562                 51
+Verdict                            FAIL (27 passed)    slack, electrical   PASS (28 passed)
+=================================  ==================  ==================  ==================
 
 The flow's final report on ``route_13``: +37.6 ps setup at SS, +6.7 ps hold at FF, no slew violator.
