@@ -40,6 +40,7 @@ ECO_TILE_LEFS :=
 ECO_TILE_CLOSED_LEFS :=
 ECO_TILE_FILL_CELLS := $(TILE_FILL_CELLS)
 ECO_TILE_PREREQUISITES := $(ECO_TILE_CLOSED)
+ECO_TILE_LAST_STEP := 6_10_flat_ff
 
 # the top against the recovered tile's views, and against the closed tile's for the figures before
 ECO_TOP_SDC_func := $(TOP_SDC)
@@ -68,6 +69,7 @@ ECO_TOP_LEFS := $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef
 ECO_TOP_CLOSED_LEFS := $(TOP_SRAM_LEFS) $(TILE_VIEWS)/moe_tile.lef
 ECO_TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 ECO_TOP_PREREQUISITES := $(ECO_TOP_CLOSED) eco-tile-views
+ECO_TOP_LAST_STEP := 6_6_ss_func
 
 eco_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' 'DESIGN_NAME=$($(1)_DESIGN)' \
   'EXTRA_LEFS=$($(1)_LEFS)' \
@@ -125,6 +127,38 @@ $(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES)
 	  $$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt)
 endef
 
+# The tile's swaps are judged again in the array of the top, as flat timing links it: the closed top with
+# the tile in all 16 copies, setup at SS and hold at FF, with the delay of gate inputs that switch together.
+# That delay falls on gates picked by full instance name, so no session of the tile alone sees the set that
+# each copy has. A swap that a copy's path under the margin holds goes back in every copy. SS, FF and SS
+# again take swaps back, and the last session at FF only checks, so the stage fails where the margin is
+# still missed.
+eco_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
+  'LIB_FILES=$(LIBS_$(1)) $(TOP_SRAM_LIBS)' 'CORNER=$(1)' 'SDC_FILE=$(TOP_SDC)' \
+  'SDC_HELPER=$(SIGNOFF_SDC_HELPER)' 'JOINT_INPUTS_HOOK=tools/hooks/joint_inputs.tcl' \
+  'TILE_NETLIST=$(ECO_TILE_SOURCE)/6_final.v' 'TILE_SPEF=$(ECO_TILE_SOURCE)/6_final.spef' \
+  'TOP_NETLIST=$(ECO_TOP_SOURCE)/6_final.v' 'TOP_SPEF=$(ECO_TOP_SOURCE)/6_final.spef' \
+  'SETUP_FLOOR=$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$(ECO_HOLD_FLOOR)'
+ECO_FLAT_INPUTS = eco/vt_flat.tcl flow/common/checks.tcl tools/hooks/joint_inputs.tcl $(PLATFORM_FILES) \
+  $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) $(TOP_SDC) $(ECO_TILE_SOURCE)/6_final.v $(ECO_TILE_SOURCE)/6_final.spef \
+  $(ECO_TOP_SOURCE)/6_final.v $(ECO_TOP_SOURCE)/6_final.spef
+
+# $(1) step, $(2) previous step, $(3) corner, $(4) 1 to take swaps back, 0 to check only
+define eco_flat_step
+.PHONY: eco-tile-$(1)
+eco-tile-$(1): eco-tile-$(2) $(ECO_TOP_CLOSED)
+	$$(call layout_stage,$(1),eco/vt_flat.tcl,$$(ECO_TILE_BUILD),\
+	  $$(call eco_flat_env,$(3)) 'BACK_OUT=$(4)' 'SWAP_LIST=$$(ECO_TILE_BUILD)/$(2)_swaps.txt' \
+	  'OUTPUT_SWAP_LIST=$$(ECO_TILE_BUILD)/$(1)_swaps.txt' 'REPORT=$$(ECO_TILE_BUILD)/reports/$(1).rpt',\
+	  $$(ECO_FLAT_INPUTS) $$(LIBS_$(3)) $$(ECO_TILE_BUILD)/$(2)_swaps.txt,\
+	  $$(ECO_TILE_BUILD)/$(1)_swaps.txt $$(ECO_TILE_BUILD)/reports/$(1).rpt)
+endef
+
+$(eval $(call eco_flat_step,6_7_flat_ss,6_6_ss_func,SS,1))
+$(eval $(call eco_flat_step,6_8_flat_ff,6_7_flat_ss,FF,1))
+$(eval $(call eco_flat_step,6_9_flat_ss,6_8_flat_ff,SS,1))
+$(eval $(call eco_flat_step,6_10_flat_ff,6_9_flat_ss,FF,0))
+
 ECO_CHECKS := SS-func SS-shift FF-func FF-shift TT-func
 
 # $(1) level prefix, $(2) target prefix
@@ -150,14 +184,15 @@ $(call eco_back_out,$(1),$(2),6_4_ss_shift,6_3_ff_shift,SS,shift)
 $(call eco_back_out,$(1),$(2),6_5_ss_func,6_4_ss_shift,SS,func)
 $(call eco_back_out,$(1),$(2),6_6_ss_func,6_5_ss_func,SS,func)
 
-$(2)-finish: $(2)-6_6_ss_func
+$(2)-finish: $(2)-$($(1)_LAST_STEP)
 	$$(call layout_stage,6_finish,eco/finish.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'RESULTS_DIR=$$($(1)_BUILD)' 'INPUT_DB=$$($(1)_SOURCE)/6_final.odb' \
-	  'SWAP_LIST=$$($(1)_BUILD)/6_6_ss_func_swaps.txt' 'FILL_CELLS=$$($(1)_FILL_CELLS)' \
+	  'SWAP_LIST=$$($(1)_BUILD)/$($(1)_LAST_STEP)_swaps.txt' 'FILL_CELLS=$$($(1)_FILL_CELLS)' \
 	  'EXTRACTION_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules',\
-	  $$(call eco_inputs,$(1)) eco/finish.tcl $$($(1)_SOURCE)/6_final.odb $$($(1)_BUILD)/6_6_ss_func_swaps.txt,\
+	  $$(call eco_inputs,$(1)) eco/finish.tcl $$($(1)_SOURCE)/6_final.odb \
+	    $$($(1)_BUILD)/$($(1)_LAST_STEP)_swaps.txt,\
 	  $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef)
-	cp $$($(1)_BUILD)/6_6_ss_func_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
+	cp $$($(1)_BUILD)/$($(1)_LAST_STEP)_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
 
 $(call eco_report,$(1),$(2),SS,func)
 $(call eco_report,$(1),$(2),SS,shift)
@@ -234,13 +269,17 @@ eco-top-gds: eco-top-finish eco-tile-gds eco-tile-abstract
 	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEFS) $(ECO_TILE_VIEWS)/moe_tile.lef \
 	    --gds $(SC_GDS) $(ECO_TILE_BUILD)/6_final.gds --empty $(TOP_GDS_EMPTY) --out $(ECO_TOP_BUILD)/6_final.gds
 
-# The final check is shown to stop once, on constraints from tests/cases/eco under which the swaps lose
-# setup that the closed tile had.
+# The final check and the check in the array are shown to stop once, on constraints from tests/cases/eco
+# under which the swaps lose setup that the closed tile had.
 ECO_CASES := $(ECO_TILE_BUILD)/cases
 
 .PHONY: eco-cases
 
 eco-cases: eco-tile-finish
+	$(call layout_must_fail,eco_flat_setup_uncertainty,eco/vt_flat.tcl,$(ECO_CASES),eco flat check failed,\
+	  $(call eco_flat_env,SS) 'SDC_FILE=tests/cases/eco/flat_setup_uncertainty.sdc' 'BACK_OUT=0' \
+	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'OUTPUT_SWAP_LIST=$(ECO_CASES)/flat_swaps.txt' \
+	  'REPORT=$(ECO_CASES)/flat_setup_uncertainty.rpt')
 	$(call layout_must_fail,eco_setup_uncertainty,eco/vt_check.tcl,$(ECO_CASES),eco check failed,\
 	  $(call eco_env,ECO_TILE) 'CORNER=SS' 'SDC_FILE=tests/cases/eco/setup_uncertainty.sdc' \
 	  'NETLIST=$(ECO_TILE_BUILD)/6_final.v' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
