@@ -285,3 +285,13 @@ eco-cases: eco-tile-finish
 	  'NETLIST=$(ECO_TILE_BUILD)/6_final.v' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
 	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$(ECO_TILE_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
 	  'REPORT=$(ECO_CASES)/setup_uncertainty.rpt')
+
+# flat timing of the recovered hierarchy, as make flat-timing reads the closed one
+ECO_FLAT_BUILD := build/flat_eco
+
+.PHONY: eco-flat-timing
+
+eco-flat-timing: eco-top-finish
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_FLAT_BUILD) \
+	  FLAT_TILE_NETLIST=$(ECO_TILE_BUILD)/6_final.v FLAT_TILE_SPEF=$(ECO_TILE_BUILD)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/6_final.spef
