@@ -50,3 +50,5 @@ moe_tile,signoff_3,sign-off,15.9,0,8.5,,0,2207.0,make signoff in a clean clone o
 moe_engine,signoff_6,sign-off,39.4,0,6.7,,0,10905.7,make signoff in a clean clone of ef81298 (route_13); SIGNOFF PASS with 28 passed; IR 1.10% VDD and 1.19% VSS; 321.2 mW at the workload
 moe_engine,flat_3,flat timing,17.3,0,6.7,,,,route_13 with the tile of route_1 and views of 70e8373; worst sum hop +91.2 ps setup at SS and +24.6 ps hold at FF; tile own insertion 126.9 to 132.3 ps
 moe_engine,synth_5,synthesis,,,,,,,fcbf02d with the tile views of 70e8373; 43140 cells of the top's own with 17582 registers
+moe_tile,vt_recovery_2,eco,5.0,0,8.9,,,2207,route_1 after the recovery held to flat timing; 3219 LVT cells made RVT (82.9% RVT) after 92 taken back in the array; SS leakage 45.8 to 34.4 uW; sign-off --only slack electrical frozen pass with setup 7.95 ps hold 8.76 ps; goals pass with 10.261 mW
+moe_engine,vt_recovery_2,eco,5.0,0,6.7,,,,route_13 (fcbf02d) after the recovery against the tile of vt_recovery_2; 9131 LVT cells made RVT (96.3% RVT); SS cell leakage 233.4 to 155.2 uW; flat timing +2.6 ps setup at SS and +6.7 ps hold at FF with joint-input switching; sum hops +44.4 ps setup
