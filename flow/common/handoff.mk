@@ -57,3 +57,8 @@ signoff: handoff
 	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def
 	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def
 	$(PYTHON) scripts/ir_split.py --tile build/signoff/moe_tile/report.json --top build/signoff/moe_engine/report.json
+	$(MAKE) eco-tile eco-top eco-flat-timing
+	signoff run signoff/moe_tile_eco.toml --out build/signoff/moe_tile_eco -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/moe_engine_eco.toml --out build/signoff/moe_engine_eco -j $(SIGNOFF_JOBS) --record
+	$(PYTHON) scripts/vt_mix.py build/moe_tile_eco/6_final.def
+	$(PYTHON) scripts/vt_mix.py build/moe_engine_eco/6_final.def
