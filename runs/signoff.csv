@@ -25,3 +25,16 @@ moe_tile,setup_slack_ns,0.015883
 moe_tile,synth_cells,15623
 moe_tile,timed_endpoints,11932
 moe_tile,wire_length_um,51629.3
+moe_tile_eco,cell_area_um2,2207.03
+moe_tile_eco,core_area_um2,3518.62
+moe_tile_eco,die_area_um2,3794.71
+moe_tile_eco,excepted_endpoints,0
+moe_tile_eco,exceptions,2
+moe_tile_eco,hold_slack_ns,0.008763
+moe_tile_eco,period_ns,0.941
+moe_tile_eco,power_mw,10.2607
+moe_tile_eco,rvt_share_pct,82.8602
+moe_tile_eco,setup_slack_ns,0.00795
+moe_tile_eco,synth_cells,15623
+moe_tile_eco,timed_endpoints,11932
+moe_tile_eco,wire_length_um,51629.3
