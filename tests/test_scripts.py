@@ -279,3 +279,68 @@ def test_buffer_causes_stops_without_netlist(tmp_path):
     code, output = buffer_causes(BUFFERS / "placed.def", synth=tmp_path / "absent.v")
     assert code == 1, output
     assert "FAIL cannot read" in output
+
+
+# slacks of written constraints and timing views
+
+COMPARE = ROOT / "scripts" / "compare_slacks.py"
+HANDOFF = CASES / "handoff"
+
+
+def compare(*words):
+    return run(COMPARE, *words)
+
+
+def test_written_constraints_within_tolerance_pass():
+    code, output = compare(HANDOFF / "original.txt", HANDOFF / "within.txt")
+    assert code == 0, output
+    assert "largest difference 0.050 ps at setup north_sum[0]" in output
+
+
+@pytest.mark.parametrize("case, fault", [
+    ("budget_late.txt", "setup north_sum[0]: 20.111 ps against 19.911 ps"),
+    ("worst_hold.txt", "worst hold: 23.525 ps against 23.325 ps"),
+    ("missing_port.txt", "setup south_sum[0] is missing"),
+    ("lost_exception.txt", "hold rst_n: INF against 52.396 ps"),
+])
+def test_written_constraints_that_differ_fail(case, fault):
+    code, output = compare(HANDOFF / "original.txt", HANDOFF / case)
+    assert code == 1, output
+    assert fault in output, output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("unparsed.txt", "unparsed line 'slack of clk is 17.4'"),
+    ("no_worst.txt", "no worst setup slack"),
+    ("absent.txt", "No such file"),
+])
+def test_unreadable_slack_tables_fail(case, message):
+    code, output = compare(HANDOFF / "original.txt", HANDOFF / case)
+    assert code == 1, output
+    assert message in output, output
+
+
+def view(case):
+    return compare("--view", "--tolerance", "1.0", "--skip", "clk", HANDOFF / "original.txt", HANDOFF / case)
+
+
+def test_optimistic_view_fails():
+    code, output = view("view_optimistic.txt")
+    assert code == 1, output
+    assert "most optimism 13.750 ps at setup north_sum[0]" in output
+
+
+def test_view_close_to_the_netlist_passes_with_its_clock_left_out():
+    code, output = view("view_close.txt")
+    assert code == 0, output
+    code, output = compare("--view", "--tolerance", "1.0", HANDOFF / "original.txt", HANDOFF / "view_close.txt")
+    assert code == 1, output
+    assert "hold clk" in output
+
+
+def test_view_with_an_extra_check_passes_and_without_a_path_fails():
+    code, output = view("view_extra_path.txt")
+    assert code == 0, output
+    code, output = view("view_lost_path.txt")
+    assert code == 1, output
+    assert "hold south_sum[0]: 110.621 ps against INF" in output

@@ -1,46 +1,199 @@
-# views of the top for the chip, and the hand-off folder of both levels
-TOP_VIEWS := $(TOP_BUILD)/views
-TOP_CORNERS := SS TT FF
-TOP_VIEW_DB := $(TOP_BUILD)/6_final.odb
+# hand-off of both levels to the chip
+# The views come from the Vt-recovered databases. HANDOFF_TILE=build/moe_tile HANDOFF_TOP=build/moe_engine
+# names the closed ones instead.
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_TILE ?= build/moe_tile_eco
+HANDOFF_TOP ?= build/moe_engine_eco
+HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/views
 
-.PHONY: top-views top-abstract $(addprefix top-view-,$(TOP_CORNERS)) handoff signoff
+ifeq ($(HANDOFF_TILE),$(TILE_BUILD))
+HANDOFF_TILE_STEPS ?= tile-gds tile-views
+else
+HANDOFF_TILE_STEPS ?= eco-tile
+endif
+ifeq ($(HANDOFF_TOP),$(TOP_BUILD))
+HANDOFF_TOP_STEPS ?= top-gds
+else
+HANDOFF_TOP_STEPS ?= eco-top
+endif
+
+# views of the top, beside its database
+TOP_VIEWS := $(HANDOFF_TOP)/views
+TOP_CORNERS := SS TT FF
+TOP_VIEW_DB := $(HANDOFF_TOP)/6_final.odb
+TOP_VIEW_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(HANDOFF_TILE_VIEWS)/moe_tile.lef \
+  $(TOP_SDC) $(TOP_VIEW_DB)
+
+.PHONY: top-views top-abstract $(addprefix top-view-,$(TOP_CORNERS)) handoff handoff-cases signoff
 
 top-views: top-abstract $(addprefix top-view-,$(TOP_CORNERS))
 
 # The chip crosses the macro only on M8 and above, where the power mesh stands.
-top-abstract: top-finish
-	$(call layout_stage,7_abstract,flow/common/abstract.tcl,$(TOP_BUILD),\
-	  $(TOP_ENV) 'INPUT_DB=$(TOP_VIEW_DB)' 'VIEW_DIR=$(TOP_VIEWS)' 'BLOCKED_LAYERS=M1 M2 M3 M4 M5 M6 M7',\
-	  $(TOP_INPUTS) $(TOP_VIEW_DB),\
+top-abstract: $(HANDOFF_TOP_STEPS) $(HANDOFF_TILE_STEPS)
+	$(call layout_stage,7_abstract,flow/common/abstract.tcl,$(HANDOFF_TOP),\
+	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' \
+	  'LIB_FILES=$(LIBS_SS) $(TOP_SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/moe_tile_SS.lib' \
+	  'EXTRA_LEFS=$(TOP_SRAM_LEFS) $(HANDOFF_TILE_VIEWS)/moe_tile.lef' \
+	  'INPUT_DB=$(TOP_VIEW_DB)' 'VIEW_DIR=$(TOP_VIEWS)' 'BLOCKED_LAYERS=M1 M2 M3 M4 M5 M6 M7',\
+	  $(TOP_VIEW_INPUTS) $(LIBS_SS) $(HANDOFF_TILE_VIEWS)/moe_tile_SS.lib,\
 	  $(TOP_VIEWS)/moe_engine.lef)
 
-$(addprefix top-view-,$(TOP_CORNERS)): top-view-%: top-finish
-	$(call layout_stage,7_view_$*,flow/common/views.tcl,$(TOP_BUILD),\
+$(addprefix top-view-,$(TOP_CORNERS)): top-view-%: $(HANDOFF_TOP_STEPS) $(HANDOFF_TILE_STEPS)
+	$(call layout_stage,7_view_$*,flow/common/views.tcl,$(HANDOFF_TOP),\
 	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' 'SDC_FILE=$(TOP_SDC)' \
-	  'LIB_FILES=$(LIBS_$*) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_$*.lib' 'CLOCK_TREE_BUILT=1' 'CORNER=$*' \
+	  'LIB_FILES=$(LIBS_$*) $(TOP_SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/moe_tile_$*.lib' 'CLOCK_TREE_BUILT=1' 'CORNER=$*' \
 	  'INPUT_DB=$(TOP_VIEW_DB)' 'VIEW_DIR=$(TOP_VIEWS)',\
-	  $(TOP_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_$*.lib $(TOP_SDC) \
-	    $(TOP_VIEW_DB),\
+	  $(TOP_VIEW_INPUTS) $(LIBS_$*) $(HANDOFF_TILE_VIEWS)/moe_tile_$*.lib $(HANDOFF_TOP)/6_final.spef,\
 	  $(TOP_VIEWS)/moe_engine_$*.lib)
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-HANDOFF := build/handoff
+# constraints for the chip
+# The port budgets of the committed constraints count from the register nearest the mean clock arrival,
+# which the sign-off helper finds at run time and for each corner alone. One session for each level, mode
+# and corner runs the constraints on the routed netlist and its parasitics and writes them with that
+# register's arrival folded into every budget, so the file stands alone and differs by corner. The sessions
+# run in OpenROAD, whose timer sign-off uses, because the router's timer picks another reference register
+# and times a reference pin at an output with the opposite arrival.
+OPENROAD := openroad
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+STA := sta
+STA_VERSION := $(shell $(STA) -version 2>/dev/null)
+HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS := SS FF
 
-handoff: tile top-gds top-views
+HANDOFF_BUILD_moe_tile = $(HANDOFF_TILE)
+HANDOFF_BUILD_moe_engine = $(HANDOFF_TOP)
+HANDOFF_STEPS_moe_tile = $(HANDOFF_TILE_STEPS)
+HANDOFF_STEPS_moe_engine = $(HANDOFF_TOP_STEPS) $(HANDOFF_TILE_STEPS)
+HANDOFF_SDC_moe_tile_func := $(TILE_SDC)
+HANDOFF_SDC_moe_tile_shift := constraints/moe_tile_shift.sdc
+HANDOFF_SDC_moe_engine_func := $(TOP_SDC)
+HANDOFF_SDC_moe_engine_shift := constraints/moe_engine_shift.sdc
+HANDOFF_LEFS_moe_tile :=
+HANDOFF_LEFS_moe_engine = $(TOP_SRAM_LEFS) $(HANDOFF_TILE_VIEWS)/moe_tile.lef
+HANDOFF_CLOCKS_moe_tile := clk
+HANDOFF_CLOCKS_moe_engine := clk pclk
+handoff_libs_moe_tile = $(LIBS_$(1))
+handoff_libs_moe_engine = $(LIBS_$(1)) $(TOP_SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/moe_tile_$(1).lib
+handoff_view_moe_tile = $(HANDOFF_TILE_VIEWS)/moe_tile_$(1).lib
+handoff_view_moe_engine = $(TOP_VIEWS)/moe_engine_$(1).lib
+
+# one timing session with its stamp
+# $(1) level, $(2) stage, $(3) tool, $(4) script, $(5) settings, $(6) inputs, $(7) outputs
+define timing_session
+	$(STAMP) $(HANDOFF_WORK)/$(1)/.stamp/$(2) --log $(HANDOFF_WORK)/$(1)/logs/$(2).log --key '$($(3)_VERSION)' \
+	  --in $(4) $(6) --out $(7) \
+	  -- env $(5) $($(3)) -threads $(THREADS) -no_splash -exit $(4)
+endef
+
+# $(1) level, $(2) corner
+handoff_design = 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(1)' 'LIB_FILES=$(call handoff_libs_$(1),$(2))' \
+  'NETLIST=$(HANDOFF_BUILD_$(1))/6_final.v' 'SPEF=$(HANDOFF_BUILD_$(1))/6_final.spef' 'CORNER=$(2)'
+handoff_lefs = 'TECH_LEF=$(TECH_LEF)' 'SC_LEF=$(SC_LEFS)' 'EXTRA_LEFS=$(HANDOFF_LEFS_$(1))'
+handoff_inputs = $(call handoff_libs_$(1),$(2)) $(HANDOFF_BUILD_$(1))/6_final.v $(HANDOFF_BUILD_$(1))/6_final.spef
+
+# The committed constraints are timed as sign-off reads them, in OpenROAD with the macros known, and the
+# written ones in a plain OpenSTA.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_constraints
+$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).sdc: $$(HANDOFF_STEPS_$(1))
+	$$(call timing_session,$(1),resolve_$(2)_$(3),OPENROAD,scripts/resolve_sdc.tcl,\
+	  $$(call handoff_design,$(1),$(3)) $$(call handoff_lefs,$(1)) 'SDC_FILE=$$(HANDOFF_SDC_$(1)_$(2))' \
+	  'MODE=$(2)' 'OUTPUT=$$@',\
+	  $$(call handoff_inputs,$(1),$(3)) $$(PLATFORM_FILES) $$(HANDOFF_LEFS_$(1)) $$(HANDOFF_SDC_$(1)_$(2)),\
+	  $$@)
+
+$(HANDOFF_WORK)/$(1)/slacks_original_$(2)_$(3).txt: $$(HANDOFF_STEPS_$(1))
+	$$(call timing_session,$(1),slacks_original_$(2)_$(3),OPENROAD,scripts/port_slacks.tcl,\
+	  $$(call handoff_design,$(1),$(3)) $$(call handoff_lefs,$(1)) 'SDC_FILE=$$(HANDOFF_SDC_$(1)_$(2))' \
+	  'REPORT=$$@',\
+	  flow/common/checks.tcl $$(call handoff_inputs,$(1),$(3)) $$(PLATFORM_FILES) $$(HANDOFF_LEFS_$(1)) \
+	    $$(HANDOFF_SDC_$(1)_$(2)),\
+	  $$@)
+
+$(HANDOFF_WORK)/$(1)/slacks_resolved_$(2)_$(3).txt: $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).sdc
+	$$(call timing_session,$(1),slacks_resolved_$(2)_$(3),STA,scripts/port_slacks.tcl,\
+	  $$(call handoff_design,$(1),$(3)) 'SDC_FILE=$$<' 'REPORT=$$@',\
+	  flow/common/checks.tcl $$(call handoff_inputs,$(1),$(3)) $$<,\
+	  $$@)
+endef
+
+$(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+# timing views against flat timing
+# Each view is timed in a wrapper with the written functional constraints, and its port slacks are held to
+# those of the netlist with its parasitics, the top's with every tile inside by its own netlist and SPEF.
+# $(1) level, $(2) corner
+define handoff_view_check
+$(HANDOFF_WORK)/$(1)/slacks_view_$(2).txt: $(HANDOFF_WORK)/$(1)/$(1)_func_$(2).sdc
+	$$(call timing_session,$(1),slacks_view_$(2),STA,scripts/port_slacks.tcl,\
+	  $$(call handoff_design,$(1),$(2)) 'LIB_FILES=$$(call handoff_libs_$(1),$(2)) $$(call handoff_view_$(1),$(2))' \
+	  'VIEW=1' 'SDC_FILE=$$<' 'REPORT=$$@',\
+	  flow/common/checks.tcl $$(call handoff_inputs,$(1),$(2)) $$(call handoff_view_$(1),$(2)) $$<,\
+	  $$@)
+endef
+
+$(foreach level,moe_tile moe_engine,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_view_check,$(level),$(corner)))))
+$(addprefix $(HANDOFF_WORK)/moe_engine/slacks_view_,$(addsuffix .txt,$(HANDOFF_SDC_CORNERS))): top-views
+
+$(HANDOFF_WORK)/moe_engine/slacks_flat_%.txt: $(HANDOFF_WORK)/moe_engine/moe_engine_func_%.sdc
+	$(call timing_session,moe_engine,slacks_flat_$*,STA,scripts/port_slacks.tcl,\
+	  $(call handoff_design,moe_engine,$*) 'LIB_FILES=$(LIBS_$*) $(TOP_SRAM_LIBS)' 'TILE_NAME=$(TILE_TOP)' \
+	  'TILE_NETLIST=$(HANDOFF_TILE)/6_final.v' 'TILE_SPEF=$(HANDOFF_TILE)/6_final.spef' 'SDC_FILE=$<' 'REPORT=$@',\
+	  flow/common/checks.tcl $(LIBS_$*) $(TOP_SRAM_LIBS) $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
+	    $(HANDOFF_TILE)/6_final.v $(HANDOFF_TILE)/6_final.spef $<,\
+	  $@)
+
+# comparisons
+# Written constraints must time within 0.1 ps of the committed ones. A view may be pessimistic, and optimistic
+# by at most 1 ps, which covers the interpolation of its tables (0.3 ps where the view is otherwise right).
+# Clock ports are left out of the view check, since their slack takes in the paths inside the level.
+HANDOFF_SDC_TOLERANCE := 0.1
+HANDOFF_VIEW_TOLERANCE := 1.0
+HANDOFF_FLAT_moe_tile = $(HANDOFF_WORK)/moe_tile/slacks_resolved_func_$(1).txt
+HANDOFF_FLAT_moe_engine = $(HANDOFF_WORK)/moe_engine/slacks_flat_$(1).txt
+HANDOFF_CONSTRAINT_TABLES := $(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/slacks_original_$(mode)_$(corner).txt \
+  $(level)/slacks_resolved_$(mode)_$(corner).txt)))
+HANDOFF_VIEW_TABLES := $(foreach level,moe_tile moe_engine,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(level)/slacks_view_$(corner).txt $(patsubst $(HANDOFF_WORK)/%,%,$(call HANDOFF_FLAT_$(level),$(corner)))))
+
+handoff_compare_sdc = $(PYTHON) scripts/compare_slacks.py --label 'constraints $(1) $(2) $(3)' \
+  --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_WORK)/$(1)/slacks_original_$(2)_$(3).txt \
+  $(HANDOFF_WORK)/$(1)/slacks_resolved_$(2)_$(3).txt
+handoff_compare_view = $(PYTHON) scripts/compare_slacks.py --label 'view $(1) $(2)' --view \
+  --tolerance $(HANDOFF_VIEW_TOLERANCE) $(addprefix --skip ,$(HANDOFF_CLOCKS_$(1))) $(call HANDOFF_FLAT_$(1),$(2)) \
+  $(HANDOFF_WORK)/$(1)/slacks_view_$(2).txt
+
+# GDS, LEF, Liberty, netlist, SPEF and constraints of both levels
+# The files are collected first, so that a failed comparison still leaves them to be looked at.
+handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_VIEW_TABLES))
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/moe_tile $(HANDOFF)/moe_engine
-	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/moe_tile/moe_tile.gds
-	cp $(TILE_VIEWS)/moe_tile.lef $(TILE_VIEWS)/moe_tile_SS.lib $(TILE_VIEWS)/moe_tile_TT.lib \
-	  $(TILE_VIEWS)/moe_tile_FF.lib $(HANDOFF)/moe_tile/
-	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/moe_tile/moe_tile.v
-	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/moe_tile/moe_tile.spef
-	cp constraints/moe_tile.sdc constraints/moe_tile_shift.sdc $(HANDOFF)/moe_tile/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/moe_engine/moe_engine.gds
-	cp $(TOP_VIEWS)/moe_engine.lef $(TOP_VIEWS)/moe_engine_SS.lib $(TOP_VIEWS)/moe_engine_TT.lib \
-	  $(TOP_VIEWS)/moe_engine_FF.lib $(HANDOFF)/moe_engine/
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/moe_engine/moe_engine.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/moe_engine/moe_engine.spef
-	cp constraints/moe_engine.sdc constraints/moe_engine_shift.sdc $(HANDOFF)/moe_engine/
-	ls -l $(HANDOFF)/moe_tile $(HANDOFF)/moe_engine
+	cp $(HANDOFF_TILE)/6_final.gds $(HANDOFF)/moe_tile/moe_tile.gds
+	cp $(HANDOFF_TILE_VIEWS)/moe_tile.lef $(addprefix $(HANDOFF_TILE_VIEWS)/moe_tile_,$(addsuffix .lib,$(TILE_CORNERS))) \
+	  $(HANDOFF)/moe_tile/
+	cp $(HANDOFF_TILE)/6_final.v $(HANDOFF)/moe_tile/moe_tile.v
+	cp $(HANDOFF_TILE)/6_final.spef $(HANDOFF)/moe_tile/moe_tile.spef
+	cp $(HANDOFF_WORK)/moe_tile/moe_tile_*.sdc $(HANDOFF)/moe_tile/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/moe_engine/moe_engine.gds
+	cp $(TOP_VIEWS)/moe_engine.lef $(addprefix $(TOP_VIEWS)/moe_engine_,$(addsuffix .lib,$(TOP_CORNERS))) \
+	  $(HANDOFF)/moe_engine/
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/moe_engine/moe_engine.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/moe_engine/moe_engine.spef
+	cp $(HANDOFF_WORK)/moe_engine/moe_engine_*.sdc $(HANDOFF)/moe_engine/
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	  echo "tile from $(HANDOFF_TILE), top from $(HANDOFF_TOP)"; \
+	  cd $(HANDOFF) && sha256sum moe_tile/* moe_engine/*; } > $(HANDOFF)/manifest.txt
+	@status=0; { \
+	  $(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	    $(call handoff_compare_sdc,$(level),$(mode),$(corner)) || status=1;))) \
+	  $(foreach level,moe_tile moe_engine,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	    $(call handoff_compare_view,$(level),$(corner)) || status=1;)) \
+	} > $(HANDOFF)/checks.txt; \
+	cat $(HANDOFF)/checks.txt; ls -l $(HANDOFF)/moe_tile $(HANDOFF)/moe_engine; exit $$status
 
 # Every level from the RTL to GDS, the sign-off command on each, and the project's own checks. The
 # sign-off runs take the better part of an hour together and are not part of the landing checks.
