@@ -7,16 +7,6 @@ proc need_file {path} {
     return $path
 }
 
-# parasitics of the level, and of every tile inside when the tiles are timed by their netlist
-proc read_parasitics {} {
-    if {[info exists ::env(TILE_SPEF)]} {
-        foreach tile [get_cells -filter "ref_name == $::env(TILE_NAME)"] {
-            read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-        }
-    }
-    read_spef $::env(SPEF)
-}
-
 # An OpenROAD session reads the LEF views too, so that the sign-off helper knows the macros.
 if {[info exists ::env(TECH_LEF)]} {
     read_lef $::env(TECH_LEF)
@@ -69,17 +59,20 @@ if {[info exists ::env(VIEW)] && $::env(VIEW)} {
             }
         }
         puts "[llength $tiles] instances of $::env(TILE_NAME) timed by netlist"
+
+        # The parasitics are read once and ahead of the constraints, which place the port budgets from the
+        # clock arrivals. A second read_spef -path would add to the first.
+        foreach tile $tiles {
+            read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+        }
     }
-    read_parasitics
+    read_spef $::env(SPEF)
 }
 
-# A load set after the parasitics is timed wrongly until they are read again.
+# constraints of the built tree
 set ::clock_tree_built 1
 read_sdc_strict [need_file $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
-if {![info exists ::env(VIEW)] || !$::env(VIEW)} {
-    read_parasitics
-}
 
 proc figure {value} {
     if {![string is double -strict $value] || abs($value) > 1e20} {
@@ -98,10 +91,19 @@ set ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
     dict set ports [get_full_name $port] $port
 }
+# An input that drives nothing (paddr[1:0]) starts no path, whatever slack OpenSTA gives its vertex.
 foreach name [lsort -dictionary [dict keys $ports]] {
     set port [dict get $ports $name]
-    puts $handle "setup $name [figure [get_property $port slack_max]]"
-    puts $handle "hold $name [figure [get_property $port slack_min]]"
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    set net [get_nets -quiet $name]
+    if {[get_property $port direction] eq "input" &&
+        (![llength $net] || ![llength [get_pins -quiet -of_objects $net]])} {
+        set setup INF
+        set hold INF
+    }
+    puts $handle "setup $name [figure $setup]"
+    puts $handle "hold $name [figure $hold]"
 }
 close $handle
 puts "port slacks of $design at $::env(CORNER) in $::env(REPORT)"

@@ -159,9 +159,6 @@ if {$text ne ""} {
 }
 $resolve::real(set_propagated_clock) [$resolve::real(all_clocks)]
 
-# A load set after the parasitics is timed wrongly until they are read again.
-read_spef $::env(SPEF)
-
 # clock arrival at each reference pin, early and late
 set arrival {}
 foreach item $resolve::output {

@@ -29,7 +29,8 @@ TOP_VIEW_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(TOP_SRAM_LIBS) $(TOP_SRAM_L
 
 top-views: top-abstract $(addprefix top-view-,$(TOP_CORNERS))
 
-# The chip crosses the macro only on M8 and above, where the power mesh stands.
+# M1 to M7 are blocked over the whole die. The abstract writer blocks M8 and M9 as well, because the macro's
+# mesh occupies them, so the chip finds no free layer over the macro.
 top-abstract: $(HANDOFF_TOP_STEPS) $(HANDOFF_TILE_STEPS)
 	$(call layout_stage,7_abstract,flow/common/abstract.tcl,$(HANDOFF_TOP),\
 	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' \
@@ -71,8 +72,6 @@ HANDOFF_SDC_moe_engine_func := $(TOP_SDC)
 HANDOFF_SDC_moe_engine_shift := constraints/moe_engine_shift.sdc
 HANDOFF_LEFS_moe_tile :=
 HANDOFF_LEFS_moe_engine = $(TOP_SRAM_LEFS) $(HANDOFF_TILE_VIEWS)/moe_tile.lef
-HANDOFF_CLOCKS_moe_tile := clk
-HANDOFF_CLOCKS_moe_engine := clk pclk
 handoff_libs_moe_tile = $(LIBS_$(1))
 handoff_libs_moe_engine = $(LIBS_$(1)) $(TOP_SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/moe_tile_$(1).lib
 handoff_view_moe_tile = $(HANDOFF_TILE_VIEWS)/moe_tile_$(1).lib
@@ -149,9 +148,12 @@ $(HANDOFF_WORK)/moe_engine/slacks_flat_%.txt: $(HANDOFF_WORK)/moe_engine/moe_eng
 # comparisons
 # Written constraints must time within 0.1 ps of the committed ones. A view may be pessimistic, and optimistic
 # by at most 1 ps, which covers the interpolation of its tables (0.3 ps where the view is otherwise right).
-# Clock ports are left out of the view check, since their slack takes in the paths inside the level.
+# The view check leaves out the clock ports, whose slack takes in the paths inside the level, and the top's
+# resets, whose paths inside end at a synchronizer under a max-delay bound that a timing view cannot carry.
 HANDOFF_SDC_TOLERANCE := 0.1
 HANDOFF_VIEW_TOLERANCE := 1.0
+HANDOFF_VIEW_SKIP_moe_tile := clk
+HANDOFF_VIEW_SKIP_moe_engine := clk pclk rst_n presetn
 HANDOFF_FLAT_moe_tile = $(HANDOFF_WORK)/moe_tile/slacks_resolved_func_$(1).txt
 HANDOFF_FLAT_moe_engine = $(HANDOFF_WORK)/moe_engine/slacks_flat_$(1).txt
 HANDOFF_CONSTRAINT_TABLES := $(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),\
@@ -164,8 +166,27 @@ handoff_compare_sdc = $(PYTHON) scripts/compare_slacks.py --label 'constraints $
   --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_WORK)/$(1)/slacks_original_$(2)_$(3).txt \
   $(HANDOFF_WORK)/$(1)/slacks_resolved_$(2)_$(3).txt
 handoff_compare_view = $(PYTHON) scripts/compare_slacks.py --label 'view $(1) $(2)' --view \
-  --tolerance $(HANDOFF_VIEW_TOLERANCE) $(addprefix --skip ,$(HANDOFF_CLOCKS_$(1))) $(call HANDOFF_FLAT_$(1),$(2)) \
+  --tolerance $(HANDOFF_VIEW_TOLERANCE) $(addprefix --skip ,$(HANDOFF_VIEW_SKIP_$(1))) $(call HANDOFF_FLAT_$(1),$(2)) \
   $(HANDOFF_WORK)/$(1)/slacks_view_$(2).txt
+
+# The constraint comparison is shown to fail once, on the tile's written constraints with every input
+# budget moved 0.2 ps later.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+handoff-cases: $(HANDOFF_WORK)/moe_tile/moe_tile_func_SS.sdc $(HANDOFF_WORK)/moe_tile/slacks_original_func_SS.txt
+	@mkdir -p $(HANDOFF_CASES)
+	awk -f tests/cases/handoff/late_budget.awk $< > $(HANDOFF_CASES)/late_budget.sdc
+	env $(call handoff_design,moe_tile,SS) 'SDC_FILE=$(HANDOFF_CASES)/late_budget.sdc' \
+	  'REPORT=$(HANDOFF_CASES)/late_budget.txt' $(STA) -threads $(THREADS) -no_splash -exit scripts/port_slacks.tcl \
+	  > $(HANDOFF_CASES)/late_budget.log 2>&1
+	@if $(PYTHON) scripts/compare_slacks.py $(HANDOFF_WORK)/moe_tile/slacks_original_func_SS.txt \
+	    $(HANDOFF_CASES)/late_budget.txt > $(HANDOFF_CASES)/late_budget_compare.txt; then \
+	  echo "case late_budget: the comparison passed a bad input"; exit 1; \
+	elif grep -q 'FAIL .* largest difference 0.200 ps' $(HANDOFF_CASES)/late_budget_compare.txt; then \
+	  echo "case late_budget: caught ($$(tail -1 $(HANDOFF_CASES)/late_budget_compare.txt))"; \
+	else \
+	  echo "case late_budget: failed for another reason"; cat $(HANDOFF_CASES)/late_budget_compare.txt; exit 1; \
+	fi
 
 # GDS, LEF, Liberty, netlist, SPEF and constraints of both levels
 # The files are collected first, so that a failed comparison still leaves them to be looked at.
