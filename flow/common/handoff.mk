@@ -137,13 +137,21 @@ $(foreach level,moe_tile moe_engine,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(eval $(call handoff_view_check,$(level),$(corner)))))
 $(addprefix $(HANDOFF_WORK)/moe_engine/slacks_view_,$(addsuffix .txt,$(HANDOFF_SDC_CORNERS))): top-views
 
-$(HANDOFF_WORK)/moe_engine/slacks_flat_%.txt: $(HANDOFF_WORK)/moe_engine/moe_engine_func_%.sdc
-	$(call timing_session,moe_engine,slacks_flat_$*,STA,scripts/port_slacks.tcl,\
-	  $(call handoff_design,moe_engine,$*) 'LIB_FILES=$(LIBS_$*) $(TOP_SRAM_LIBS)' 'TILE_NAME=$(TILE_TOP)' \
-	  'TILE_NETLIST=$(HANDOFF_TILE)/6_final.v' 'TILE_SPEF=$(HANDOFF_TILE)/6_final.spef' 'SDC_FILE=$<' 'REPORT=$@',\
-	  flow/common/checks.tcl $(LIBS_$*) $(TOP_SRAM_LIBS) $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
-	    $(HANDOFF_TILE)/6_final.v $(HANDOFF_TILE)/6_final.spef $<,\
-	  $@)
+# The flat top is timed by the router, because OpenSTA leaves a net that crosses into a tile without wire
+# parasitics (0 fF on the scan input net of u_tile_2_2, where the router reads 8.0 fF).
+# $(1) corner
+define handoff_flat_top
+$(HANDOFF_WORK)/moe_engine/slacks_flat_$(1).txt: $(HANDOFF_WORK)/moe_engine/moe_engine_func_$(1).sdc
+	$$(call layout_stage,slacks_flat_$(1),scripts/port_slacks.tcl,$$(HANDOFF_WORK)/moe_engine,\
+	  $$(call handoff_design,moe_engine,$(1)) 'LIB_FILES=$$(LIBS_$(1)) $$(TOP_SRAM_LIBS)' 'TILE_NAME=$$(TILE_TOP)' \
+	  'TILE_NETLIST=$$(HANDOFF_TILE)/6_final.v' 'TILE_SPEF=$$(HANDOFF_TILE)/6_final.spef' 'SDC_FILE=$$<' \
+	  'REPORT=$$@',\
+	  flow/common/checks.tcl $$(LIBS_$(1)) $$(TOP_SRAM_LIBS) $$(HANDOFF_TOP)/6_final.v $$(HANDOFF_TOP)/6_final.spef \
+	    $$(HANDOFF_TILE)/6_final.v $$(HANDOFF_TILE)/6_final.spef $$<,\
+	  $$@)
+endef
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_flat_top,$(corner))))
 
 # comparisons
 # Written constraints must time within 0.1 ps of the committed ones. A view may be pessimistic, and optimistic
@@ -162,12 +170,17 @@ HANDOFF_CONSTRAINT_TABLES := $(foreach level,moe_tile moe_engine,$(foreach mode,
 HANDOFF_VIEW_TABLES := $(foreach level,moe_tile moe_engine,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(level)/slacks_view_$(corner).txt $(patsubst $(HANDOFF_WORK)/%,%,$(call HANDOFF_FLAT_$(level),$(corner)))))
 
+# Every session runs its stamp, which alone decides whether the session is up to date.
+HANDOFF_SDCS := $(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+.PHONY: $(HANDOFF_SDCS) $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_VIEW_TABLES))
+
 handoff_compare_sdc = $(PYTHON) scripts/compare_slacks.py --label 'constraints $(1) $(2) $(3)' \
   --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_WORK)/$(1)/slacks_original_$(2)_$(3).txt \
   $(HANDOFF_WORK)/$(1)/slacks_resolved_$(2)_$(3).txt
 handoff_compare_view = $(PYTHON) scripts/compare_slacks.py --label 'view $(1) $(2)' --view \
-  --tolerance $(HANDOFF_VIEW_TOLERANCE) $(addprefix --skip ,$(HANDOFF_VIEW_SKIP_$(1))) $(call HANDOFF_FLAT_$(1),$(2)) \
-  $(HANDOFF_WORK)/$(1)/slacks_view_$(2).txt
+  --tolerance $(HANDOFF_VIEW_TOLERANCE) $(foreach port,$(HANDOFF_VIEW_SKIP_$(1)),--skip '$(port)') \
+  $(call HANDOFF_FLAT_$(1),$(2)) $(HANDOFF_WORK)/$(1)/slacks_view_$(2).txt
 
 # The constraint comparison is shown to fail once, on the tile's written constraints with every input
 # budget moved 0.2 ps later.
