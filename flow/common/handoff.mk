@@ -22,8 +22,8 @@ endif
 TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_CORNERS := SS TT FF
 TOP_VIEW_DB := $(HANDOFF_TOP)/6_final.odb
-TOP_VIEW_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(HANDOFF_TILE_VIEWS)/moe_tile.lef \
-  $(TOP_SDC) $(TOP_VIEW_DB)
+TOP_VIEW_INPUTS = $(TOP_SCRIPTS) $(PLATFORM_FILES) $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) \
+  $(HANDOFF_TILE_VIEWS)/moe_tile.lef $(TOP_SDC) $(TOP_VIEW_DB)
 
 .PHONY: top-views top-abstract $(addprefix top-view-,$(TOP_CORNERS)) handoff handoff-cases signoff
 
@@ -203,7 +203,8 @@ handoff-cases: $(HANDOFF_WORK)/moe_tile/moe_tile_func_SS.sdc $(HANDOFF_WORK)/moe
 
 # GDS, LEF, Liberty, netlist, SPEF and constraints of both levels
 # The files are collected first, so that a failed comparison still leaves them to be looked at.
-handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_VIEW_TABLES))
+handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views \
+  $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_VIEW_TABLES))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/moe_tile $(HANDOFF)/moe_engine
 	cp $(HANDOFF_TILE)/6_final.gds $(HANDOFF)/moe_tile/moe_tile.gds
