@@ -5,24 +5,36 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
+The figures below are of the Vt-recovered databases of ``vt_recovery_2`` (7fb1a45), whose ``6_final.v`` and
+``6_final.spef`` have the SHA-256 prefixes ``1f373061`` and ``25c58e2d`` in the tile and ``29d61722`` and
+``826a3484`` in the top, unless a figure names another run. The recovery started from the closed tile of
+``tile_route_1`` and top of ``route_13`` (fcbf02d) and kept their placement, routing and clock trees. The
+tile's views are those that the recovery wrote, raised in the array as in ``views_1``. The top's views,
+the written constraints and the hand-off checks come from ``make handoff`` at 81b4ab5.
+
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff/``. The top's views are the ones the
-chip integrates. The tile's views are there because the top is built on them.
+``make handoff`` writes the views of both levels into ``build/handoff/``. They are built from the final
+databases, which are the Vt-recovered ones in ``build/moe_tile_eco`` and ``build/moe_engine_eco``.
+``make handoff HANDOFF_TILE=build/moe_tile HANDOFF_TOP=build/moe_engine`` builds them from the closed
+databases instead. The target ends with an error when a hand-off check fails, after it has written every
+file. The top's views are the ones that the chip integrates. The tile's views are included because the top
+is built on them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 43 43
 
    * - View
      - ``moe_engine``
      - ``moe_tile``
    * - Layout
-     - ``moe_engine.gds``, with the tile's layout inside
+     - ``moe_engine.gds``, with the tile's layout inside and empty cells for the kit's SRAMs
      - ``moe_tile.gds``
    * - Abstract
-     - ``moe_engine.lef``, M1 to M7 blocked over the die, power pins on M9
-     - ``moe_tile.lef``, M1 to M6 blocked over the die, power pins on M6
+     - ``moe_engine.lef``
+     - ``moe_tile.lef``
    * - Timing
      - ``moe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``moe_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -33,8 +45,31 @@ chip integrates. The tile's views are there because the top is built on them.
      - ``moe_engine.spef``
      - ``moe_tile.spef``
    * - Constraints
-     - ``moe_engine.sdc`` (mode ``func``), ``moe_engine_shift.sdc`` (mode ``shift``)
-     - ``moe_tile.sdc``, ``moe_tile_shift.sdc``
+     - ``moe_engine_func_SS.sdc``, ``_func_FF.sdc``, ``_shift_SS.sdc``, ``_shift_FF.sdc``
+     - ``moe_tile_func_SS.sdc``, ``_func_FF.sdc``, ``_shift_SS.sdc``, ``_shift_FF.sdc``
+
+``manifest.txt`` gives the commit, the source databases and the SHA-256 of every file, and ``checks.txt`` the
+result of each hand-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Made by
+   * - Layout
+     - The GDS merge of each level (``flow/common/gds.py``, ``flow/top/gds.py``) from its final DEF
+   * - Netlist, SPEF
+     - The final stage of the recovery (``eco/finish.tcl``), which extracts the recovered database
+   * - Abstract
+     - ``flow/common/abstract.tcl`` on the final database, one session a level
+   * - Timing
+     - ``flow/common/views.tcl`` on the final database and its SPEF, one session a corner, from the
+       functional constraints. The tile's models are then raised in the 4 x 4 array that the top builds
+       (``flow/tile/view_context.tcl``), as *Tile timing views against flat timing* describes.
+   * - Constraints
+     - ``scripts/resolve_sdc.tcl``, one OpenROAD session for each level, mode and corner, on the final
+       netlist and SPEF
 
 Each timing view is written in a session with one corner loaded and from constraints without
 ``set_driving_cell``, so that the model does not count the clock port's driver into its arcs. The SRAM
@@ -45,10 +80,11 @@ Outline and pins
 ----------------
 
 The die is 424.98 x 283.23 um (120,367 um2), a 3:2 rectangle with its long side south. Every signal pin is
-on M5 on the south edge, on the M5 tracks and 0.288 um apart or more, in the order below from west to east.
-Within a bus, bit 0 is westmost. The groups stand under the logic that they feed: activations and weights
-under the activation buffer in the south-west, assignments under the slot map, and the result, APB, clock,
-reset and scan pins in the south-east.
+on M5 on the south edge, a 0.024 x 0.24 um shape on an M5 track, and neighbouring pins are 0.288 um apart or
+more. The pins stand in the order below from west to east, and within a bus bit 0 is westmost. The groups
+stand under the logic that they feed: activations and weights under the activation buffer in the south-west,
+assignments under the slot map, and the result, APB, clock, reset and scan pins in the south-east. The
+ranges were read from the recovered top's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +121,132 @@ The order is kept in ``flow/top/pins.txt``, from which the floorplan script plac
 the groups of the shared buffer's side of the interface, and the shared buffer's own pin list must be
 checked against it before the two blocks are abutted. That list is not part of this repository.
 
+Layers over the macro
+---------------------
+
+The top's abstract blocks M1 to M7 over the whole die, as the flow sets it. The abstract writer blocks M8 and
+M9 over the whole die as well, because the macro's power mesh occupies them, so no layer over the macro is
+free for the chip's wires. The power pins are the M9 straps of the mesh (below). The tile's abstract blocks
+M1 to M6 over its die and has its power pins on M6. Its signal pins are on M5 on the north and south edges
+and on M4 and M6 on the west and east edges.
+
+Power
+-----
+
+The macro has one supply, VDD at 0.7 V nominal (0.63 V at SS), and ground VSS. Its pins are the M9 straps of
+its mesh, 2 um wide and running north to south, 70 of VDD and 71 of VSS. They alternate every 3 um, so the
+straps of each net are 6 um apart, from a VSS strap at x = 1.08 um to one at x = 422.08 um.
+
+Sign-off feeds the mesh from the bump plan in ``signoff/moe_engine.bumps.toml``, which ``scripts/bumps.py``
+writes from the top's grid (``make top-bumps``). The plan assumes the chip's bumps over the macro as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump grid
+     - 13 columns by 9 rows on a 32.4 um pitch, the first at (16.2, 16.2) um
+   * - Nets
+     - checkerboard, VDD where column plus row is even (59 bumps) and VSS where it is odd (58 bumps)
+   * - Pad
+     - 16 um square, joined to every strap of its net under it and to the nearest one in any case
+   * - Feed points
+     - one every 4 um along a pad on each joined strap, 687 on VDD and 678 on VSS
+
+The static IR-drop limit of 3% per rail is shared as 1% inside a tile and 2% in the top, and the chip's own
+drop comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the workload, closed macro
+     - 321.2 mW
+     - top ``signoff_6`` on ``route_13`` (ef81298)
+   * - Static IR drop, VDD and VSS, closed macro
+     - 1.10% and 1.19% against the top's 2%
+     - top ``signoff_6`` (ef81298)
+   * - Power at the workload, one closed tile
+     - 10.33 mW
+     - tile ``signoff_2`` (de869c8)
+   * - Power at the workload, one recovered tile
+     - 10.261 mW, of which 3.11 uW is leakage
+     - sign-off of the recovered tile with ``--only`` in ``vt_recovery_2`` (7fb1a45)
+   * - Power at the workload, recovered macro
+     - pending
+     - the top's sign-off on the recovered databases has not been run
+
+The power at the workload is taken at TT. The leakage of the recovered databases at each corner comes from the
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``vt_recovery_2``, which sum
+the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
+typical views only, so their figure is the same estimate at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top's own cells (uW)
+     - One tile's cells (uW)
+     - Engine's cells (uW)
+     - 16 SRAMs (uW)
+   * - SS
+     - 155.21
+     - 34.44
+     - 706.3
+     - 2,062.4
+   * - TT
+     - 12.39
+     - 3.12
+     - 62.3
+     - 2,062.4
+   * - FF
+     - 7.71
+     - 1.98
+     - 39.4
+     - 2,062.4
+
+Sign-off's own power report of the recovered top, which would give these at the workload, is pending.
+
+Clocks
+------
+
+``clk`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 200 MHz (5 ns). Both are free-running and unrelated.
+Mode ``shift`` runs both at 100 MHz. The clock trees inside are balanced at the macro's clock pins, and the
+chip's tree should treat ``clk`` and ``pclk`` as two unrelated clocks and reach each pin with its own
+insertion delay.
+
+Insertion is measured from the macro's clock pin, midway between the early and the late arrival, as the port
+budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top of
+``route_13`` (fcbf02d). The recovery kept every clock buffer and clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk``
+     - Count
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - Top's registers
+     - 17,086
+     - 422.1, 442.6, 463.4
+     - 282.0, 292.0, 303.5
+   * - Tiles' clock pins
+     - 16
+     - 294.7, 301.3, 307.0
+     - 195.3, 201.8, 209.0
+   * - SRAM clock pins
+     - 24
+     - 438.4, 454.2, 463.4
+     - 288.9, 297.0, 301.9
+
+Inside each tile the registers sit 147.5 to 156.0 ps (mean 151.9 ps) behind the tile's own clock pin at SS
+and 82.7 to 91.9 ps at FF (``tile_route_1``). In the recovered top ``pclk`` reaches the register nearest its
+mean 103.6 ps early and 125.1 ps late at SS, and 64.8 and 76.6 ps at FF. The macro's timing views hold these
+insertions in their arcs.
+
 Port timing
 -----------
 
@@ -117,38 +279,102 @@ macro is assumed to drive each input with a ``BUFx2_ASAP7_75t_R`` and to load ea
      - 40% of the period in mode ``func``, 4 ns in mode ``shift``
    * - ``rst_n``, ``presetn``
      - none
-     - asynchronous, each into a two-flop synchronizer
+     - asynchronous, each into a two-flop synchronizer, with at most one period of its own clock from the pin
+       to the synchronizer inside the macro
 
-The clock trees inside are balanced to each other at the macro's clock pins. The chip's tree should treat
-``clk`` and ``pclk`` as two unrelated clocks and reach each pin with its own insertion delay. The macro's own
-insertion delay at SS is given by its timing view.
+The committed constraints (``constraints/moe_engine.sdc`` and ``_shift.sdc``) take the mean through the
+sign-off helper ``at_mean_arrival``, which names the register nearest the mean as a reference pin at run
+time. The handed-over constraints stand alone. Each budget is written as a number against the clock edge at
+the macro's pin, with the reference register's arrival folded in. That register and its arrival depend on
+the corner, because sign-off times one corner a session and picks the register there, so one file is
+written for each mode and corner. The arrival is added to an input delay and taken from an output delay,
+the late one for ``-max`` and the early one for ``-min``, which is how OpenSTA times a reference pin at both
+inputs and outputs. A plain OpenSTA reads the files without the helper, and so can a timing session of the
+view alone, which has none of the registers. Reference pins written by name were not used, because their
+meaning differs between timers. The router's own timer takes the early arrival for ``-max`` at an output and
+removes common path pessimism there, which moved output slacks by up to 40 ps in a trial on the top routed
+at c89652a. The committed files themselves do not carry over either. A plain OpenSTA, which knows no LEF
+views, counts the SRAMs among the registers and picked another reference register of ``clk`` on that top,
+which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 200 MHz. Both are free-running and unrelated. Scan shift
-runs both at 100 MHz in mode ``shift``.
+   * - Level, mode
+     - Corner
+     - Reference register of ``clk``
+     - Early, late (ps)
+   * - ``moe_engine``, ``func`` and ``shift``
+     - SS
+     - ``u_drain.u_fifo.res_data[0]``
+     - 410.384, 474.528
+   * - ``moe_engine``, ``func`` and ``shift``
+     - FF
+     - ``u_skew.g_row[9].wgt_line[6]``
+     - 271.228, 312.646
+   * - ``moe_tile``, ``func``
+     - SS
+     - ``g_row[6].g_col[1].u_pe/south_sum[2]``
+     - 137.009, 166.728
+   * - ``moe_tile``, ``func``
+     - FF
+     - ``g_row[6].g_col[3].u_pe/south_sum[24]``
+     - 79.857, 95.257
+   * - ``moe_tile``, ``shift``
+     - SS
+     - ``hold[2]``
+     - 140.915, 165.318
+   * - ``moe_tile``, ``shift``
+     - FF
+     - ``hold[1]``
+     - 84.077, 98.249
 
-``rst_n`` and ``presetn`` may be asserted and released at any time, each alone, with no relation to either
-clock. Each is synchronized inside its own domain. The effect of each reset alone is given in *Interface of
-moe_engine*, section Resets. No sequence between the two resets is required.
+At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 474.528 =
+850.528 ps for ``-max`` and 410.384 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
+``pclk`` is ``u_config_sync.snapshot[126]`` at SS and ``u_apb_regs.stage_scale[44]`` at FF. The tile picks
+other registers in mode ``shift`` than in mode ``func``.
 
-Power
------
+The constraints keep the clocks, modes, case analysis, uncertainties, derates, drivers, loads and timing
+exceptions of the committed files in their order, each exception under its written reason. The time unit is
+the ps of the ASAP7 libraries.
 
-The macro has one supply, VDD at 0.7 V nominal (0.63 V at SS), and ground VSS. The chip connects them at the
-M9 straps of the macro's mesh, 2 um wide on a 6 um pitch, which alternate between VDD and VSS. Sign-off feeds
-the mesh from bumps on a 32.4 um checkerboard of VDD and VSS, each a 16 um pad over its net's straps, as
-``signoff/moe_engine.bumps.toml`` lists them. The static IR-drop limit of
-3% per rail is shared as 1% inside a tile and 2% in the top, and the chip's own drop comes on top of it.
+Resets
+------
+
+Each reset acts on its own clock domain only. Either may be asserted and released at any time, alone, with no
+relation to either clock, and no sequence between the two is required.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Reset
+     - Domain
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``clk``
+     - Every batch, the core's setup and the BATCHES_DONE count are cleared. Every ready output and
+       ``res_valid`` is low from at most four ``clk`` cycles after ``rst_n`` falls. The APB registers keep
+       their values.
+     - The core's logic leaves reset six ``clk`` cycles after ``rst_n`` rises. The core then takes the last
+       setup committed since the APB reset through the crossing, and the ready outputs rise once it holds
+       that setup. With no commit since the APB reset they stay low until the first commit has crossed.
+   * - ``presetn``
+     - ``pclk``
+     - The APB registers return to their reset values. ``pready`` is low from at most three ``pclk`` cycles
+       after ``presetn`` falls. A setup that the core has not yet taken is lost.
+     - ``pready`` stays low until three ``pclk`` cycles after ``presetn`` rises, so a transfer started in the
+       first cycle after the reset is held. The core and the batches in the engine keep their setups.
 
 Scan
 ----
 
-Scan is full, with synchronous resets and clock gates whose test enable is ``scan_en``. ``scan_en`` at 1
-shifts every chain. Chains 0 to 7 run on ``clk``, chain 8 on ``pclk``, and no chain changes clock. The scan
-flops have only an inverted output, so a chain holds the complement of its scan input after an odd number of
-flops.
+Scan is full, with synchronous resets and clock gates whose test enable is ``scan_en``. In mode ``func`` the
+chip holds ``scan_en`` at 0. At 1 it shifts every chain, and mode ``shift`` times both clocks at 10 ns with
+4 ns outside budgets on the chain ports. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, and no chain
+changes clock. The scan flops have only an inverted output, so a chain holds the complement of its scan input
+after an odd number of flops.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +384,161 @@ flops.
      - Flops
    * - 0 to 7
      - ``clk``
-     - 7,773 or 7,774 each: two tiles of 2,820 flops, then a share of the top's own flops
+     - 7,773 (chains 3 and 7) or 7,774: two tiles of 2,820 flops, then 2,133 or 2,134 of the top's own flops
    * - 8
      - ``pclk``
      - 512
 
-The lengths are checked by the project's scan shift simulation on the stitched netlist (``make scan-shift``),
-which also shows the parity of each chain.
+Chain *k* of 0 to 7 enters at ``scan_in[k]`` straight into its first tile and leaves the second tile of its
+pair into the top's share. The lengths come from the stitch report of the closed top of ``route_13``
+(``3_1_chains.txt``), which the recovery kept. They are checked by the project's scan shift simulation on the
+stitched netlist (``make scan-shift``), which also shows the parity of each chain.
+
+Hand-off checks
+---------------
+
+``make handoff`` compares each written constraint file with the committed one on the same netlist and SPEF.
+The committed file is timed as sign-off reads it, in OpenROAD with the macros known from their LEF views, and
+the written file in a plain OpenSTA. The worst setup and hold slack, their totals and the setup and hold
+slack of every port must agree within 0.1 ps. ``make handoff-cases`` shows the comparison failing once, on
+the tile's written constraints with every input budget moved 0.2 ps later (322 of 1,294 figures apart,
+largest difference 0.200 ps). The written files come from OpenROAD sessions because the router's own timer
+picked another reference register than sign-off's on the closed tile at SS
+(``g_row[4].g_col[2].u_pe/east_wgt[7]`` against ``g_row[1].g_col[3].u_pe/south_sum[25]``), which moved every
+port slack of the tile by 1.0 ps.
+
+Every comparison passed. Figures are in ps, worst slacks as the committed constraints give them. The same
+comparisons passed on the closed databases (the tile of ``tile_route_1`` and the top built at 28bfdf3) and on
+those of ``vt_recovery_1``, with 0.002 ps at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+     - Figures compared
+     - Largest difference
+   * - ``moe_engine``
+     - ``func``
+     - SS
+     - 3.275
+     - 32.704
+     - 1,448
+     - 0.001
+   * - ``moe_engine``
+     - ``func``
+     - FF
+     - 212.573
+     - 6.708
+     - 1,448
+     - 0.001
+   * - ``moe_engine``
+     - ``shift``
+     - SS
+     - 328.632
+     - 32.704
+     - 1,448
+     - 0.001
+   * - ``moe_engine``
+     - ``shift``
+     - FF
+     - 644.670
+     - 6.708
+     - 1,448
+     - 0.001
+   * - ``moe_tile``
+     - ``func``
+     - SS
+     - 4.964
+     - 29.887
+     - 1,294
+     - 0.001
+   * - ``moe_tile``
+     - ``func``
+     - FF
+     - 109.489
+     - 8.839
+     - 1,294
+     - 0.001
+   * - ``moe_tile``
+     - ``shift``
+     - SS
+     - 4,803.231
+     - 56.233
+     - 1,294
+     - 0.001
+   * - ``moe_tile``
+     - ``shift``
+     - FF
+     - 4,889.786
+     - 19.017
+     - 1,294
+     - 0.001
+
+The recovered top keeps 3.3 ps of setup at SS as sign-off reads the committed constraints, below the 5 ps
+that the recovery kept in the router's own timing. Its hold at FF, 6.7 ps, is that of the closed top in
+``signoff_6``.
+
+Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
+wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and
+hold slack at every port is held to that of the netlist and SPEF under the same constraints. The top is
+timed flat with all 16 tiles by their own netlist and SPEF, and by the router, because OpenSTA leaves every
+net that crosses into a tile without wire parasitics (0 fF on the scan input net of ``u_tile_2_2``, where the
+router reads 8.0 fF). A view may be pessimistic, and optimistic by at most 1 ps. The clock ports are left out,
+since their slack takes in the paths inside the level, and so are the top's resets, whose paths inside end at
+a synchronizer under a max-delay bound that a timing view cannot carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Figures compared
+     - Optimistic over 1 ps
+     - Most optimism (ps)
+   * - ``moe_tile``
+     - SS
+     - 1,288
+     - 1
+     - 1.851, setup at ``north_sum[126]``
+   * - ``moe_tile``
+     - FF
+     - 1,288
+     - 0
+     - 0.831, hold at ``scan_in``
+   * - ``moe_engine``
+     - SS
+     - 1,436
+     - 8
+     - 1.599, hold at ``scan_in[4]``
+   * - ``moe_engine``
+     - FF
+     - 1,436
+     - 8
+     - 1.476, hold at ``scan_in[4]``
+
+Three of the four checks fail, so ``make handoff`` ends with an error. The tile's view reads 1.9 ps more setup
+slack at SS than its netlist at ``north_sum[126]``, on a path with 412 ps of slack under the tile's
+constraints. The tile's view serves only the top's own flow, whose sum hops are judged flat.
+
+The top's view reads 1.1 to 1.6 ps more hold slack than flat timing at ``scan_in[2]`` to ``[7]``,
+``wgt_data[53]`` and ``wgt_data[153]`` at both corners. At the scan inputs the top timed through the tile's
+views reads within 0.4 ps of the top's view, so the difference lies below the tile's pins. At
+``wgt_data[53]`` the top's view itself reads 1.0 ps more than the top timed through the tile's views, which
+agrees with flat timing there. The flat top is timed by the router and the views by OpenSTA, whose delays
+differed by up to 0.4 ps at the tile's inputs in a trial, and that is part of these figures. On the closed
+databases the same check read up to 1.5 ps at the scan inputs and the closed tile's view up to 10.7 ps more
+setup slack than its netlist, at ``north_sum[29]``, ``[60]`` and ``[61]``. Until the views are written anew,
+the chip should keep 1.6 ps of hold margin beyond its own at the inputs named above.
+
+What was not run
+----------------
+
+* Constraints at TT, and the check of the TT views. The TT views are handed over unchecked.
+* Timing views of mode ``shift``. The views are written from the functional constraints only.
+* Sign-off of the recovered top, and with it the power of the recovered macro at the workload.
+* The written constraints in any timer other than OpenSTA.
+* Clock insertion of the recovered top. The figures under Clocks are those of the closed top.
