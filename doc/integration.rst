@@ -293,9 +293,9 @@ inputs and outputs. A plain OpenSTA reads the files without the helper, and so c
 view alone, which has none of the registers. Reference pins written by name were not used, because their
 meaning differs between timers. The router's own timer takes the early arrival for ``-max`` at an output and
 removes common path pessimism there, which moved output slacks by up to 40 ps in a trial on the top routed
-at c89652a. The committed files themselves do not carry over either. A plain OpenSTA, which knows no LEF
-views, counts the SRAMs among the registers and picked another reference register of ``clk`` on that top,
-which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
+at c89652a. The committed files themselves do not carry over either. The helper tells the macros from the
+LEF views, and a plain OpenSTA, which reads none, picked another reference register of ``clk`` on that top
+than OpenROAD did, which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
 
 .. list-table::
    :header-rows: 1
