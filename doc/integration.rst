@@ -10,7 +10,8 @@ The figures below are of the Vt-recovered databases of ``vt_recovery_2`` (7fb1a4
 ``826a3484`` in the top, unless a figure names another run. The recovery started from the closed tile of
 ``tile_route_1`` and top of ``route_13`` (fcbf02d) and kept their placement, routing and clock trees. The
 tile's views are those that the recovery wrote, raised in the array as in ``views_1``. The top's views,
-the written constraints and the hand-off checks come from ``make handoff`` at 229582b.
+the written constraints and the hand-off checks come from ``make handoff`` with the scripts that the
+commit of these notes holds.
 
 Views
 -----
