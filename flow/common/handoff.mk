@@ -230,12 +230,12 @@ handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views \
 	} > $(HANDOFF)/checks.txt; \
 	cat $(HANDOFF)/checks.txt; ls -l $(HANDOFF)/moe_tile $(HANDOFF)/moe_engine; exit $$status
 
-# Every level from the RTL to GDS, the sign-off command on each, and the project's own checks. The
-# sign-off runs take the better part of an hour together and are not part of the landing checks.
-# Each run records its figures in runs/signoff.csv.
+# Every level from the RTL to GDS, the sign-off command on each, the project's own checks, the recovery
+# with its sign-off runs, and the hand-off views with their checks last. The sign-off runs take about three
+# hours together and are not part of the landing checks. Each run records its figures in runs/signoff.csv.
 SIGNOFF_JOBS := 8
 
-signoff: handoff
+signoff: tile top-gds
 	signoff run signoff/moe_tile.toml --out build/signoff/moe_tile -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/moe_engine.toml --out build/signoff/moe_engine -j $(SIGNOFF_JOBS) --record
 	$(MAKE) scan-shift xcheck flat-timing clock-report
@@ -250,3 +250,4 @@ signoff: handoff
 	signoff run signoff/moe_engine_eco.toml --out build/signoff/moe_engine_eco -j $(SIGNOFF_JOBS) --record
 	$(PYTHON) scripts/vt_mix.py build/moe_tile_eco/6_final.def
 	$(PYTHON) scripts/vt_mix.py build/moe_engine_eco/6_final.def
+	$(MAKE) handoff
