@@ -54,9 +54,11 @@ ECO_TOP_CLOSED_LIBS_TT := $(LIBS_TT) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_TT.
 # The worst path of each sum pin of the tiles loses at most 10 ps at the top, because the views read the
 # sum hop about 83 ps better than flat timing does. Flat timing read 80 ps on the closed databases, and
 # the tiles may take 50 ps of it. The paths from the tiles' scan outputs to the scan_out ports are guarded
-# too, because flat timing read scan_out[3] 7 ps worse than the views did.
-ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum* u_tile_*/scan_out
-ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum* scan_out*
+# too, because flat timing read scan_out[3] 7 ps worse than the views did. So are the paths from the scan
+# inputs into the first tile of each chain, which keep only 5% of the period as their budget: with them
+# free, sign-off read scan_in[0] to u_tile_0_0/scan_in at -1.7 ps, 170 ps less than on the closed top.
+ECO_TOP_GUARDED_INPUTS := u_tile_*/south_sum* u_tile_*/scan_out scan_in*
+ECO_TOP_GUARDED_OUTPUTS := u_tile_*/north_sum* u_tile_*/scan_in scan_out*
 ECO_TOP_PORT_LOSS := 10
 
 # Registers that capture the stream inputs keep their threshold. An RVT register needs more hold time, and

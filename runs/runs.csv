@@ -52,3 +52,5 @@ moe_engine,flat_3,flat timing,17.3,0,6.7,,,,route_13 with the tile of route_1 an
 moe_engine,synth_5,synthesis,,,,,,,fcbf02d with the tile views of 70e8373; 43140 cells of the top's own with 17582 registers
 moe_tile,vt_recovery_2,eco,5.0,0,8.9,,,2207,route_1 after the recovery held to flat timing; 3219 LVT cells made RVT (82.9% RVT) after 92 taken back in the array; SS leakage 45.8 to 34.4 uW; sign-off --only slack electrical frozen pass with setup 7.95 ps hold 8.76 ps; goals pass with 10.261 mW
 moe_engine,vt_recovery_2,eco,5.0,0,6.7,,,,route_13 (fcbf02d) after the recovery against the tile of vt_recovery_2; 9131 LVT cells made RVT (96.3% RVT); SS cell leakage 233.4 to 155.2 uW; flat timing +2.6 ps setup at SS and +6.7 ps hold at FF with joint-input switching; sum hops +44.4 ps setup
+moe_engine,eco_se_1,sign-off slack electrical frozen power,1.3,0,6.7,,,,recovered top of the scan-input guard (68748 RVT 96.2%); slack electrical frozen power pass; goals not measured by the selection; whole run not made
+moe_tile_eco,signoff_1,sign-off,7.95,0,8.76,,0,2207.0,signoff run signoff/moe_tile_eco.toml --record at d71a082; SIGNOFF PASS with 28 passed; 82.86% RVT; leakage 3.11 uW at TT

@@ -158,3 +158,37 @@ Open
   ``ECO_TOP_CLOSED`` and ``ECO_TILE_CLOSED`` are given empty for that reason.
 * The top's port paths keep 2.6 ps in flat timing, not the 5 ps margin (above).
 * Flat timing with the draw turned off, the top's sign-off and a whole tile sign-off were not run.
+
+Sign-off of the recovered levels
+--------------------------------
+
+In the working copy (build of ``route_13``, where make found the closed levels up to date),
+``make eco-tile eco-top eco-flat-timing`` at 7fb1a45 gave the figures above, and
+``signoff run signoff/moe_tile_eco.toml --record -j 8`` at d71a082 ended::
+
+    SIGNOFF PASS moe_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with +7.95 ps of setup at SS, +8.76 ps of hold at FF, 82.86% RVT, 3.11 uW of leakage at TT and frozen
+finding no change but the 3,219 resized cells. ``--release`` cannot be given with ``--record`` (sign-off
+stops: "CI and releases compare figures with the record; write it in a run of your own"), and no release
+run was made.
+
+The whole run of ``signoff/moe_engine_eco.toml`` was stopped once slack had failed::
+
+    fail setup/func/SS: -0.001748 ns (at least 0), scan_in[0] to u_tile_0_0/scan_in
+
+The closed top had +168.3 ps on that path. The scan inputs keep only 5% of the period as their budget in
+mode ``func``, and the recovery did not guard them. They are now guarded at the top like the sum pins
+(``scan_in*`` and ``u_tile_*/scan_in`` in ``eco/eco.mk``), which left 34 more cells LVT (68,748 RVT,
+96.2%). The top's recovery was then checked with ``--only slack,electrical,frozen,goals,power``; its
+verdict is in the record's last section below, and a whole run of the recovered top is still to be made.
+
+With the scan inputs guarded, ``signoff run signoff/moe_engine_eco.toml --only
+slack,electrical,frozen,goals,power -j 8`` passed slack in both modes at every corner (setup +1.26 ps at SS
+from ``asg_valid`` to ``u_assign.stage_setup[0][136]``, hold +6.67 ps at FF), electrical, frozen (9,097
+resized cells, none moved, no net rerouted) and power (319.95 mW at the workload, 2.08 mW of leakage at SS
+against 2.08 mW closed, most of it in the tiles and SRAMs). Goals failed only because that selection measures
+neither ``placed_cells``, ``die_area_um2`` nor ``bench_batch_cycles``. The 1.26 ps at the assignment input
+is far under the 5 ps that the recovery kept in the router's sessions, because sign-off and the router pick
+different port reference registers. A whole run of ``signoff/moe_engine_eco.toml`` and the release runs of
+both recovery configurations were not made.
