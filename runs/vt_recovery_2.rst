@@ -186,8 +186,8 @@ verdict is in the record's last section below, and a whole run of the recovered 
 With the scan inputs guarded, ``signoff run signoff/moe_engine_eco.toml --only
 slack,electrical,frozen,goals,power -j 8`` passed slack in both modes at every corner (setup +1.26 ps at SS
 from ``asg_valid`` to ``u_assign.stage_setup[0][136]``, hold +6.67 ps at FF), electrical, frozen (9,097
-resized cells, none moved, no net rerouted) and power (319.95 mW at the workload, 2.08 mW of leakage at SS
-against 2.08 mW closed, most of it in the tiles and SRAMs). Goals failed only because that selection measures
+resized cells, none moved, no net rerouted) and power (319.95 mW at the workload, 2.075 mW of leakage at TT
+against 2.083 mW in ``signoff_6``, most of it from the SRAM views). Goals failed only because that selection measures
 neither ``placed_cells``, ``die_area_um2`` nor ``bench_batch_cycles``. The 1.26 ps at the assignment input
 is far under the 5 ps that the recovery kept in the router's sessions, because sign-off and the router pick
 different port reference registers. A whole run of ``signoff/moe_engine_eco.toml`` and the release runs of
