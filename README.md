@@ -19,9 +19,16 @@ levels and gave SIGNOFF PASS at `moe_tile` (`signoff_3` of the tile, 25 checks p
 (`signoff_6`, 28 checks passed), both with `--record` into [runs/signoff.csv](runs/signoff.csv), and every
 project check passed: scan shift through every chain, the four-state reset check, flat timing, the clock
 report, the floorplan checks of both levels, the Vt mix and the IR split. [signoff/pending](signoff/pending)
-is empty. The record is [runs/top_closure_1.rst](runs/top_closure_1.rst). The Vt recovery (an ECO under
-`eco/` with its own sign-off configurations) is not signed off yet, and the hand-off views are still built from
-the closed databases, not the recovered ones.
+is empty of sign-off items. The record is [runs/top_closure_1.rst](runs/top_closure_1.rst).
+
+**Vt recovery and hand-off: not released.** The recovery is an ECO under `eco/` on the closed databases,
+judged also in the array as flat timing links it ([runs/vt_recovery_2.rst](runs/vt_recovery_2.rst)). The
+recovered tile gives SIGNOFF PASS in `signoff/moe_tile_eco.toml` (28 passed, 82.9% RVT). The recovered top
+passes slack, electrical, frozen and power in `signoff/moe_engine_eco.toml` (+1.26 ps setup at SS, 96.2%
+RVT), but its whole run and the release runs of both configurations were not made. `make handoff` writes every
+view from the recovered databases and checks the written constraints against the committed ones; its check
+of the Liberty views against flat timing misses its 1 ps tolerance, as [signoff/pending](signoff/pending)
+lists.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
@@ -44,7 +51,7 @@ units and left the tile, the outline and the pins as they were.
 | Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `make signoff` (ef81298) |
 | Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.9 to 132.3 ps own insertion inside the top, 8.5 ps spread in a tile | tile `signoff_3`, `flat_3` clock report (ef81298) |
 | SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` in `make signoff` (ef81298) |
-| RVT share after recovery | at least 35% of cells, tile and top | before recovery tile 63.7% and top 83.5% RVT; the recovery ECO is not signed off (see [runs/vt_recovery_1.rst](runs/vt_recovery_1.rst)) | `scripts/vt_mix.py` in `make signoff` (ef81298) |
+| RVT share after recovery | at least 35% of cells, tile and top | tile 82.9% (63.7% before), top 96.2% (83.5% before); tile leakage at TT 3.11 uW against 4.33 uW | tile `signoff_1` of `moe_tile_eco` (d71a082), top `eco_se_1` (6546233, not a whole run), `scripts/vt_mix.py` |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.10% (VDD) and 1.19% (VSS); both levels together 1.50% against 3% | tile `signoff_3`, top `signoff_6`, `scripts/ir_split.py` (ef81298) |
 | Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_3`, top `signoff_6` (ef81298) |
 | Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make signoff` (ef81298) |
