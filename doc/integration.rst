@@ -535,6 +535,16 @@ databases the same check read up to 1.5 ps at the scan inputs and the closed til
 setup slack than its netlist, at ``north_sum[29]``, ``[60]`` and ``[61]``. Until the views are written anew,
 the chip should keep 1.6 ps of hold margin beyond its own at the inputs named above.
 
+The mechanism was traced at ``scan_in`` and ``north_sum[126]`` in OpenSTA on the recovered databases of
+b53ced0. A Liberty view carries the wire between a pin and its first cell as a lumped pin capacitance, and its
+arcs as tables over the slew at the pin. Flat timing reads the same wire as a distributed load. Inside the tile
+``scan_in`` runs over 8.05 fF of wire to its first cell, ``hold1388``. Timed alone at SS, its driver takes
+21.8 ps in the view against 24.6 ps flat, and the slew at ``hold1388/A`` is 46.5 ps against 52.7 ps.
+``north_sum[126]`` depends in the same way on the clock pin's net, 4.36 fF to ``clkbuf_0_clk``. The top's view
+of ``scan_in[2]`` to ``[7]`` inherits the tile view's 0.9 ps there and adds its own port's share.
+``wgt_data[53]`` and ``wgt_data[153]`` were not traced. A port buffer beside each of these pins in the
+tile would shorten the lumped wire; that changes the tile's layout and was not done.
+
 What was not run
 ----------------
 
