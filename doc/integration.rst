@@ -5,9 +5,10 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
-The figures below are of the Vt-recovered databases of ``vt_recovery_2`` (7fb1a45), whose ``6_final.v`` and
-``6_final.spef`` have the SHA-256 prefixes ``1f373061`` and ``25c58e2d`` in the tile and ``29d61722`` and
-``826a3484`` in the top, unless a figure names another run. The recovery started from the closed tile of
+The figures below are of the Vt-recovered databases of release 1.0 (``release_1``, built by ``make signoff``
+in a clean checkout of b53ced0), whose ``6_final.v`` and ``6_final.spef`` have the SHA-256 prefixes
+``1f373061`` and ``25c58e2d`` in the tile and ``00776217`` and ``bdec4947`` in the top, unless a figure
+names another run. The recovery started from the closed tile of
 ``tile_route_1`` and top of ``route_13`` (fcbf02d) and kept their placement, routing and clock trees. The
 tile's views are those that the recovery wrote, raised in the array as in ``views_1``. The top's views,
 the written constraints and the hand-off checks come from ``make handoff`` with the scripts that the
@@ -166,22 +167,22 @@ drop comes on top of it.
      - Run
    * - Power at the workload, closed macro
      - 321.2 mW
-     - top ``signoff_6`` on ``route_13`` (ef81298)
-   * - Static IR drop, VDD and VSS, closed macro
+     - sign-off of ``moe_engine`` in ``release_1`` (b53ced0)
+   * - Power at the workload, recovered macro
+     - 320.0 mW, of which 2.075 mW is leakage (the SRAMs' locked figures and the cells)
+     - sign-off of ``moe_engine_eco`` in ``release_1`` (b53ced0)
+   * - Static IR drop, VDD and VSS, recovered macro
      - 1.10% and 1.19% against the top's 2%
-     - top ``signoff_6`` (ef81298)
+     - sign-off of ``moe_engine_eco`` in ``release_1`` (b53ced0)
    * - Power at the workload, one closed tile
      - 10.33 mW
-     - tile ``signoff_2`` (de869c8)
+     - sign-off of ``moe_tile`` in ``release_1`` (b53ced0)
    * - Power at the workload, one recovered tile
      - 10.261 mW, of which 3.11 uW is leakage
-     - sign-off of the recovered tile with ``--only`` in ``vt_recovery_2`` (7fb1a45)
-   * - Power at the workload, recovered macro
-     - pending
-     - the top's sign-off on the recovered databases has not been run
+     - sign-off of ``moe_tile_eco`` in ``release_1`` (b53ced0)
 
 The power at the workload is taken at TT. The leakage of the recovered databases at each corner comes from the
-recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``vt_recovery_2``, which sum
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_1``, which sum
 the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
 typical views only, so their figure is the same estimate at every corner.
 
@@ -194,22 +195,23 @@ typical views only, so their figure is the same estimate at every corner.
      - Engine's cells (uW)
      - 16 SRAMs (uW)
    * - SS
-     - 155.21
+     - 155.55
      - 34.44
-     - 706.3
+     - 706.6
      - 2,062.4
    * - TT
-     - 12.39
+     - 12.43
      - 3.12
-     - 62.3
+     - 62.4
      - 2,062.4
    * - FF
-     - 7.71
+     - 7.73
      - 1.98
      - 39.4
      - 2,062.4
 
-Sign-off's own power report of the recovered top, which would give these at the workload, is pending.
+Sign-off's power check of the recovered top gives 2.075 mW of leakage at TT with the SRAMs' locked figures
+(``release_1``), against 2.083 mW for the closed top.
 
 Clocks
 ------
@@ -479,9 +481,9 @@ those of ``vt_recovery_1``, with 0.002 ps at most.
      - 1,294
      - 0.001
 
-The recovered top keeps 3.3 ps of setup at SS as sign-off reads the committed constraints, below the 5 ps
-that the recovery kept in the router's own timing. Its hold at FF, 6.7 ps, is that of the closed top in
-``signoff_6``.
+On the flow's SPEF the recovered top keeps 3.3 ps of setup at SS under the committed constraints, below the
+5 ps that the recovery kept in the router's own timing; sign-off, which extracts the parasitics anew, reads
++1.26 ps (``release_1``). Its hold at FF, 6.7 ps, is that of the closed top.
 
 Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
 wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and
@@ -514,7 +516,7 @@ a synchronizer under a max-delay bound that a timing view cannot carry.
      - SS
      - 1,436
      - 8
-     - 1.599, hold at ``scan_in[4]``
+     - 1.687, hold at ``scan_in[4]``
    * - ``moe_engine``
      - FF
      - 1,436
@@ -525,7 +527,7 @@ Three of the four checks fail, so ``make handoff`` ends with an error. The tile'
 slack at SS than its netlist at ``north_sum[126]``, on a path with 412 ps of slack under the tile's
 constraints. The tile's view serves only the top's own flow, whose sum hops are judged flat.
 
-The top's view reads 1.1 to 1.6 ps more hold slack than flat timing at ``scan_in[2]`` to ``[7]``,
+The top's view reads 1.0 to 1.7 ps more hold slack than flat timing at ``scan_in[2]`` to ``[7]``,
 ``wgt_data[53]`` and ``wgt_data[153]`` at both corners. At the scan inputs the top timed through the tile's
 views reads within 0.4 ps of the top's view, so the difference lies below the tile's pins. At
 ``wgt_data[53]`` the top's view itself reads 1.0 ps more than the top timed through the tile's views, which
@@ -533,7 +535,7 @@ agrees with flat timing there. The flat top is timed by the router and the views
 differed by up to 0.4 ps at the tile's inputs in a trial, and that is part of these figures. On the closed
 databases the same check read up to 1.5 ps at the scan inputs and the closed tile's view up to 10.7 ps more
 setup slack than its netlist, at ``north_sum[29]``, ``[60]`` and ``[61]``. Until the views are written anew,
-the chip should keep 1.6 ps of hold margin beyond its own at the inputs named above.
+the chip should keep 1.7 ps of hold margin beyond its own at the inputs named above.
 
 The mechanism was traced at ``scan_in`` and ``north_sum[126]`` in OpenSTA on the recovered databases of
 b53ced0. A Liberty view carries the wire between a pin and its first cell as a lumped pin capacitance, and its
@@ -550,6 +552,5 @@ What was not run
 
 * Constraints at TT, and the check of the TT views. The TT views are handed over unchecked.
 * Timing views of mode ``shift``. The views are written from the functional constraints only.
-* Sign-off of the recovered top, and with it the power of the recovered macro at the workload.
 * The written constraints in any timer other than OpenSTA.
 * Clock insertion of the recovered top. The figures under Clocks are those of the closed top.

@@ -54,3 +54,7 @@ moe_tile,vt_recovery_2,eco,5.0,0,8.9,,,2207,route_1 after the recovery held to f
 moe_engine,vt_recovery_2,eco,5.0,0,6.7,,,,route_13 (fcbf02d) after the recovery against the tile of vt_recovery_2; 9131 LVT cells made RVT (96.3% RVT); SS cell leakage 233.4 to 155.2 uW; flat timing +2.6 ps setup at SS and +6.7 ps hold at FF with joint-input switching; sum hops +44.4 ps setup
 moe_engine,eco_se_1,sign-off slack electrical frozen power,1.3,0,6.7,,,,recovered top of the scan-input guard (68748 RVT 96.2%); slack electrical frozen power pass; goals not measured by the selection; whole run not made
 moe_tile_eco,signoff_1,sign-off,7.95,0,8.76,,0,2207.0,signoff run signoff/moe_tile_eco.toml --record at d71a082; SIGNOFF PASS with 28 passed; 82.86% RVT; leakage 3.11 uW at TT
+moe_tile,release_1,sign-off,15.9,0,8.5,,0,2207.0,make signoff in a clean checkout of b53ced0 with build/ empty; SIGNOFF PASS 25 passed (--record)
+moe_engine,release_1,sign-off,39.4,0,6.7,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 28 passed (--record); 321.16 mW at the workload
+moe_tile_eco,release_1,sign-off,7.95,0,8.76,,0,2207.0,make signoff at b53ced0; SIGNOFF PASS 27 passed (--record); --release in the working checkout: SIGNOFF PASS 29 passed; 82.86% RVT
+moe_engine_eco,release_1,sign-off,1.26,0,6.67,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 29 passed (--record); --release in the working checkout: SIGNOFF PASS 31 passed; 96.21% RVT; 319.95 mW at the workload

@@ -10,25 +10,38 @@ expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the po
 
 ![Routed top level](doc/images/moe_engine_routed.png)
 
-The picture shows the routed top level of `signoff_6` (`make top-routed-image`): the 4 x 4 tiles in the north-east, the skew unit in the west column,
+The picture shows the routed top level of release 1.0 (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column,
 the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south
 edge.
 
-**Status: signed off.** One `make signoff` in a clean checkout of ef81298 with `build/` empty rebuilt both
-levels and gave SIGNOFF PASS at `moe_tile` (`signoff_3` of the tile, 25 checks passed) and at `moe_engine`
-(`signoff_6`, 28 checks passed), both with `--record` into [runs/signoff.csv](runs/signoff.csv), and every
-project check passed: scan shift through every chain, the four-state reset check, flat timing, the clock
-report, the floorplan checks of both levels, the Vt mix and the IR split. [signoff/pending](signoff/pending)
-is empty of sign-off items. The record is [runs/top_closure_1.rst](runs/top_closure_1.rst).
+**Release 1.0** (tag `v1.0`). Its figures come from commit b53ced0: one `make signoff` in a clean checkout
+with `build/` empty rebuilt both levels from the RTL and gave SIGNOFF PASS at `moe_tile` (25 checks passed),
+`moe_engine` (28), the recovered tile `moe_tile_eco` (27) and the recovered top `moe_engine_eco` (29), all
+with `--record` into [runs/signoff.csv](runs/signoff.csv). The project's checks in it passed (scan shift
+through every chain, the four-state reset check, flat timing of the closed and the recovered hierarchy, the
+clock report, the floorplan checks, the Vt mix and the IR split) except the last: `make handoff` wrote every
+view and then failed its check of the Liberty views against flat timing, as listed below, so `make signoff`
+ended with an error. `signoff run --release` then gave SIGNOFF PASS on both recovered configurations, lock
+included. From b53ced0 to `v1.0` only documents, the CI script and test
+cases of the project's scripts changed. The record is [runs/release_1.rst](runs/release_1.rst). The project's sign-off is
+the machine's `signoff` command; the implementation tools and their versions are in [tools/](tools/README.rst).
 
-**Vt recovery and hand-off: not released.** The recovery is an ECO under `eco/` on the closed databases,
-judged also in the array as flat timing links it ([runs/vt_recovery_2.rst](runs/vt_recovery_2.rst)). The
-recovered tile gives SIGNOFF PASS in `signoff/moe_tile_eco.toml` (28 passed, 82.9% RVT). The recovered top
-passes slack, electrical, frozen and power in `signoff/moe_engine_eco.toml` (+1.26 ps setup at SS, 96.2%
-RVT), but its whole run and the release runs of both configurations were not made. `make handoff` writes every
-view from the recovered databases and checks the written constraints against the committed ones; its check
-of the Liberty views against flat timing misses its 1 ps tolerance, as [signoff/pending](signoff/pending)
-lists.
+**Closed:** timing at SS and FF at both levels and across the hierarchy, power, IR drop, layout decks,
+equivalence, scan, the threshold-voltage recovery (an ECO under `eco/` on the closed databases: tile 63.7% to
+82.9% RVT, top 83.5% to 96.2%, leakage of each tile at TT 4.33 to 3.11 uW) and the hand-off views
+(`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and self-contained SDC of each mode and
+corner, described in [doc/integration.rst](doc/integration.rst)).
+
+**Open**, as [signoff/pending](signoff/pending) and the records list:
+- The Liberty views against flat timing miss the project's own 1 ps tolerance by up to 0.85 ps (tile SS
+  setup at `north_sum[126]`, top hold at `scan_in[2..7]`, `wgt_data[53]`, `wgt_data[153]`), so `make handoff`
+  ends with an error after writing every view. The cause at the scan inputs is the wire between a pin and its
+  first cell, which a view lumps into a pin capacitance.
+- The global-route overflow gate passes an entry of the congestion report that it cannot read (a listed
+  miss in `tests/test_route_gate.py`); the planned scan-enable tree was not delivered (three attempts in
+  [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
+  [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; three control mutants of the top
+  survive, with the reasoning in [runs/mutants_1.rst](runs/mutants_1.rst) and no proof.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
@@ -40,22 +53,23 @@ units and left the tile, the outline and the pins as they were.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +39.4 ps (func), +339.8 ps (shift); flat across the hierarchy +17.3 ps, worst sum hop +91.2 ps | tile `signoff_3`, top `signoff_6`, `flat_3` (ef81298) |
-| Hold at FF | slack >= 0 | tile +8.5 ps; top +6.7 ps; flat +6.7 ps, worst sum hop +24.6 ps | tile `signoff_3`, top `signoff_6`, `flat_3` (ef81298) |
-| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in top `signoff_6` (ef81298) |
-| Power at the workload, TT | not limited | top 321.2 mW with the 16 SRAMs' locked powers (266.5 mW of it) and the tiles; tile 10.33 mW | top `signoff_6`, tile `signoff_3` (ef81298) |
-| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.2% after routing | `synth_1` (83e2dbf), tile `signoff_3` (ef81298) |
-| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 43,140 after synthesis, which is the planned size | `synth_5` (fcbf02d), top `signoff_6` (ef81298) |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +39.4 ps (func), +339.8 ps (shift); recovered tile +7.95 ps, recovered top +1.26 ps (func), +339.7 ps (shift); flat across the hierarchy +17.3 ps closed, +2.6 ps recovered; worst sum hop +91.2 ps closed, +44.4 ps recovered | sign-off of the four configurations, `make flat-timing` and `make eco-flat-timing` in `release_1` (b53ced0) |
+| Hold at FF | slack >= 0 | tile +8.5 ps, recovered +8.8 ps; top +6.7 ps, recovered +6.7 ps; flat +6.7 ps closed and recovered; worst sum hop +24.6 ps closed, +29.6 ps recovered | as above, `release_1` (b53ced0) |
+| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in the top's sign-off, `release_1` (b53ced0) |
+| Power at the workload, TT | not limited | top 321.2 mW closed and 320.0 mW recovered, with the 16 SRAMs' locked powers (266.5 mW of it) and the tiles; tile 10.33 mW closed, 10.26 mW recovered | `release_1` (b53ced0) |
+| Leakage (threshold-voltage recovery) | each cell at the highest threshold its slack allows, with setup and hold met at every corner | tile 4.33 uW to 3.11 uW at TT; top 2.083 mW to 2.075 mW at TT with the SRAMs' locked figures, its standard cells 20.64 uW to 12.43 uW | tile and top sign-off in `release_1` (b53ced0); standard cells alone from the recovery's reports (`make eco-top`) in `release_1` |
+| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.2% after routing | `synth_1` (83e2dbf), tile sign-off in `release_1` (b53ced0) |
+| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 43,140 after synthesis, which is the planned size | `synth_5` (fcbf02d), top sign-off in `release_1` (b53ced0) |
 | Whole design | about 415,000 cells (estimate) | 293,108 cells after synthesis (16 x 15,623 + 43,140) and 16 SRAMs | `synth_1` (83e2dbf), `synth_5` (fcbf02d) |
-| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top `signoff_6` (ef81298) |
-| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `make signoff` (ef81298) |
-| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.9 to 132.3 ps own insertion inside the top, 8.5 ps spread in a tile | tile `signoff_3`, `flat_3` clock report (ef81298) |
-| SLVT share | at most 25% of cells at each level | tile 0%, top 0% | `scripts/vt_mix.py` in `make signoff` (ef81298) |
-| RVT share after recovery | at least 35% of cells, tile and top | tile 82.9% (63.7% before), top 96.2% (83.5% before); tile leakage at TT 3.11 uW against 4.33 uW | tile `signoff_1` of `moe_tile_eco` (d71a082), top `eco_se_1` (6546233, not a whole run), `scripts/vt_mix.py` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.10% (VDD) and 1.19% (VSS); both levels together 1.50% against 3% | tile `signoff_3`, top `signoff_6`, `scripts/ir_split.py` (ef81298) |
-| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | tile `signoff_3`, top `signoff_6` (ef81298) |
-| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make signoff` (ef81298) |
-| Sign-off | SIGNOFF PASS at both levels | `moe_tile`: SIGNOFF PASS; `moe_engine`: SIGNOFF PASS; nothing pending | tile `signoff_3`, top `signoff_6` (ef81298) |
+| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top sign-off in `release_1` (b53ced0) |
+| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `release_1` (b53ced0) |
+| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.9 to 132.3 ps own insertion inside the top, 8.5 ps spread in a tile | tile sign-off and clock report in `release_1` (b53ced0) |
+| SLVT share | at most 25% of cells at each level | 0% at every level, before and after the recovery | `scripts/vt_mix.py` in `release_1` (b53ced0) |
+| RVT share after recovery | at least 35% of cells, tile and top | tile 82.9% (63.7% before), top 96.2% (83.5% before) | goal `rvt_share_pct` of both recovered configurations, `scripts/vt_mix.py`, `release_1` (b53ced0) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.10% (VDD) and 1.19% (VSS); both levels together 1.50% against 3% | tile and top sign-off, `scripts/ir_split.py`, `release_1` (b53ced0) |
+| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | `release_1` (b53ced0) |
+| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make scan-shift` in `release_1` (b53ced0) |
+| Sign-off | SIGNOFF PASS at both levels and both recoveries, then `--release` on the recoveries | SIGNOFF PASS at `moe_tile`, `moe_engine`, `moe_tile_eco` and `moe_engine_eco`; `--release`: SIGNOFF PASS at `moe_tile_eco` and `moe_engine_eco`; no sign-off item pending | `release_1` (b53ced0); release runs on the same databases |
 
 ## What is needed
 
