@@ -58,3 +58,4 @@ moe_tile,release_1,sign-off,15.9,0,8.5,,0,2207.0,make signoff in a clean checkou
 moe_engine,release_1,sign-off,39.4,0,6.7,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 28 passed (--record); 321.16 mW at the workload
 moe_tile_eco,release_1,sign-off,7.95,0,8.76,,0,2207.0,make signoff at b53ced0; SIGNOFF PASS 27 passed (--record); --release in the working checkout: SIGNOFF PASS 29 passed; 82.86% RVT
 moe_engine_eco,release_1,sign-off,1.26,0,6.67,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 29 passed (--record); --release in the working checkout: SIGNOFF PASS 31 passed; 96.21% RVT; 319.95 mW at the workload
+moe_engine,gate_1,global route,,,,1,,,overflow gate stops on an unread entry of the congestion report; make top-gds from the RTL gave 5_1_global_route.odb 6_final.def 6_final.gds byte-identical to release_1

@@ -9,8 +9,6 @@ import shutil
 import subprocess
 from pathlib import Path
 
-import pytest
-
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "flow"
 STAGE = ROOT / "flow" / "top" / "global_route.tcl"
@@ -55,8 +53,6 @@ def test_gate_stops_two_tracks_in_one_place(tmp_path):
     assert code != 0 and "overflows one place by 2 tracks" in output, output
 
 
-@pytest.mark.xfail(strict=True, reason="known miss: an entry without its capacity and usage line is counted "
-                   "but not read, and up to three such entries pass the gate")
 def test_gate_stops_an_entry_it_cannot_read(tmp_path):
     code, output = run_gate(CASES / "congestion_unread.rpt", tmp_path)
-    assert code != 0, output
+    assert code != 0 and "0 of 1 places" in output, output

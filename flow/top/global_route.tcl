@@ -38,7 +38,11 @@ if {[file exists $congestion]} {
     if {$overflows > 3} {
         error "global route overflows in $overflows places, see $congestion"
     }
-    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set places [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $places] / 3 != $overflows} {
+        error "global route: [expr {[llength $places] / 3}] of $overflows places in $congestion give capacity and usage"
+    }
+    foreach {match capacity usage} $places {
         if {$usage > $capacity + 1} {
             error "global route overflows one place by [expr {$usage - $capacity}] tracks, see $congestion"
         }

@@ -37,11 +37,17 @@ corner, described in [doc/integration.rst](doc/integration.rst)).
   setup at `north_sum[126]`, top hold at `scan_in[2..7]`, `wgt_data[53]`, `wgt_data[153]`), so `make handoff`
   ends with an error after writing every view. The cause at the scan inputs is the wire between a pin and its
   first cell, which a view lumps into a pin capacitance.
-- The global-route overflow gate passes an entry of the congestion report that it cannot read (a listed
-  miss in `tests/test_route_gate.py`); the planned scan-enable tree was not delivered (three attempts in
+- The planned scan-enable tree was not delivered (three attempts in
   [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
   [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; three control mutants of the top
   survive, with the reasoning in [runs/mutants_1.rst](runs/mutants_1.rst) and no proof.
+
+**Since v1.0.** The top's global-route overflow gate also stops on an entry of the congestion report
+that gives no capacity and usage, which v1.0 lists as a miss (`tests/test_route_gate.py`). The top rebuilt
+with it by `make top-gds` gave a global-route database, DEF and GDS byte-identical to those of release 1.0
+(SHA-256 prefixes 9bb639e4, 6c81f015 and 56178592), so the release's figures stand. The gate still takes a
+global route that writes no congestion report as free of overflow; whether the router leaves the report out
+when nothing overflows was not checked.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
