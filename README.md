@@ -90,14 +90,17 @@ units and left the tile, the outline and the pins as they were.
 | Command | What it does |
 | --- | --- |
 | `python3 scripts/ci.py` | The landing checks, as `.ci/run` calls them. Prints `N passed, N failed`. |
-| `make` | Both levels from the RTL through placement and the tile's views |
+| `make` | Both levels from the RTL to routed GDS, with the tile's views and the pictures |
+| `make eco` | The threshold-voltage recovery of both levels on the closed databases (`build/moe_tile_eco`, `build/moe_engine_eco`) |
+| `make handoff` | The hand-off views of both recovered levels into `build/handoff`, and their checks |
+| `make signoff` | All of the above, the sign-off command on the four configurations with `--record`, and the project's checks (about three hours) |
 | `make tile-ci` | Tile synthesis to global placement and scan stitch, then the equivalence proof |
 | `make top-place top-timing` | The top level through detailed placement and placed timing |
 | `make -f tools/sim.mk bench-engine` | The top-level testbench's twelve runs in Verilator |
 | `make scan-shift xcheck` | Scan shift through every chain, and the four-state reset check |
 
 Each flow stage saves its database under `build/` and reruns only when the content of its inputs changes.
-`build/` may be a link to a cache folder. One `make` rebuilds every result from the committed files.
+`build/` may be a link to a cache folder. One `make signoff` rebuilds every result, sign-off included, from the committed files.
 
 ## Repository
 
