@@ -544,7 +544,10 @@ arcs as tables over the slew at the pin. Flat timing reads the same wire as a di
 21.8 ps in the view against 24.6 ps flat, and the slew at ``hold1388/A`` is 46.5 ps against 52.7 ps.
 ``north_sum[126]`` depends in the same way on the clock pin's net, 4.36 fF to ``clkbuf_0_clk``. The top's view
 of ``scan_in[2]`` to ``[7]`` inherits the tile view's 0.9 ps there and adds its own port's share.
-``wgt_data[53]`` and ``wgt_data[153]`` were not traced. A port buffer beside each of these pins in the
+At ``wgt_data[53]`` the top's own port net does the same: 6.24 fF to ``rebuffer3824``, where the view's
+driver takes 17.5 ps over the lumped load and flat timing 16.3 ps and then 3.2 ps of wire, with the slew at
+the first cell 37.8 ps against 41.8 ps (SS, traced on the same databases). ``wgt_data[153]`` was not
+traced. A port buffer beside each of these pins in the
 tile would shorten the lumped wire; that changes the tile's layout and was not done.
 
 What was not run
