@@ -35,7 +35,7 @@ corner, described in [doc/integration.rst](doc/integration.rst)).
 **Open**, as [signoff/pending](signoff/pending) and the records list:
 - The Liberty views against flat timing miss the project's own 1 ps tolerance by up to 0.85 ps (tile SS
   setup at `north_sum[126]`, top hold at `scan_in[2..7]`, `wgt_data[53]`, `wgt_data[153]`), so `make handoff`
-  ends with an error after writing every view. The cause at the scan inputs is the wire between a pin and its
+  ends with an error after writing every view. The cause at the scan inputs and `wgt_data[53]` is the wire between a pin and its
   first cell, which a view lumps into a pin capacitance.
 - The planned scan-enable tree was not delivered (three attempts in
   [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
