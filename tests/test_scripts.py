@@ -344,3 +344,50 @@ def test_view_with_an_extra_check_passes_and_without_a_path_fails():
     code, output = view("view_lost_path.txt")
     assert code == 1, output
     assert "hold south_sum[0]: 110.621 ps against INF" in output
+
+
+# endpoint slacks of the router's sessions against sign-off
+
+ENDPOINTS = ROOT / "scripts" / "compare_endpoints.py"
+CORRELATION = CASES / "correlation"
+
+
+def compare_endpoints(*extra, router_setup="router_SS.tsv", signoff_setup="signoff_SS.tsv"):
+    return run(ENDPOINTS, "--level", "top",
+               "--router-setup", CORRELATION / router_setup, "--router-hold", CORRELATION / "router_FF.tsv",
+               "--flat-setup", CORRELATION / "flat_SS.tsv", "--flat-hold", CORRELATION / "flat_FF.tsv",
+               "--signoff-setup", CORRELATION / signoff_setup, "--signoff-hold", CORRELATION / "signoff_FF.tsv",
+               *extra)
+
+
+def test_endpoint_table_gives_the_kindest_endpoint(tmp_path):
+    table = tmp_path / "top.txt"
+    code, output = compare_endpoints("--output", table)
+    assert code == 0, output
+    assert "setup at SS: router kinder than sign-off by at most 4.05 ps (u_assign.stage_setup[0][136]" in output
+    assert "hold at FF: router kinder than sign-off by at most 1.51 ps" in output
+    assert "     5.31      2.86      1.26      4.05  u_assign.stage_setup[0][136]$_DFFE_PP_/D" in table.read_text()
+
+
+def test_endpoint_table_fails_over_the_limit():
+    code, output = compare_endpoints("--limit", "1.0")
+    assert code == 1, output
+    assert "FAIL setup: 4.05 ps kinder at u_assign.stage_setup[0][136]" in output
+
+
+@pytest.mark.parametrize("router, signoff, message", [
+    ("router_unparsed.tsv", "signoff_SS.tsv", "router_unparsed.tsv:2: unparsed line"),
+    ("router_SS.tsv", "signoff_unparsed.tsv", "signoff_unparsed.tsv:2: 'n/a' is not a slack"),
+    ("absent.tsv", "signoff_SS.tsv", "absent.tsv: No such file"),
+    ("router_SS.tsv", "router_SS.tsv", "router_SS.tsv: no slack lines"),
+])
+def test_endpoint_table_stops_on_a_bad_input(router, signoff, message):
+    code, output = compare_endpoints(router_setup=router, signoff_setup=signoff)
+    assert code == 2, output
+    assert message in output, output
+
+
+def test_endpoint_untimed_by_the_router_fails():
+    code, output = compare_endpoints(router_setup="router_short.tsv")
+    assert code == 1, output
+    assert "setup: 2 endpoints untimed by the router" in output
