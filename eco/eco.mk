@@ -297,3 +297,83 @@ eco-flat-timing: eco-top-finish
 	$(MAKE) flat-timing FLAT_BUILD=$(ECO_FLAT_BUILD) \
 	  FLAT_TILE_NETLIST=$(ECO_TILE_BUILD)/6_final.v FLAT_TILE_SPEF=$(ECO_TILE_BUILD)/6_final.spef \
 	  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/6_final.spef
+
+# The recovered levels' endpoints in the recovery's own session set-up, in flat timing and in sign-off, at
+# SS for setup and FF for hold. The check fails where a session reads an endpoint kinder than sign-off by
+# more than ECO_CORR_LIMIT.
+ECO_CORR_TILE ?= $(ECO_TILE_BUILD)
+ECO_CORR_TOP ?= $(ECO_TOP_BUILD)
+ECO_CORR_SIGNOFF ?= build/signoff
+ECO_CORR_BUILD ?= build/eco_correlation
+ECO_CORR_LIMIT ?= 1
+ECO_CORR_COUNT := 200
+
+ECO_CORR_tile_DB = $(ECO_CORR_TILE)
+ECO_CORR_top_DB = $(ECO_CORR_TOP)
+ECO_CORR_tile_DESIGN := $(TILE_TOP)
+ECO_CORR_top_DESIGN := $(TOP_TOP)
+ECO_CORR_tile_SDC := $(TILE_SDC)
+ECO_CORR_top_SDC := $(TOP_SDC)
+ECO_CORR_tile_LEFS :=
+ECO_CORR_top_LEFS = $(TOP_SRAM_LEFS) $(ECO_CORR_TILE)/views/moe_tile.lef
+ECO_CORR_tile_SIGNOFF = $(ECO_CORR_SIGNOFF)/moe_tile_eco
+ECO_CORR_top_SIGNOFF = $(ECO_CORR_SIGNOFF)/moe_engine_eco
+ECO_CORR_tile_COPIES := --copies 'u_tile_*'
+ECO_CORR_top_COPIES :=
+eco_corr_libs_tile = $(LIBS_$(1))
+eco_corr_libs_top = $(LIBS_$(1)) $(TOP_SRAM_LIBS) $(ECO_CORR_TILE)/views/moe_tile_$(1).lib
+
+# $(1) level, $(2) corner
+eco_corr_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' \
+  'DESIGN_NAME=$(ECO_CORR_$(1)_DESIGN)' 'EXTRA_LEFS=$(ECO_CORR_$(1)_LEFS)' \
+  'SLOW_LIB_FILES=$(call eco_corr_libs_$(1),SS)' 'FAST_LIB_FILES=$(call eco_corr_libs_$(1),FF)' \
+  'CORNER=$(2)' 'SDC_FILE=$(ECO_CORR_$(1)_SDC)' 'NETLIST=$(ECO_CORR_$(1)_DB)/6_final.v' \
+  'INPUT_SPEF=$(ECO_CORR_$(1)_DB)/6_final.spef' 'SWAP_LIST=$(ECO_CORR_$(1)_DB)/6_final_swaps.txt' \
+  'KEPT_LIST=$(ECO_CORR_$(1)_DB)/6_1_kept.txt' 'BACK_OUT=0' 'REPORT=$(ECO_CORR_BUILD)/$(1)_$(2).rpt' \
+  'ENDPOINTS=$(ECO_CORR_BUILD)/$(1)_$(2)_router.tsv'
+eco_corr_inputs = $(ECO_SCRIPTS) eco/vt_check.tcl $(PLATFORM_FILES) $(call eco_corr_libs_$(1),$(2)) \
+  $(ECO_CORR_$(1)_LEFS) $(ECO_CORR_$(1)_SDC) $(ECO_CORR_$(1)_DB)/6_final.v $(ECO_CORR_$(1)_DB)/6_final.spef \
+  $(ECO_CORR_$(1)_DB)/6_final_swaps.txt
+
+# $(1) corner
+eco_corr_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
+  'LIB_FILES=$(LIBS_$(1)) $(TOP_SRAM_LIBS)' 'CORNER=$(1)' 'SDC_FILE=$(TOP_SDC)' \
+  'SDC_HELPER=$(SIGNOFF_SDC_HELPER)' 'TOP_CLOCK_TREE=1' \
+  'TILE_NETLIST=$(ECO_CORR_TILE)/6_final.v' 'TILE_SPEF=$(ECO_CORR_TILE)/6_final.spef' \
+  'TOP_NETLIST=$(ECO_CORR_TOP)/6_final.v' 'TOP_SPEF=$(ECO_CORR_TOP)/6_final.spef' \
+  'REPORT=$(ECO_CORR_BUILD)/flat_$(1).rpt' 'UNCONSTRAINED_REPORT=$(ECO_CORR_BUILD)/flat_$(1)_unconstrained.rpt' \
+  'ENDPOINTS=$(ECO_CORR_BUILD)/flat_$(1).tsv'
+
+.PHONY: eco-correlation
+
+eco-correlation: $(ECO_CORR_BUILD)/tile.txt $(ECO_CORR_BUILD)/top.txt
+
+$(foreach corner,SS FF,$(ECO_CORR_BUILD)/flat_$(corner).tsv): $(ECO_CORR_BUILD)/flat_%.tsv:
+	$(call layout_stage,flat_$*,scripts/flat_endpoints.tcl,$(ECO_CORR_BUILD),\
+	  $(call eco_corr_flat_env,$*),\
+	  flow/common/flat_timing.tcl flow/common/checks.tcl eco/vt.tcl $(PLATFORM_FILES) $(TOP_SRAM_LEFS) \
+	    $(TOP_SRAM_LIBS) $(LIBS_$*) $(TOP_SDC) $(ECO_CORR_TILE)/6_final.v $(ECO_CORR_TILE)/6_final.spef \
+	    $(ECO_CORR_TOP)/6_final.v $(ECO_CORR_TOP)/6_final.spef,\
+	  $@)
+
+# $(1) level
+define eco_corr_level
+$(ECO_CORR_BUILD)/$(1)_%_router.tsv:
+	$$(call layout_stage,$(1)_$$*,eco/vt_check.tcl,$$(ECO_CORR_BUILD),\
+	  $$(call eco_corr_env,$(1),$$*),$$(call eco_corr_inputs,$(1),$$*),$$@)
+
+$(ECO_CORR_BUILD)/$(1).txt: $(ECO_CORR_BUILD)/$(1)_SS_router.tsv $(ECO_CORR_BUILD)/$(1)_FF_router.tsv \
+  $(ECO_CORR_BUILD)/flat_SS.tsv $(ECO_CORR_BUILD)/flat_FF.tsv
+	$$(PYTHON) scripts/compare_endpoints.py --level $(1) $$(ECO_CORR_$(1)_COPIES) --count $$(ECO_CORR_COUNT) \
+	  --router-setup $(ECO_CORR_BUILD)/$(1)_SS_router.tsv --router-hold $(ECO_CORR_BUILD)/$(1)_FF_router.tsv \
+	  --flat-setup $(ECO_CORR_BUILD)/flat_SS.tsv --flat-hold $(ECO_CORR_BUILD)/flat_FF.tsv \
+	  --signoff-setup $$(ECO_CORR_$(1)_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --signoff-hold $$(ECO_CORR_$(1)_SIGNOFF)/timing/func/FF/sta.tsv \
+	  $$(if $$(ECO_CORR_LIMIT),--limit $$(ECO_CORR_LIMIT)) --output $(ECO_CORR_BUILD)/$(1)_endpoints.txt \
+	  > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+endef
+
+$(eval $(call eco_corr_level,tile))
+$(eval $(call eco_corr_level,top))

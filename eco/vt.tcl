@@ -358,3 +358,17 @@ proc lower_vt_summary {kept_file other} {
     }
     return $summary
 }
+
+# worst slack of every timed endpoint, one line each: side, slack in ps, endpoint
+proc write_endpoint_slacks {file} {
+    file mkdir [file dirname $file]
+    set handle [open $file w]
+    foreach delay {max min} {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+            puts $handle [format "%s\t%.4f\t%s" $delay $slack [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    close $handle
+}

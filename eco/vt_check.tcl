@@ -28,6 +28,9 @@ if {$::env(BACK_OUT)} {
     write_verilog $::env(OUTPUT_NETLIST)
 }
 set after [figures]
+if {[info exists ::env(ENDPOINTS)]} {
+    write_endpoint_slacks $::env(ENDPOINTS)
+}
 set other [expr {[llength $swapped] ? "back-out" : "not swapped"}]
 set causes [lower_vt_summary $::env(KEPT_LIST) $other]
 with_output_to_variable paths {
