@@ -108,17 +108,19 @@ def compare(side, corner, signoff, router, flat, count):
     listed = {endpoint for _, endpoint in ends[:count]}
     worst_rows = [kinder for endpoint, kinder in common if endpoint in listed]
     largest = max(common, key=lambda item: item[1]) if common else (None, -math.inf)
+    harshest = min(common, key=lambda item: item[1]) if common else (None, math.inf)
     flat_gaps = [router[(direction, endpoint)] - flat[(direction, endpoint)] for _, endpoint in ends
                  if (direction, endpoint) in router and (direction, endpoint) in flat]
     summary = {
         "side": side, "corner": corner, "compared": len(common), "untimed": untimed,
-        "largest": largest[1], "where": largest[0],
+        "largest": largest[1], "where": largest[0], "harshest": -harshest[1], "harshest_where": harshest[0],
         "largest_listed": max(worst_rows) if worst_rows else -math.inf,
         "flat_compared": len(flat_gaps), "largest_over_flat": max(flat_gaps) if flat_gaps else None,
     }
     lines.append("")
     lines.append(f"router kinder than sign-off: largest {summary['largest']:.2f} ps over {len(common)} endpoints"
                  f" at {summary['where']}, {summary['largest_listed']:.2f} ps among those listed")
+    lines.append(f"router harsher than sign-off: largest {summary['harshest']:.2f} ps at {summary['harshest_where']}")
     if summary["largest_over_flat"] is not None:
         lines.append(f"router kinder than flat timing: largest {summary['largest_over_flat']:.2f} ps over"
                      f" {len(flat_gaps)} endpoints")
