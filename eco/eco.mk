@@ -85,6 +85,18 @@ eco_closed_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FI
 eco_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_LIBS_TT) \
   $($(1)_LEFS) $($(1)_SDC_func) $($(1)_SDC_shift)
 
+# The timing sessions read parasitics extracted by OpenROAD with the kit's rules and wire values, which
+# equal sign-off's own extraction of the layout, because the router's extraction reads endpoints up to
+# 12 ps kinder. The router's SPEF stays the one that the database and the hand-off carry.
+# $(1) stage, $(2) build folder, $(3) DEF, $(4) macro LEFs, $(5) SPEF
+define eco_extraction
+	$(STAMP) $(2)/.stamp/$(1) --log $(2)/logs/$(1).log --key '$(OPENROAD_VERSION)' \
+	  --in eco/extract.tcl $(3) $(4) $(PLATFORM_FILES) $(PLATFORM_DIR)/rcx_patterns.rules $(LIBS_SS) --out $(5) \
+	  -- env $(PLATFORM_ENV) 'EXTRA_LEFS=$(4)' 'SLOW_LIB_FILES=$(LIBS_SS)' 'INPUT_DEF=$(3)' \
+	    'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' 'OUTPUT_SPEF=$(5)' \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit eco/extract.tcl
+endef
+
 # The swaps are chosen at SS in the functional mode. Four sessions then take back any swap that fails hold,
 # setup or a slew limit, at FF and SS in both modes, each one corner and one mode as sign-off times them.
 # Each reads the netlist that the step before wrote, with the closed parasitics, and a last one at SS
@@ -94,13 +106,13 @@ define eco_back_out
 $(2)-$(3): $(2)-$(4)
 	$$(call layout_stage,$(3),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(5)' 'SDC_FILE=$$($(1)_SDC_$(6))' \
-	  'NETLIST=$$($(1)_BUILD)/$(4).v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_BUILD)/$(4).v' 'INPUT_SPEF=$$($(1)_BUILD)/6_0_closed.spef' \
 	  'SWAP_LIST=$$($(1)_BUILD)/$(4)_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=1' \
 	  'SETUP_FLOOR=$$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$$(ECO_HOLD_FLOOR)' \
 	  'OUTPUT_SWAP_LIST=$$($(1)_BUILD)/$(3)_swaps.txt' 'OUTPUT_NETLIST=$$($(1)_BUILD)/$(3).v' \
 	  'REPORT=$$($(1)_BUILD)/reports/$(3).rpt',\
 	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/$(4).v $$($(1)_BUILD)/$(4)_swaps.txt \
-	    $$($(1)_SOURCE)/6_final.spef,\
+	    $$($(1)_BUILD)/6_0_closed.spef,\
 	  $$($(1)_BUILD)/$(3)_swaps.txt $$($(1)_BUILD)/$(3).v $$($(1)_BUILD)/reports/$(3).rpt)
 endef
 
@@ -108,24 +120,24 @@ endef
 # The check fails where a swap left a path worse than in the closed database.
 # $(1) level prefix, $(2) target prefix, $(3) corner, $(4) mode
 define eco_report
-$(2)-report-$(3)-$(4): $(2)-finish
+$(2)-report-$(3)-$(4): $(2)-finish-extract
 	$$(call layout_stage,7_report_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
-	  'NETLIST=$$($(1)_BUILD)/6_final.v' 'INPUT_SPEF=$$($(1)_BUILD)/6_final.spef' \
+	  'NETLIST=$$($(1)_BUILD)/6_final.v' 'INPUT_SPEF=$$($(1)_BUILD)/6_final_timing.spef' \
 	  'SWAP_LIST=$$($(1)_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
 	  'REPORT=$$($(1)_BUILD)/reports/$(3)_$(4).rpt',\
-	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef \
+	  $$(call eco_inputs,$(1)) eco/vt_check.tcl $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final_timing.spef \
 	    $$($(1)_BUILD)/6_final_swaps.txt,\
 	  $$($(1)_BUILD)/reports/$(3)_$(4).rpt)
 
-$(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES)
+$(2)-closed-$(3)-$(4): $$($(1)_PREREQUISITES) $(2)-6_0_extract
 	$$(call layout_stage,7_closed_$(3)_$(4),eco/vt_check.tcl,$$($(1)_BUILD),\
 	  $$(call eco_closed_env,$(1)) 'CORNER=$(3)' 'SDC_FILE=$$($(1)_SDC_$(4))' \
-	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_BUILD)/6_0_closed.spef' \
 	  'SWAP_LIST=/dev/null' 'KEPT_LIST=/dev/null' 'BACK_OUT=0' \
 	  'REPORT=$$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt',\
 	  $$(ECO_SCRIPTS) $$(PLATFORM_FILES) $$($(1)_CLOSED_LIBS_$(3)) $$($(1)_CLOSED_LEFS) $$($(1)_SDC_$(4)) \
-	    eco/vt_check.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_SOURCE)/6_final.spef,\
+	    eco/vt_check.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_BUILD)/6_0_closed.spef,\
 	  $$($(1)_BUILD)/reports/closed_$(3)_$(4).rpt)
 endef
 
@@ -138,17 +150,17 @@ endef
 eco_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
   'LIB_FILES=$(LIBS_$(1)) $(TOP_SRAM_LIBS)' 'CORNER=$(1)' 'SDC_FILE=$(TOP_SDC)' \
   'SDC_HELPER=$(SIGNOFF_SDC_HELPER)' 'JOINT_INPUTS_HOOK=tools/hooks/joint_inputs.tcl' \
-  'TILE_NETLIST=$(ECO_TILE_SOURCE)/6_final.v' 'TILE_SPEF=$(ECO_TILE_SOURCE)/6_final.spef' \
-  'TOP_NETLIST=$(ECO_TOP_SOURCE)/6_final.v' 'TOP_SPEF=$(ECO_TOP_SOURCE)/6_final.spef' \
+  'TILE_NETLIST=$(ECO_TILE_SOURCE)/6_final.v' 'TILE_SPEF=$(ECO_TILE_BUILD)/6_0_closed.spef' \
+  'TOP_NETLIST=$(ECO_TOP_SOURCE)/6_final.v' 'TOP_SPEF=$(ECO_TOP_BUILD)/6_0_closed.spef' \
   'SETUP_FLOOR=$(ECO_SETUP_MARGIN)' 'HOLD_FLOOR=$(ECO_HOLD_FLOOR)'
 ECO_FLAT_INPUTS = eco/vt_flat.tcl flow/common/checks.tcl tools/hooks/joint_inputs.tcl $(PLATFORM_FILES) \
-  $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) $(TOP_SDC) $(ECO_TILE_SOURCE)/6_final.v $(ECO_TILE_SOURCE)/6_final.spef \
-  $(ECO_TOP_SOURCE)/6_final.v $(ECO_TOP_SOURCE)/6_final.spef
+  $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) $(TOP_SDC) $(ECO_TILE_SOURCE)/6_final.v $(ECO_TILE_BUILD)/6_0_closed.spef \
+  $(ECO_TOP_SOURCE)/6_final.v $(ECO_TOP_BUILD)/6_0_closed.spef
 
 # $(1) step, $(2) previous step, $(3) corner, $(4) 1 to take swaps back, 0 to check only
 define eco_flat_step
 .PHONY: eco-tile-$(1)
-eco-tile-$(1): eco-tile-$(2) $(ECO_TOP_CLOSED)
+eco-tile-$(1): eco-tile-$(2) eco-top-6_0_extract
 	$$(call layout_stage,$(1),eco/vt_flat.tcl,$$(ECO_TILE_BUILD),\
 	  $$(call eco_flat_env,$(3)) 'BACK_OUT=$(4)' 'SWAP_LIST=$$(ECO_TILE_BUILD)/$(2)_swaps.txt' \
 	  'OUTPUT_SWAP_LIST=$$(ECO_TILE_BUILD)/$(1)_swaps.txt' 'REPORT=$$(ECO_TILE_BUILD)/reports/$(1).rpt',\
@@ -165,19 +177,23 @@ ECO_CHECKS := SS-func SS-shift FF-func FF-shift TT-func
 
 # $(1) level prefix, $(2) target prefix
 define eco_level
-.PHONY: $(2)-6_1_swap $(2)-6_2_ff_func $(2)-6_3_ff_shift $(2)-6_4_ss_shift $(2)-6_5_ss_func $(2)-6_6_ss_func
-.PHONY: $(2)-finish $(2)-mix
+.PHONY: $(2)-6_0_extract $(2)-6_1_swap $(2)-6_2_ff_func $(2)-6_3_ff_shift $(2)-6_4_ss_shift $(2)-6_5_ss_func $(2)-6_6_ss_func
+.PHONY: $(2)-finish $(2)-finish-extract $(2)-mix
 .PHONY: $(2)-reports $(addprefix $(2)-report-,$(ECO_CHECKS)) $(addprefix $(2)-closed-,$(ECO_CHECKS))
 
-$(2)-6_1_swap: $$($(1)_PREREQUISITES)
+$(2)-6_0_extract: $$($(1)_CLOSED)
+	$$(call eco_extraction,6_0_extract,$$($(1)_BUILD),$$($(1)_SOURCE)/6_final.def,$$($(1)_CLOSED_LEFS),\
+	  $$($(1)_BUILD)/6_0_closed.spef)
+
+$(2)-6_1_swap: $$($(1)_PREREQUISITES) $(2)-6_0_extract
 	$$(call layout_stage,6_1_swap,eco/vt_swap.tcl,$$($(1)_BUILD),\
 	  $$(call eco_env,$(1)) 'SDC_FILE=$$($(1)_SDC_func)' \
-	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_SOURCE)/6_final.spef' \
+	  'NETLIST=$$($(1)_SOURCE)/6_final.v' 'INPUT_SPEF=$$($(1)_BUILD)/6_0_closed.spef' \
 	  'SETUP_MARGIN=$$(ECO_SETUP_MARGIN)' 'PORT_LOSS=$$($(1)_PORT_LOSS)' \
 	  'PORT_REGISTER_INPUTS=$$($(1)_PORT_REGISTER_INPUTS)' \
 	  'SWAP_LIST=$$($(1)_BUILD)/6_1_swap_swaps.txt' 'KEPT_LIST=$$($(1)_BUILD)/6_1_kept.txt' \
 	  'OUTPUT_NETLIST=$$($(1)_BUILD)/6_1_swap.v',\
-	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_SOURCE)/6_final.spef,\
+	  $$(call eco_inputs,$(1)) eco/vt_swap.tcl $$($(1)_SOURCE)/6_final.v $$($(1)_BUILD)/6_0_closed.spef,\
 	  $$($(1)_BUILD)/6_1_swap_swaps.txt $$($(1)_BUILD)/6_1_kept.txt $$($(1)_BUILD)/6_1_swap.v)
 
 $(call eco_back_out,$(1),$(2),6_2_ff_func,6_1_swap,FF,func)
@@ -195,6 +211,10 @@ $(2)-finish: $(2)-$($(1)_LAST_STEP)
 	    $$($(1)_BUILD)/$($(1)_LAST_STEP)_swaps.txt,\
 	  $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef)
 	cp $$($(1)_BUILD)/$($(1)_LAST_STEP)_swaps.txt $$($(1)_BUILD)/6_final_swaps.txt
+
+$(2)-finish-extract: $(2)-finish
+	$$(call eco_extraction,6_final_extract,$$($(1)_BUILD),$$($(1)_BUILD)/6_final.def,$$($(1)_LEFS),\
+	  $$($(1)_BUILD)/6_final_timing.spef)
 
 $(call eco_report,$(1),$(2),SS,func)
 $(call eco_report,$(1),$(2),SS,shift)
@@ -277,14 +297,14 @@ ECO_CASES := $(ECO_TILE_BUILD)/cases
 
 .PHONY: eco-cases
 
-eco-cases: eco-tile-finish
+eco-cases: eco-tile-finish-extract
 	$(call layout_must_fail,eco_flat_setup_uncertainty,eco/vt_flat.tcl,$(ECO_CASES),eco flat check failed,\
 	  $(call eco_flat_env,SS) 'SDC_FILE=tests/cases/eco/flat_setup_uncertainty.sdc' 'BACK_OUT=0' \
 	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'OUTPUT_SWAP_LIST=$(ECO_CASES)/flat_swaps.txt' \
 	  'REPORT=$(ECO_CASES)/flat_setup_uncertainty.rpt')
 	$(call layout_must_fail,eco_setup_uncertainty,eco/vt_check.tcl,$(ECO_CASES),eco check failed,\
 	  $(call eco_env,ECO_TILE) 'CORNER=SS' 'SDC_FILE=tests/cases/eco/setup_uncertainty.sdc' \
-	  'NETLIST=$(ECO_TILE_BUILD)/6_final.v' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' \
+	  'NETLIST=$(ECO_TILE_BUILD)/6_final.v' 'INPUT_SPEF=$(ECO_TILE_BUILD)/6_final_timing.spef' \
 	  'SWAP_LIST=$(ECO_TILE_BUILD)/6_final_swaps.txt' 'KEPT_LIST=$(ECO_TILE_BUILD)/6_1_kept.txt' 'BACK_OUT=0' \
 	  'REPORT=$(ECO_CASES)/setup_uncertainty.rpt')
 
@@ -328,12 +348,9 @@ eco_corr_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILE
   'DESIGN_NAME=$(ECO_CORR_$(1)_DESIGN)' 'EXTRA_LEFS=$(ECO_CORR_$(1)_LEFS)' \
   'SLOW_LIB_FILES=$(call eco_corr_libs_$(1),SS)' 'FAST_LIB_FILES=$(call eco_corr_libs_$(1),FF)' \
   'CORNER=$(2)' 'SDC_FILE=$(ECO_CORR_$(1)_SDC)' 'NETLIST=$(ECO_CORR_$(1)_DB)/6_final.v' \
-  'INPUT_SPEF=$(ECO_CORR_$(1)_DB)/6_final.spef' 'SWAP_LIST=$(ECO_CORR_$(1)_DB)/6_final_swaps.txt' \
-  'KEPT_LIST=$(ECO_CORR_$(1)_DB)/6_1_kept.txt' 'BACK_OUT=0' 'REPORT=$(ECO_CORR_BUILD)/$(1)_$(2).rpt' \
-  'ENDPOINTS=$(ECO_CORR_BUILD)/$(1)_$(2)_router.tsv'
-eco_corr_inputs = $(ECO_SCRIPTS) eco/vt_check.tcl $(PLATFORM_FILES) $(call eco_corr_libs_$(1),$(2)) \
-  $(ECO_CORR_$(1)_LEFS) $(ECO_CORR_$(1)_SDC) $(ECO_CORR_$(1)_DB)/6_final.v $(ECO_CORR_$(1)_DB)/6_final.spef \
-  $(ECO_CORR_$(1)_DB)/6_final_swaps.txt
+  'INPUT_SPEF=$(ECO_CORR_BUILD)/$(1).spef' 'ENDPOINTS=$(ECO_CORR_BUILD)/$(1)_$(2)_router.tsv'
+eco_corr_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $(call eco_corr_libs_$(1),$(2)) \
+  $(ECO_CORR_$(1)_LEFS) $(ECO_CORR_$(1)_SDC) $(ECO_CORR_$(1)_DB)/6_final.v $(ECO_CORR_BUILD)/$(1).spef
 
 # $(1) corner
 eco_corr_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
@@ -358,8 +375,11 @@ $(foreach corner,SS FF,$(ECO_CORR_BUILD)/flat_$(corner).tsv): $(ECO_CORR_BUILD)/
 
 # $(1) level
 define eco_corr_level
-$(ECO_CORR_BUILD)/$(1)_%_router.tsv:
-	$$(call layout_stage,$(1)_$$*,eco/vt_check.tcl,$$(ECO_CORR_BUILD),\
+$(ECO_CORR_BUILD)/$(1).spef:
+	$$(call eco_extraction,extract_$(1),$$(ECO_CORR_BUILD),$$(ECO_CORR_$(1)_DB)/6_final.def,$$(ECO_CORR_$(1)_LEFS),$$@)
+
+$(ECO_CORR_BUILD)/$(1)_%_router.tsv: $(ECO_CORR_BUILD)/$(1).spef
+	$$(call layout_stage,$(1)_$$*,scripts/endpoint_slacks.tcl,$$(ECO_CORR_BUILD),\
 	  $$(call eco_corr_env,$(1),$$*),$$(call eco_corr_inputs,$(1),$$*),$$@)
 
 $(ECO_CORR_BUILD)/$(1).txt: $(ECO_CORR_BUILD)/$(1)_SS_router.tsv $(ECO_CORR_BUILD)/$(1)_FF_router.tsv \

@@ -22,6 +22,16 @@ proc open_netlist {corner} {
     link_design $::env(DESIGN_NAME)
 }
 
+# a timing session of one corner on the given parasitics, with the constraints of a built tree
+# The parasitics come first, because the constraints pick the register that the port budgets count from
+# by its clock arrival. Read after them, the register was chosen on bare wires, and at the top it reached
+# its clock 2.5 ps before the register nearest the mean.
+proc open_timing {corner spef} {
+    open_netlist $corner
+    read_spef $spef
+    read_built_constraints
+}
+
 proc get_pins_or_ports {patterns} {
     set found {}
     foreach pattern $patterns {

@@ -4,9 +4,7 @@ source $::env(ECO_DIR)/vt.tcl
 
 # one corner and one mode
 set corner $::env(CORNER)
-open_netlist $corner
-read_built_constraints
-read_spef $::env(INPUT_SPEF)
+open_timing $corner $::env(INPUT_SPEF)
 set swapped [read_swaps $::env(SWAP_LIST)]
 
 # Leakage of the standard cells leaves out the SRAMs and the tiles, whose views set it apart as macro power.
@@ -28,9 +26,6 @@ if {$::env(BACK_OUT)} {
     write_verilog $::env(OUTPUT_NETLIST)
 }
 set after [figures]
-if {[info exists ::env(ENDPOINTS)]} {
-    write_endpoint_slacks $::env(ENDPOINTS)
-}
 set other [expr {[llength $swapped] ? "back-out" : "not swapped"}]
 set causes [lower_vt_summary $::env(KEPT_LIST) $other]
 with_output_to_variable paths {

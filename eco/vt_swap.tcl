@@ -4,9 +4,7 @@ source $::env(ECO_DIR)/vt.tcl
 
 # setup at SS on the routed parasitics
 # The swaps are chosen and checked on the netlist and written into the database at the end.
-open_netlist SS
-read_built_constraints
-read_spef $::env(INPUT_SPEF)
+open_timing SS $::env(INPUT_SPEF)
 
 set margin $::env(SETUP_MARGIN)
 set start_setup [worst_slack -max]
