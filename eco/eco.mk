@@ -92,8 +92,8 @@ eco_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $(
 define eco_extraction
 	$(STAMP) $(2)/.stamp/$(1) --log $(2)/logs/$(1).log --key '$(OPENROAD_VERSION)' \
 	  --in eco/extract.tcl $(3) $(4) $(PLATFORM_FILES) $(PLATFORM_DIR)/rcx_patterns.rules $(LIBS_SS) --out $(5) \
-	  -- env $(PLATFORM_ENV) 'EXTRA_LEFS=$(4)' 'SLOW_LIB_FILES=$(LIBS_SS)' 'INPUT_DEF=$(3)' \
-	    'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' 'OUTPUT_SPEF=$(5)' \
+	  -- env $(PLATFORM_ENV) 'EXTRA_LEFS=$(strip $(4))' 'SLOW_LIB_FILES=$(LIBS_SS)' 'INPUT_DEF=$(strip $(3))' \
+	    'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules' 'OUTPUT_SPEF=$(strip $(5))' \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit eco/extract.tcl
 endef
 
