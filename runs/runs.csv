@@ -59,3 +59,5 @@ moe_engine,release_1,sign-off,39.4,0,6.7,,0,10905.7,make signoff at b53ced0; SIG
 moe_tile_eco,release_1,sign-off,7.95,0,8.76,,0,2207.0,make signoff at b53ced0; SIGNOFF PASS 27 passed (--record); --release in the working checkout: SIGNOFF PASS 29 passed; 82.86% RVT
 moe_engine_eco,release_1,sign-off,1.26,0,6.67,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 29 passed (--record); --release in the working checkout: SIGNOFF PASS 31 passed; 96.21% RVT; 319.95 mW at the workload
 moe_engine,gate_1,global route,,,,1,,,overflow gate stops on an unread entry of the congestion report; make top-gds from the RTL gave 5_1_global_route.odb 6_final.def 6_final.gds byte-identical to release_1
+moe_tile_eco,timing_correlation_1,eco timing,-8.68,,8.59,,,,recovery session on the release's recovered tile with OpenROAD's extraction read before the constraints; at most 0.15 ps kinder than sign-off at SS setup and 0.14 ps at FF hold (5.76 and 7.46 before); east_act[34] reads 16.6 ps harsher than sign-off
+moe_engine_eco,timing_correlation_1,eco timing,0.99,,6.70,,,,recovery session on the release's recovered top with OpenROAD's extraction read before the constraints; at most 0.85 ps kinder than sign-off at SS setup and 0.73 ps at FF hold (9.79 and 12.00 before); asg_valid to u_assign.stage_setup[0][136] reads 0.99 ps against 1.26 ps in sign-off
