@@ -309,14 +309,16 @@ eco-cases: eco-tile-finish-extract
 	  'REPORT=$(ECO_CASES)/setup_uncertainty.rpt')
 
 # flat timing of the recovered hierarchy, as make flat-timing reads the closed one
+# It reads the parasitics that the recovery's sessions read. With the router's own extraction it read
+# -16.9 ps of setup at SS between the top's registers of a recovery made on these, which read +5.0 ps.
 ECO_FLAT_BUILD := build/flat_eco
 
 .PHONY: eco-flat-timing
 
-eco-flat-timing: eco-top-finish
+eco-flat-timing: eco-top-finish-extract eco-tile-finish-extract
 	$(MAKE) flat-timing FLAT_BUILD=$(ECO_FLAT_BUILD) \
-	  FLAT_TILE_NETLIST=$(ECO_TILE_BUILD)/6_final.v FLAT_TILE_SPEF=$(ECO_TILE_BUILD)/6_final.spef \
-	  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/6_final.spef
+	  FLAT_TILE_NETLIST=$(ECO_TILE_BUILD)/6_final.v FLAT_TILE_SPEF=$(ECO_TILE_BUILD)/6_final_timing.spef \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/6_final_timing.spef
 
 # The recovered levels' endpoints in the recovery's own session set-up, in flat timing and in sign-off, at
 # SS for setup and FF for hold. The check fails where a session reads an endpoint kinder than sign-off by
@@ -356,8 +358,8 @@ eco_corr_inputs = $(ECO_SCRIPTS) $(PLATFORM_FILES) $(call eco_corr_libs_$(1),$(2
 eco_corr_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'EXTRA_LEFS=$(TOP_SRAM_LEFS)' \
   'LIB_FILES=$(LIBS_$(1)) $(TOP_SRAM_LIBS)' 'CORNER=$(1)' 'SDC_FILE=$(TOP_SDC)' \
   'SDC_HELPER=$(SIGNOFF_SDC_HELPER)' 'TOP_CLOCK_TREE=1' \
-  'TILE_NETLIST=$(ECO_CORR_TILE)/6_final.v' 'TILE_SPEF=$(ECO_CORR_TILE)/6_final.spef' \
-  'TOP_NETLIST=$(ECO_CORR_TOP)/6_final.v' 'TOP_SPEF=$(ECO_CORR_TOP)/6_final.spef' \
+  'TILE_NETLIST=$(ECO_CORR_TILE)/6_final.v' 'TILE_SPEF=$(ECO_CORR_BUILD)/tile.spef' \
+  'TOP_NETLIST=$(ECO_CORR_TOP)/6_final.v' 'TOP_SPEF=$(ECO_CORR_BUILD)/top.spef' \
   'REPORT=$(ECO_CORR_BUILD)/flat_$(1).rpt' 'UNCONSTRAINED_REPORT=$(ECO_CORR_BUILD)/flat_$(1)_unconstrained.rpt' \
   'ENDPOINTS=$(ECO_CORR_BUILD)/flat_$(1).tsv'
 
@@ -365,12 +367,13 @@ eco_corr_flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'EXT
 
 eco-correlation: $(ECO_CORR_BUILD)/tile.txt $(ECO_CORR_BUILD)/top.txt
 
-$(foreach corner,SS FF,$(ECO_CORR_BUILD)/flat_$(corner).tsv): $(ECO_CORR_BUILD)/flat_%.tsv:
+$(foreach corner,SS FF,$(ECO_CORR_BUILD)/flat_$(corner).tsv): $(ECO_CORR_BUILD)/flat_%.tsv: \
+  $(ECO_CORR_BUILD)/tile.spef $(ECO_CORR_BUILD)/top.spef
 	$(call layout_stage,flat_$*,scripts/flat_endpoints.tcl,$(ECO_CORR_BUILD),\
 	  $(call eco_corr_flat_env,$*),\
 	  flow/common/flat_timing.tcl flow/common/checks.tcl eco/vt.tcl $(PLATFORM_FILES) $(TOP_SRAM_LEFS) \
-	    $(TOP_SRAM_LIBS) $(LIBS_$*) $(TOP_SDC) $(ECO_CORR_TILE)/6_final.v $(ECO_CORR_TILE)/6_final.spef \
-	    $(ECO_CORR_TOP)/6_final.v $(ECO_CORR_TOP)/6_final.spef,\
+	    $(TOP_SRAM_LIBS) $(LIBS_$*) $(TOP_SDC) $(ECO_CORR_TILE)/6_final.v $(ECO_CORR_BUILD)/tile.spef \
+	    $(ECO_CORR_TOP)/6_final.v $(ECO_CORR_BUILD)/top.spef,\
 	  $@)
 
 # $(1) level
