@@ -61,3 +61,5 @@ moe_engine_eco,release_1,sign-off,1.26,0,6.67,,0,10905.7,make signoff at b53ced0
 moe_engine,gate_1,global route,,,,1,,,overflow gate stops on an unread entry of the congestion report; make top-gds from the RTL gave 5_1_global_route.odb 6_final.def 6_final.gds byte-identical to release_1
 moe_tile_eco,timing_correlation_1,eco timing,-8.68,,8.59,,,,recovery session on the release's recovered tile with OpenROAD's extraction read before the constraints; at most 0.15 ps kinder than sign-off at SS setup and 0.14 ps at FF hold (5.76 and 7.46 before); east_act[34] reads 16.6 ps harsher than sign-off
 moe_engine_eco,timing_correlation_1,eco timing,0.99,,6.70,,,,recovery session on the release's recovered top with OpenROAD's extraction read before the constraints; at most 0.85 ps kinder than sign-off at SS setup and 0.73 ps at FF hold (9.79 and 12.00 before); asg_valid to u_assign.stage_setup[0][136] reads 0.99 ps against 1.26 ps in sign-off
+moe_tile_eco,timing_correlation_1,eco,5.02,0,8.59,,,,recovery remade at 0848f00 on the closed tile with sessions on OpenROAD's extraction; 3379 swaps (83.8% RVT); SS cell leakage 33.79 uW; not signed off
+moe_engine_eco,timing_correlation_1,eco,5.01,0,6.70,,,,recovery remade at 0848f00 on the closed top against the remade tile; 9199 swaps (96.3% RVT); SS cell leakage 154.97 uW; flat timing on the same parasitics +5.0 ps setup at SS and +6.7 ps hold at FF; not signed off

@@ -137,11 +137,40 @@ sign-off counts its late clock without credit. With the reference register now p
 the register picked on bare wires shared a leaf buffer with the launching one). The top's outputs read up to
 43 ps harsher (``res_data[62]``).
 
+The recovery made again
+-----------------------
+
+``make THREADS=4 ECO_TILE_CLOSED= ECO_TOP_CLOSED= ECO_TILE_SOURCE=... ECO_TOP_SOURCE=... eco-tile eco-top
+eco-cases eco-flat-timing`` at 0848f00 remade both recoveries on the closed databases of the working build
+(``TILE_VIEWS`` naming the closed tile's views there). Every stage passed, and ``eco-cases`` stopped on both
+of its bad inputs as before. With sign-off's parasitics the tile's data paths have more slack than the
+router's extraction gave them, so the tile took more swaps, while the top's port paths keep their 5 ps as
+sign-off times them:
+
+=====================================  ================  ================  ================  ================
+Figure                                 Tile, release     Tile, remade      Top, release      Top, remade
+=====================================  ================  ================  ================  ================
+Cells swapped                          3,219             3,379             9,097             9,199
+RVT                                    13,894 (82.9%)    14,054 (83.8%)    68,748 (96.2%)    68,850 (96.3%)
+Leakage at SS                          34.44 uW          33.79 uW          155.55 uW         154.97 uW
+Leakage at TT                          3.12 uW           3.05 uW           12.43 uW          12.36 uW
+Setup at SS, in the sessions           +5.00 ps          +5.02 ps          +5.01 ps          +5.01 ps
+Hold at FF, in the sessions            +8.85 ps          +8.59 ps          +6.69 ps          +6.70 ps
+=====================================  ================  ================  ================  ================
+
+The release's figures are those of its own reports in ``build/moe_tile_eco/reports`` and
+``build/moe_engine_eco/reports``, timed in the sessions as they were then. In the remade top the session reads ``asg_valid`` into ``u_assign.stage_setup[0][95]`` at +5.2 ps.
+Flat timing of the remade hierarchy, on the same parasitics, reads +5.0 ps of setup at SS and +6.7 ps of
+hold at FF, with the sum hops at +46.4 ps of setup and +25.6 ps of hold and the array hops at +43.8 and
++49.2 ps. On the router's extraction the same flat run read -16.9 ps at SS between the top's registers
+(``u_dispatch.read_sel_q`` to ``u_sched.skew_act[71]``, 6,870.6 ps in total), so ``make eco-flat-timing``
+now reads the parasitics of the sessions too. The remade databases were not signed off.
+
 Not run
 -------
 
-Sign-off was not run again, so the figures after the fix are on the release's recovered databases, not on a
-recovery remade with the fixed sessions. The placement, clock-tree and routing repair sessions time on
+Sign-off was not run again, so the comparison with sign-off is on the release's recovered databases, and the
+remade recovery has figures from the sessions and flat timing alone. The placement, clock-tree and routing repair sessions time on
 estimated parasitics and were not compared, and the top's hold repair after routing (``flow/top/eco_hold.tcl``)
 still reads the router's extraction after the constraints. It repairs hold at FF, where the sessions before
 the fix read the top up to 12 ps kinder than sign-off. The TT corner and the shift mode were not compared.
