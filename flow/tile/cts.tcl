@@ -18,6 +18,12 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 set_propagated_clock [all_clocks]
 
+# The root buffer stands at the clock pin, so that the pin's own wire is short in the tile's timing views.
+source $::env(FLOW_COMMON)/boundary.tcl
+foreach port [clock_ports] {
+    place_clock_root $port
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the
 # tree stands, so they are read again.
 set ::clock_tree_built 1

@@ -7,6 +7,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffer_ports passes over scan_en, which is under case analysis. The placer's repair buffers it.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# port buffers at their pins, ahead of the placer
+source $::env(FLOW_COMMON)/boundary.tcl
+place_port_cells $::env(PORT_BUFFER) [clock_ports] 0
+
 # The placer's seed is an option of the router's own, so its hook places where the stage names one.
 if {[info exists ::env(GLOBAL_PLACE_HOOK)]} {
     source $::env(GLOBAL_PLACE_HOOK)
