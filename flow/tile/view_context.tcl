@@ -4,7 +4,8 @@ source $::env(FLOW_COMMON)/checks.tcl
 # by registers, so a model written from the block alone lacks that delay on every path from an input port.
 # The block is timed here in the array that the level above builds of it, under the same instance names,
 # with the draw and without, and each setup and hold table of the model is raised by the largest difference
-# that any copy shows at its pin.
+# that any copy shows at its pin. The model also lacks the paths through arcs between two outputs of a
+# cell, which the same tables take in.
 
 proc need_file {kind path} {
     if {$path eq "" || ![file readable $path]} {
@@ -129,10 +130,37 @@ set ::clock_tree_built 1
 read_sdc_strict [need_file constraints $::env(MODEL_SDC)]
 set_propagated_clock [all_clocks]
 
-# figures of every fed pin, drawn and one by one
+# arcs between two outputs of one cell, such as a full adder's carry into its sum
+# The router's model writer traces no path through such an arc, so the model misses every path that takes
+# one, while flat timing and sign-off time them.
+set output_arcs {}
+set seen {}
+foreach inst [get_cells -hierarchical *] {
+    set ref [get_property $inst ref_name]
+    if {[dict exists $seen $ref] || [get_property $inst is_hierarchical]} continue
+    dict set seen $ref 1
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    foreach from $outputs {
+        foreach to $outputs {
+            if {$from ne $to && [llength [get_timing_edges -from $from -to $to]]} {
+                set names [lmap pin [list $from $to] { lindex [split [get_full_name $pin] /] end }]
+                lappend output_arcs [list $ref {*}$names]
+            }
+        }
+    }
+}
+
+# figures of every fed pin in three timings: drawn, one by one, and one by one without the arcs between
+# outputs as the model was written
 set measured {}
-foreach ::joint_inputs {1 0} {
+foreach {condition ::joint_inputs} {drawn 1 plain 0 model 0} {
     source $hook
+    if {$condition eq "model"} {
+        foreach arc $output_arcs {
+            lassign $arc ref from to
+            set_disable_timing -from $from -to $to [get_lib_cells */$ref]
+        }
+    }
     dict for {copy inputs} $sources {
         dict for {name source} $inputs {
             foreach pin [get_pins $copy/$name*] {
@@ -143,7 +171,7 @@ foreach ::joint_inputs {1 0} {
                         set slack [get_property $pin slack_${side}_$edge]
                         set arrival [get_property $pin arrival_${side}_$edge]
                         if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-                        dict set measured $bit [list $side $edge] $copy $::joint_inputs [list $arrival $slack]
+                        dict set measured $bit [list $side $edge] $copy $condition [list $arrival $slack]
                     }
                 }
             }
@@ -154,27 +182,31 @@ if {![dict size $measured]} {
     error "view context: no fed input of $design has a timed path"
 }
 
-# corrections, the largest over the copies
-# A setup check needs arrival plus slack to be equal with and without the draw, a hold check arrival
-# less slack.
+# corrections, the largest over the copies and over the drawn and the plain timing
+# A setup check needs arrival plus slack to be equal in the model's timing and in the other two, a hold
+# check arrival less slack.
 set corrections {}
 dict for {pin cases} $measured {
     dict for {case copies} $cases {
         lassign $case side edge
         set largest {0 ""}
         dict for {copy figures} $copies {
-            if {![dict exists $figures 0] || ![dict exists $figures 1]} {
-                error "view context: $copy/$pin ($side, $edge) is timed in one draw only"
+            foreach condition {drawn plain model} {
+                if {![dict exists $figures $condition]} {
+                    error "view context: $copy/$pin ($side, $edge) is not timed $condition"
+                }
             }
-            lassign [dict get $figures 1] drawn_arrival drawn_slack
-            lassign [dict get $figures 0] arrival slack
-            if {$side eq "max"} {
-                set extra [expr {$arrival + $slack - $drawn_arrival - $drawn_slack}]
-            } else {
-                set extra [expr {$drawn_arrival - $drawn_slack - $arrival + $slack}]
-            }
-            if {$extra > [lindex $largest 0]} {
-                set largest [list $extra $copy]
+            lassign [dict get $figures model] arrival slack
+            foreach condition {drawn plain} {
+                lassign [dict get $figures $condition] other_arrival other_slack
+                if {$side eq "max"} {
+                    set extra [expr {$arrival + $slack - $other_arrival - $other_slack}]
+                } else {
+                    set extra [expr {$other_arrival - $other_slack - $arrival + $slack}]
+                }
+                if {$extra > [lindex $largest 0]} {
+                    set largest [list $extra $copy]
+                }
             }
         }
         dict set corrections $pin [dict get {max setup min hold} $side] $edge $largest
@@ -243,7 +275,7 @@ dict for {pin checks} $corrections {
 set handle [open $::env(VIEW_FILE) w]
 puts $handle [lindex $patched 0]
 puts $handle "/* Setup and hold of inputs fed by another copy include the delay of gate inputs that switch\
-    together, from [file tail [info script]]. */"
+    together and the paths through arcs between outputs, from [file tail [info script]]. */"
 puts $handle [join [lrange $patched 1 end] \n]
 close $handle
 
