@@ -391,3 +391,32 @@ def test_endpoint_untimed_by_the_router_fails():
     code, output = compare_endpoints(router_setup="router_short.tsv")
     assert code == 1, output
     assert "setup: 2 endpoints untimed by the router" in output
+
+
+# pin nets
+
+PORT_NETS = ROOT / "scripts" / "check_port_nets.py"
+
+
+def test_port_nets_fail_on_release_1_tile():
+    code, output = run(PORT_NETS, CASES / "port_nets" / "long_pin_nets.tsv")
+    assert code == 1
+    assert "largest wire capacitance 7.838 fF at scan_in" in output
+    assert "FAIL 4 of 5 pin nets with wire over 2 fF" in output
+
+
+def test_port_nets_pass_short_nets():
+    code, output = run(PORT_NETS, CASES / "port_nets" / "short_pin_nets.tsv")
+    assert code == 0, output
+    assert "PASS 0 of 2" in output
+
+
+def test_port_nets_stop_on_unparsed_line():
+    code, output = run(PORT_NETS, CASES / "port_nets" / "unparsed.tsv")
+    assert code == 2
+    assert "is not a number" in output
+
+
+def test_port_nets_stop_on_missing_report(tmp_path):
+    code, output = run(PORT_NETS, tmp_path / "missing.tsv")
+    assert code == 2

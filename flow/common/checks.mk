@@ -98,3 +98,28 @@ BUFFER_STAGES ?= $(addprefix $(TOP_BUILD)/,3_1_global_place.def 3_1_stitch.def 3
 top-buffers:
 	$(PYTHON) scripts/buffer_causes.py $(BUFFER_DEF) --synth $(TOP_BUILD)/1_synth.v \
 	  --liberty $(LIBS_SS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB) --stages $(filter-out $(BUFFER_DEF),$(BUFFER_STAGES))
+
+# pin nets of the routed levels
+# Each port's first cell stands at its pin, so that a timing view's lumped pin load matches the wire. A pin
+# net over 2 fF shows a port whose cell has left its pin.
+PORT_NET_LIMIT := 2
+PORT_NET_LEVELS := moe_tile moe_engine moe_tile_eco moe_engine_eco
+port_net_libs_moe_tile = $(LIBS_SS)
+port_net_libs_moe_tile_eco = $(LIBS_SS)
+port_net_libs_moe_engine = $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
+port_net_libs_moe_engine_eco = $(LIBS_SS) $(TOP_SRAM_LIBS) build/moe_tile_eco/views/moe_tile_SS.lib
+PORT_NET_SKIP_moe_engine := paddr[0] paddr[1]
+PORT_NET_SKIP_moe_engine_eco := $(PORT_NET_SKIP_moe_engine)
+
+.PHONY: port-nets $(addprefix port-nets-,$(PORT_NET_LEVELS))
+
+port-nets: $(addprefix port-nets-,$(PORT_NET_LEVELS))
+
+$(addprefix port-nets-,$(PORT_NET_LEVELS)): port-nets-%:
+	$(call layout_stage,port_nets,scripts/port_nets.tcl,build/$*,\
+	  'INPUT_DB=build/$*/6_final.odb' 'SPEF=build/$*/6_final.spef' 'LIB_FILES=$(port_net_libs_$*)' \
+	  'REPORT=build/$*/port_nets.tsv',\
+	  $(port_net_libs_$*) build/$*/6_final.odb build/$*/6_final.spef,\
+	  build/$*/port_nets.tsv)
+	$(PYTHON) scripts/check_port_nets.py --label 'pin nets $*' --limit $(PORT_NET_LIMIT) \
+	  $(foreach port,$(PORT_NET_SKIP_$*),--skip '$(port)') build/$*/port_nets.tsv
