@@ -160,6 +160,7 @@ proc place_port_cells {buffer_cell skip_ports insert} {
     set moved 0
     set inserted 0
     set left {}
+    set unused {}
     set farthest 0.0
     foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
         set net [$bterm getNet]
@@ -172,6 +173,10 @@ proc place_port_cells {buffer_cell skip_ports insert} {
         }
         if {![llength $insts] && !$insert} {
             lappend left [$bterm getName]
+            continue
+        }
+        if {![llength $insts] && [$bterm getIoType] eq "INPUT"} {
+            lappend unused [$bterm getName]
             continue
         }
         if {![llength $insts]} {
@@ -200,6 +205,9 @@ proc place_port_cells {buffer_cell skip_ports insert} {
         $moved $inserted $farthest]
     if {[llength $left]} {
         puts "boundary: left for a later stage: $left"
+    }
+    if {[llength $unused]} {
+        puts "boundary: inputs that reach no cell: $unused"
     }
 }
 

@@ -65,6 +65,12 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 set_propagated_clock [all_clocks]
 
+# Each clock's root buffer stands at its pin, so that the pin's own wire is short in the top's timing views.
+source $::env(FLOW_COMMON)/boundary.tcl
+foreach port [clock_ports] {
+    place_clock_root $port
+}
+
 # Each SRAM gets a clock buffer of its own, a sibling of the leaf buffer nearest to its clock pins, so
 # that it is clocked at the depth of the registers around it. On the leaf itself, a regfile's two clock
 # pins (50 fF) slowed the leaf's far registers past the clock slew limit at TT.

@@ -6,6 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair on placed wires
 estimate_parasitics -placement
 repair_design
+
+# the first buffer of scan_en, which repair_design has now made, and the scan ports at their pins
+source $::env(FLOW_COMMON)/boundary.tcl
+place_port_cells $::env(PORT_BUFFER) [clock_ports] 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

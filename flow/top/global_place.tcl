@@ -46,6 +46,10 @@ foreach group [$block getGroups] {
 # scan_en is under case analysis, which buffer_ports passes over, so repair_design buffers it later.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# port buffers at their pins, ahead of the placer
+source $::env(FLOW_COMMON)/boundary.tcl
+place_port_cells $::env(PORT_BUFFER) [clock_ports] 0
+
 # The placer's seed is an option of the router's own, so its hook places where the stage names one.
 if {[info exists ::env(GLOBAL_PLACE_HOOK)]} {
     source $::env(GLOBAL_PLACE_HOOK)
