@@ -9,12 +9,13 @@ source [file dirname [info script]]/hold_buffers.tcl
 # 5.3 ps short of hold at FF in sign-off. Here FF is loaded alone, as sign-off loads it, with the extracted
 # routes. The same repair on the global routes read -21 ps and took 2,032 buffers, which crowded a regfile's
 # pins into three router violations.
+# The routes' parasitics come from the extraction that sign-off runs, and are read before the constraints,
+# whose reference register depends on them. The router's own extraction read hold at FF up to 12 ps kinder
+# than sign-off (runs/timing_correlation_1.rst).
 read_corners FF
+read_spef $::env(TIMING_SPEF)
 read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
-read_spef $::env(RESULTS_DIR)/5_3_eco_hold.spef
 set report $::env(RESULTS_DIR)/5_3_eco_hold.rpt
 set handle [open $report w]
 puts $handle [format "FF alone, routed, before: setup %.1f hold %.1f ps" [worst_slack -max] [worst_slack -min]]

@@ -195,7 +195,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) $(TOP_LAYERS)
 TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
 
 
-.PHONY: top-clock-tree top-global-route top-route top-eco-hold top-finish top-gds top-routed-image
+.PHONY: top-clock-tree top-global-route top-route top-route-extract top-eco-hold top-finish top-gds top-routed-image
 
 top-clock-tree: top-place
 	$(call layout_stage,4_1_cts,flow/top/cts.tcl,$(TOP_BUILD),\
@@ -219,10 +219,17 @@ top-route: top-global-route
 # hold at FF in a session of its own, on the routed wires, as sign-off times it
 TOP_ECO_HOLD := 'ECO_HOLD_MARGIN=5' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules'
 
-top-eco-hold: top-route
+# the routes' parasitics as sign-off extracts them, for the hold repair
+top-route-extract: top-route
+	$(call eco_extraction,5_2_extract,$(TOP_BUILD),$(TOP_BUILD)/5_2_route.def,$(TOP_SRAM_LEFS) $(TOP_TILE_LEF),\
+	  $(TOP_BUILD)/5_2_route_timing.spef)
+
+top-eco-hold: top-route-extract
 	$(call layout_stage,5_3_eco_hold,flow/top/eco_hold.tcl,$(TOP_BUILD),\
-	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) $(TOP_ECO_HOLD) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_2_route.odb,\
+	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) $(TOP_ECO_HOLD) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb' \
+	  'TIMING_SPEF=$(TOP_BUILD)/5_2_route_timing.spef',\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_2_route.odb \
+	    $(TOP_BUILD)/5_2_route_timing.spef,\
 	  $(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BUILD)/5_3_eco_hold.rpt)
 
 top-finish: top-eco-hold
