@@ -10,6 +10,7 @@ STEPS = [
     ("model", "python3 -m pytest -q model", None),
     ("tile function", "signoff run signoff/moe_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tile_function", "SIGNOFF "),
     ("engine function", "signoff run signoff/moe_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/engine_function", "SIGNOFF "),
+    ("mutant proofs", "python3 scripts/mutant_proofs.py -j 2", None),
     ("tile flow cases", "make tile-cases", None),
     ("tile placement and proof", "make tile-ci", None),
     ("scripts", "python3 -m pytest -q tests", None),
