@@ -59,3 +59,4 @@ moe_engine,release_1,sign-off,39.4,0,6.7,,0,10905.7,make signoff at b53ced0; SIG
 moe_tile_eco,release_1,sign-off,7.95,0,8.76,,0,2207.0,make signoff at b53ced0; SIGNOFF PASS 27 passed (--record); --release in the working checkout: SIGNOFF PASS 29 passed; 82.86% RVT
 moe_engine_eco,release_1,sign-off,1.26,0,6.67,,0,10905.7,make signoff at b53ced0; SIGNOFF PASS 29 passed (--record); --release in the working checkout: SIGNOFF PASS 31 passed; 96.21% RVT; 319.95 mW at the workload
 moe_engine,gate_1,global route,,,,1,,,overflow gate stops on an unread entry of the congestion report; make top-gds from the RTL gave 5_1_global_route.odb 6_final.def 6_final.gds byte-identical to release_1
+moe_engine,mutants_2,mutant proofs,,,,,,,scripts/mutant_proofs.py at the commit of runs/mutants_2.rst: 5 of 5 tasks as expected; surviving control mutants 100 and 107 proven against the RTL at their module's ports (107 only where skew_wvalid is high) and 109 open on reasoning; signoff --only bench coverage PASS

@@ -39,8 +39,9 @@ corner, described in [doc/integration.rst](doc/integration.rst)).
   first cell, which a view lumps into a pin capacitance.
 - The planned scan-enable tree was not delivered (three attempts in
   [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
-  [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; three control mutants of the top
-  survive, with the reasoning in [runs/mutants_1.rst](runs/mutants_1.rst) and no proof.
+  [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; of the three control mutants of the
+  top that survive the bench, two are proven to leave their module's ports unchanged (one of them only while
+  the weight valid is low) and one rests on reasoning alone ([runs/mutants_2.rst](runs/mutants_2.rst)).
 
 **Since v1.0.** The top's global-route overflow gate also stops on an entry of the congestion report
 that gives no capacity and usage, which v1.0 lists as a miss (`tests/test_route_gate.py`). The top rebuilt
@@ -82,8 +83,9 @@ units and left the tile, the outline and the pins as they were.
 - The sign-off command `signoff` (the project's sign-off; only `SIGNOFF PASS` is signed off).
 - The implementation tools that [tools/README.rst](tools/README.rst) lists with their versions: synthesis,
   place and route, simulation and equivalence. Everything that names them is in [tools/](tools).
-- OpenROAD (pictures), Verilator 5 (the benches, as sign-off builds them), KLayout (GDS merge), Python 3.11
-  with pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+- OpenROAD (pictures), Verilator 5 (the benches, as sign-off builds them), KLayout (GDS merge), SymbiYosys
+  with Yosys, its `read_slang` front end and ABC (the mutant proofs), Python 3.11 with pytest, GNU make, and
+  the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Building and testing
 
@@ -98,6 +100,7 @@ units and left the tile, the outline and the pins as they were.
 | `make top-place top-timing` | The top level through detailed placement and placed timing |
 | `make -f tools/sim.mk bench-engine` | The top-level testbench's twelve runs in Verilator |
 | `make scan-shift xcheck` | Scan shift through every chain, and the four-state reset check |
+| `python3 scripts/mutant_proofs.py` | Proofs of the surviving mutants against the RTL, and their negative controls (under a minute) |
 
 Each flow stage saves its database under `build/` and reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder. One `make signoff` rebuilds every result, sign-off included, from the committed files.
@@ -108,6 +111,7 @@ Each flow stage saves its database under `build/` and reruns only when the conte
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | Testbenches of both levels, scan and reset checks, and behavioural models of the three memory macros |
+| `formal/` | Miters and proof tasks of the surviving mutants |
 | `model/` | Bit-exact Python reference model, its tests and the generator of the bench cases |
 | `tests/` | Generated bench cases and bad inputs for the project's own checks |
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
