@@ -19,7 +19,7 @@ module moe_sched_miter
   input  logic                            drain_done
 );
 
-  localparam int PORT_WIDTH = 2 * SLOT_BITS + 2 * COL_BITS + ACT_WIDTH + 14;
+  localparam int PORT_WIDTH = 2 * SLOT_BITS + COL_BITS + ACT_WIDTH + 13;
 
   logic [PORT_WIDTH-1:0] ports [2];
   logic [WGT_WIDTH-1:0]  weights [2];

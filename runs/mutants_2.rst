@@ -76,11 +76,11 @@ Report lines
     == mutant proofs: python3 scripts/mutant_proofs.py -j 2
     drain_slot_token: PASS, expected PASS, 15 s
     drain_control: FAIL, expected FAIL, 8 s
-    sched_weight_data: PASS, expected PASS, 19 s
-    sched_weight_data_always: FAIL, expected FAIL, 3 s
+    sched_weight_data: PASS, expected PASS, 23 s
+    sched_weight_data_always: FAIL, expected FAIL, 4 s
     sched_control: FAIL, expected FAIL, 3 s
     5 of 5 as expected
-    == mutant proofs: pass in 28 s
+    == mutant proofs: pass in 31 s
 
 The failing assertions, from ``build/formal/TASK.log``::
 
