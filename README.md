@@ -40,8 +40,9 @@ corner, described in [doc/integration.rst](doc/integration.rst)).
 - The planned scan-enable tree was not delivered (three attempts in
   [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
   [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; of the three control mutants of the
-  top that survive the bench, two are proven to leave their module's ports unchanged (one of them only while
-  the weight valid is low) and one rests on reasoning alone ([runs/mutants_2.rst](runs/mutants_2.rst)).
+  top that survive the bench, two are proven to leave their module's ports unchanged (one of them apart from
+  the weight data while its valid is low) and one rests on reasoning alone
+  ([runs/mutants_2.rst](runs/mutants_2.rst)).
 
 **Since v1.0.** The top's global-route overflow gate also stops on an entry of the congestion report
 that gives no capacity and usage, which v1.0 lists as a miss (`tests/test_route_gate.py`). The top rebuilt
