@@ -123,3 +123,50 @@ $(addprefix port-nets-,$(PORT_NET_LEVELS)): port-nets-%:
 	  build/$*/port_nets.tsv)
 	$(PYTHON) scripts/check_port_nets.py --label 'pin nets $*' --limit $(PORT_NET_LIMIT) \
 	  $(foreach port,$(PORT_NET_SKIP_$*),--skip '$(port)') build/$*/port_nets.tsv
+
+# standard cells, their area and a vectorless power at TT of one top database, inputs at 0.1 transitions a
+# cycle on placement wires with the built tree
+TOP_FIGURES_DB ?= $(TOP_BUILD)/5_1_global_route.odb
+TOP_FIGURES_TREE ?= 1
+
+.PHONY: top-figures
+top-figures:
+	$(call layout_run,scripts/layout_figures.tcl,$(TOP_ENV) \
+	  'LIB_FILES=$(LIBS_TT) $(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)' 'INPUT_DB=$(TOP_FIGURES_DB)' \
+	  'CLOCK_TREE_BUILT=$(TOP_FIGURES_TREE)' 'INPUT_ACTIVITY=0.1' 'REPORT=$(basename $(TOP_FIGURES_DB))_figures.rpt',\
+	  $(basename $(TOP_FIGURES_DB))_figures.log)
+	@head -2 $(basename $(TOP_FIGURES_DB))_figures.rpt
+
+# scan enable tree of the routed top, on OpenROAD's extraction of both levels
+# The view sessions time the top as sign-off does, the flat ones reach the tiles' scan flops and clock gates.
+SCAN_ENABLE_BUILD := $(TOP_BUILD)/scan_enable
+SCAN_ENABLE_SESSIONS := shift_SS shift_FF func_SS shift_SS_flat shift_FF_flat
+scan_enable_corner = $(word 2,$(subst _, ,$(1)))
+scan_enable_mode = $(word 1,$(subst _, ,$(1)))
+scan_enable_sdc = $(if $(filter shift,$(call scan_enable_mode,$(1))),constraints/moe_engine_shift.sdc,$(TOP_SDC))
+scan_enable_tile_lib = $(if $(filter SS,$(call scan_enable_corner,$(1))),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB))
+scan_enable_flat = $(filter %_flat,$(1))
+
+.PHONY: top-extract tile-extract top-scan-enable $(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS))
+
+top-extract:
+	$(call eco_extraction,6_extract,$(TOP_BUILD),$(TOP_BUILD)/6_final.def,$(TOP_SRAM_LEFS) $(TOP_TILE_LEF),\
+	  $(TOP_BUILD)/6_final_extracted.spef)
+
+tile-extract:
+	$(call eco_extraction,6_extract,$(TILE_BUILD),$(TILE_BUILD)/6_final.def,,$(TILE_BUILD)/6_final_extracted.spef)
+
+top-scan-enable: $(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS))
+
+$(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS)): top-scan-enable-%: top-extract tile-extract
+	@mkdir -p $(SCAN_ENABLE_BUILD)
+	$(call layout_run,scripts/scan_enable.tcl,$(PLATFORM_ENV) 'FLOW_COMMON=flow/common' \
+	  'EXTRA_LEFS=$(TOP_SRAM_LEFS) $(if $(call scan_enable_flat,$*),,$(TOP_TILE_LEF))' \
+	  'LIB_FILES=$(LIBS_$(call scan_enable_corner,$*)) $(TOP_SRAM_LIBS) \
+	    $(if $(call scan_enable_flat,$*),,$(call scan_enable_tile_lib,$*))' \
+	  'CORNER=$(call scan_enable_corner,$*)' 'MODE=$(call scan_enable_mode,$*)' \
+	  'SDC_FILE=$(call scan_enable_sdc,$*)' 'INPUT_PCT=40' \
+	  'TOP_NETLIST=$(TOP_BUILD)/6_final.v' 'TOP_SPEF=$(TOP_BUILD)/6_final_extracted.spef' \
+	  'TILE_NETLIST=$(if $(call scan_enable_flat,$*),$(TILE_BUILD)/6_final.v)' \
+	  'TILE_SPEF=$(if $(call scan_enable_flat,$*),$(TILE_BUILD)/6_final_extracted.spef)' \
+	  'REPORT=$(SCAN_ENABLE_BUILD)/$*.rpt',$(SCAN_ENABLE_BUILD)/$*.log)
