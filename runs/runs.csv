@@ -63,3 +63,8 @@ moe_tile_eco,timing_correlation_1,eco timing,-8.68,,8.59,,,,recovery session on 
 moe_engine_eco,timing_correlation_1,eco timing,0.99,,6.70,,,,recovery session on the release's recovered top with OpenROAD's extraction read before the constraints; at most 0.85 ps kinder than sign-off at SS setup and 0.73 ps at FF hold (9.79 and 12.00 before); asg_valid to u_assign.stage_setup[0][136] reads 0.99 ps against 1.26 ps in sign-off
 moe_tile_eco,timing_correlation_1,eco,5.02,0,8.59,,,,recovery remade at 0848f00 on the closed tile with sessions on OpenROAD's extraction; 3379 swaps (83.8% RVT); SS cell leakage 33.79 uW; not signed off
 moe_engine_eco,timing_correlation_1,eco,5.01,0,6.70,,,,recovery remade at 0848f00 on the closed top against the remade tile; 9199 swaps (96.3% RVT); SS cell leakage 154.97 uW; flat timing on the same parasitics +5.0 ps setup at SS and +6.7 ps hold at FF; not signed off
+moe_engine,scan_enable_1,routed scan enable,4317.9,0,5.5,,,228.6,make THREADS=4 top-scan-enable at 677654c on the routed top of 72775d8 with OpenROAD's extraction; scan_en timed in shift mode at 40% of the period; tree 2606 cells depth 37 17598 loads; worst load slew 212.7 ps at SS (limit 320); hold at FF; insertion 147.1 to 2084.4 ps at SS over top and tile scan flops and tile clock gates; area column is the tree's
+moe_engine,buffers_4,detailed placement,39.2,0,36.8,,,79943,72775d8 at 4 threads and placer seed 1; 62858 cells; seeds 2 and 3 gave 62374 and 62344 cells and 46.8 and 49.7 ps
+moe_engine,buffers_4,global route,21.7,0,10.5,0,,80546,72775d8 seed 1; 70033 cells; hold at FF; seeds 2 and 3 +10.5 and -12.0 ps with 2 and 0 overflowing edges; 185.26 mW vectorless at TT
+moe_engine,buffers_5,detailed placement,30.3,0,27.3,,,79809,72775d8 with the global placer's rebuffer cells removed ahead of repair_design; seed 1; 57630 cells; seeds 2 and 3 gave 57735 and 57766 cells and 41.6 and 39.0 ps; not taken into the flow
+moe_engine,buffers_5,global route,15.3,0,10.2,0,,80428,72775d8 with the removal; seed 1; 64988 cells; hold at FF; seeds 2 and 3 +28.7 and +32.4 ps with 1 and 2 overflowing edges; 186.27 mW vectorless at TT; not taken into the flow
