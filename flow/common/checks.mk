@@ -3,17 +3,21 @@ FLAT_CORNERS := SS FF
 
 # inputs, from the routed top by default
 # FLAT_STAGE=placed times the placed top, before it has a tree or parasitics of its own.
+# The routed levels are timed on OpenROAD's extraction with the kit's rules, as sign-off extracts them. The
+# router's own extraction read the closed top's worst setup at SS 9 ps lower (runs/boundary_1.rst).
 FLAT_STAGE ?= final
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final_extracted.spef
 ifeq ($(FLAT_STAGE),placed)
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/3_place.v
 FLAT_TOP_SPEF ?=
 FLAT_TOP_TREE := 0
+FLAT_EXTRACTION :=
 else
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final_extracted.spef
 FLAT_TOP_TREE := 1
+FLAT_EXTRACTION := tile-extract top-extract
 endif
 
 FLAT_SCRIPTS := flow/common/checks.tcl flow/common/flat_timing.tcl flow/common/clock_report.tcl
@@ -31,7 +35,7 @@ flat_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'EXTRA_LEFS=$(TOP_SRAM_LEFS
 # timing of the whole hierarchy, one corner a session
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 
-$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_EXTRACTION)
 	$(call layout_stage,flat_timing_$*,flow/common/flat_timing.tcl,$(FLAT_BUILD),\
 	  $(call flat_env,$*) 'REPORT=$(FLAT_BUILD)/flat_$*.rpt' \
 	  'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/flat_$*_unconstrained.rpt',\
@@ -44,14 +48,14 @@ TILE_INSERTION_BUDGET := 180
 
 clock-report: clock-report-tile clock-report-top
 
-clock-report-tile:
+clock-report-tile: $(FLAT_EXTRACTION)
 	$(call layout_stage,clock_report_tile,flow/common/clock_report.tcl,$(FLAT_BUILD),\
 	  $(call flat_env,SS) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
 	  'REPORT=$(FLAT_BUILD)/clock_tile.rpt' 'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/clock_tile_unconstrained.rpt',\
 	  $(FLAT_SCRIPTS) $(PLATFORM_FILES) $(LIBS_SS) $(TILE_SDC) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF),\
 	  $(FLAT_BUILD)/clock_tile.rpt)
 
-clock-report-top:
+clock-report-top: $(FLAT_EXTRACTION)
 	$(call layout_stage,clock_report_top,flow/common/clock_report.tcl,$(FLAT_BUILD),\
 	  $(call flat_env,SS) 'LEVEL=top' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
 	  'REPORT=$(FLAT_BUILD)/clock_top.rpt' 'UNCONSTRAINED_REPORT=$(FLAT_BUILD)/clock_top_unconstrained.rpt',\
