@@ -4,7 +4,9 @@
 ECO_SCRIPTS := eco/vt.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/corners.tcl
 
 # margins, in ps
-# Setup keeps 5 ps at SS, and hold what the closed database had, up to the flow's 10 ps.
+# Setup keeps 5 ps at SS, and hold what the closed database had, up to the flow's 10 ps. The sessions read
+# no endpoint more than 0.85 ps (setup at SS) or 0.73 ps (hold at FF) kinder than sign-off on the release
+# 1.0 databases (timing_correlation_1), so sign-off keeps at least 4.1 ps of setup where a swap was made.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_FLOOR := 10
 
