@@ -111,7 +111,7 @@ PORT_NET_LEVELS := moe_tile moe_engine moe_tile_eco moe_engine_eco
 port_net_libs_moe_tile = $(LIBS_SS)
 port_net_libs_moe_tile_eco = $(LIBS_SS)
 port_net_libs_moe_engine = $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
-port_net_libs_moe_engine_eco = $(LIBS_SS) $(TOP_SRAM_LIBS) build/moe_tile_eco/views/moe_tile_SS.lib
+port_net_libs_moe_engine_eco = $(LIBS_SS) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_SS.lib
 PORT_NET_SKIP_moe_engine := paddr[0] paddr[1]
 PORT_NET_SKIP_moe_engine_eco := $(PORT_NET_SKIP_moe_engine)
 

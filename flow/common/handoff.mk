@@ -245,7 +245,7 @@ signoff: tile top-gds
 	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def
 	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def
 	$(PYTHON) scripts/ir_split.py --tile build/signoff/moe_tile/report.json --top build/signoff/moe_engine/report.json
-	$(MAKE) eco-tile eco-top eco-flat-timing
+	$(MAKE) eco-tile eco-top eco-flat-timing port-nets
 	signoff run signoff/moe_tile_eco.toml --out build/signoff/moe_tile_eco -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/moe_engine_eco.toml --out build/signoff/moe_engine_eco -j $(SIGNOFF_JOBS) --record
 	$(PYTHON) scripts/vt_mix.py build/moe_tile_eco/6_final.def
