@@ -69,3 +69,5 @@ moe_engine,buffers_4,detailed placement,39.2,0,36.8,,,79943,72775d8 at 4 threads
 moe_engine,buffers_4,global route,21.7,0,10.5,0,,80546,72775d8 seed 1; 70033 cells; hold at FF; seeds 2 and 3 +10.5 and -12.0 ps with 2 and 0 overflowing edges; 185.26 mW vectorless at TT
 moe_engine,buffers_5,detailed placement,30.3,0,27.3,,,79809,72775d8 with the global placer's rebuffer cells removed ahead of repair_design; seed 1; 57630 cells; seeds 2 and 3 gave 57735 and 57766 cells and 41.6 and 39.0 ps; not taken into the flow
 moe_engine,buffers_5,global route,15.3,0,10.2,0,,80428,72775d8 with the removal; seed 1; 64988 cells; hold at FF; seeds 2 and 3 +28.7 and +32.4 ps with 1 and 2 overflowing edges; 186.27 mW vectorless at TT; not taken into the flow
+moe_tile,boundary_1,detailed route,6.0,0,7.6,0,0,2248,make tile at 72775d8 with port cells and the clock root fixed at the pins; pin nets 0.209 fF of wire at most (release 1.0: 7.838 at scan_in); view check 0.111 ps SS and 0.095 ps FF on the recovered tile
+moe_engine,boundary_1,detailed route,2.9,0,7.4,2,0,80550,make top-gds at 72775d8; pin nets 0.258 fF of wire at most (release 1.0: 8.002 at wgt_data[33]); flat timing on OpenROAD's extraction +7.4 ps SS setup and +6.8 ps FF hold; view check 0.082 ps SS and 0.100 ps FF on the recovered top
