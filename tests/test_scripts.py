@@ -420,3 +420,26 @@ def test_port_nets_stop_on_unparsed_line():
 def test_port_nets_stop_on_missing_report(tmp_path):
     code, output = run(PORT_NETS, tmp_path / "missing.tsv")
     assert code == 2
+
+
+# power by source
+
+POWER_SOURCES = ROOT / "scripts" / "power_sources.py"
+
+
+def test_power_sources_split_a_report():
+    code, output = run(POWER_SOURCES, CASES / "power" / "good")
+    assert code == 0, output
+    assert "tiles            10.00 mW  (2 at 5.00 mW)" in output
+    assert "SRAMs             5.00 mW" in output
+
+
+def test_power_sources_fail_where_the_table_disagrees():
+    code, output = run(POWER_SOURCES, CASES / "power" / "mismatch")
+    assert code == 1
+    assert "disagree" in output
+
+
+def test_power_sources_stop_on_missing_report(tmp_path):
+    code, output = run(POWER_SOURCES, tmp_path)
+    assert code == 2

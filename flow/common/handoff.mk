@@ -250,4 +250,6 @@ signoff: tile top-gds
 	signoff run signoff/moe_engine_eco.toml --out build/signoff/moe_engine_eco -j $(SIGNOFF_JOBS) --record
 	$(PYTHON) scripts/vt_mix.py build/moe_tile_eco/6_final.def
 	$(PYTHON) scripts/vt_mix.py build/moe_engine_eco/6_final.def
+	$(PYTHON) scripts/power_sources.py build/signoff/moe_engine
+	$(PYTHON) scripts/power_sources.py build/signoff/moe_engine_eco
 	$(MAKE) handoff
