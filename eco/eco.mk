@@ -254,6 +254,8 @@ eco-tile-gds: eco-tile-finish
 
 # the tile's views for the top, as the closed tile's are written: each corner's model from the tile alone,
 # raised for the gates whose inputs switch together in the array of the top
+# They read the sessions' parasitics, OpenROAD's extraction, so that the top's recovery, its sign-off and the
+# hand-off time the tiles on the extraction that sign-off runs.
 eco-tile-views: eco-tile-abstract $(addprefix eco-tile-view-,$(TILE_CORNERS))
 
 eco-tile-abstract: eco-tile-finish
@@ -263,23 +265,23 @@ eco-tile-abstract: eco-tile-finish
 	  $(TILE_INPUTS) $(ECO_TILE_BUILD)/6_final.odb,\
 	  $(ECO_TILE_VIEWS)/moe_tile.lef)
 
-$(addprefix eco-tile-view-,$(TILE_CORNERS)): eco-tile-view-%: eco-tile-finish
+$(addprefix eco-tile-view-,$(TILE_CORNERS)): eco-tile-view-%: eco-tile-finish-extract
 	$(call layout_stage,7_view_$*,flow/common/views.tcl,$(ECO_TILE_BUILD),\
 	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' 'SDC_FILE=$(TILE_SDC)' \
 	  'LIB_FILES=$(LIBS_$*)' 'CLOCK_TREE_BUILT=1' 'CORNER=$*' 'INPUT_DB=$(ECO_TILE_BUILD)/6_final.odb' \
-	  'VIEW_DIR=$(ECO_TILE_VIEWS)/alone',\
+	  'SPEF=$(ECO_TILE_BUILD)/6_final_timing.spef' 'VIEW_DIR=$(ECO_TILE_VIEWS)/alone',\
 	  $(TILE_SCRIPTS) $(PLATFORM_FILES) $(LIBS_$*) $(TILE_SDC) $(ECO_TILE_BUILD)/6_final.odb \
-	    $(ECO_TILE_BUILD)/6_final.spef,\
+	    $(ECO_TILE_BUILD)/6_final_timing.spef,\
 	  $(ECO_TILE_VIEWS)/alone/moe_tile_$*.lib $(ECO_TILE_VIEWS)/alone/moe_tile_$*.sdc)
 	@mkdir -p $(ECO_TILE_VIEWS)/context
 	$(call layout_stage,7_view_context_$*,flow/tile/view_context.tcl,$(ECO_TILE_BUILD),\
 	  $(PLATFORM_ENV) $(TILE_VIEW_CONTEXT) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TILE_TOP)' \
 	  'LIB_FILES=$(LIBS_$*)' 'CORNER=$*' 'MODEL_FILE=$(ECO_TILE_VIEWS)/alone/moe_tile_$*.lib' \
 	  'MODEL_SDC=$(ECO_TILE_VIEWS)/alone/moe_tile_$*.sdc' 'CONTEXT_NETLIST=$(ECO_TILE_BUILD)/6_final.v' \
-	  'CONTEXT_SPEF=$(ECO_TILE_BUILD)/6_final.spef' 'VIEW_FILE=$(ECO_TILE_VIEWS)/moe_tile_$*.lib' \
+	  'CONTEXT_SPEF=$(ECO_TILE_BUILD)/6_final_timing.spef' 'VIEW_FILE=$(ECO_TILE_VIEWS)/moe_tile_$*.lib' \
 	  'REPORT=$(ECO_TILE_VIEWS)/context/moe_tile_$*.rpt',\
 	  flow/tile/view_context.tcl flow/common/checks.tcl tools/hooks/joint_inputs.tcl $(PLATFORM_FILES) \
-	    $(LIBS_$*) $(ECO_TILE_BUILD)/6_final.v $(ECO_TILE_BUILD)/6_final.spef \
+	    $(LIBS_$*) $(ECO_TILE_BUILD)/6_final.v $(ECO_TILE_BUILD)/6_final_timing.spef \
 	    $(ECO_TILE_VIEWS)/alone/moe_tile_$*.lib $(ECO_TILE_VIEWS)/alone/moe_tile_$*.sdc,\
 	  $(ECO_TILE_VIEWS)/moe_tile_$*.lib $(ECO_TILE_VIEWS)/context/moe_tile_$*.rpt)
 

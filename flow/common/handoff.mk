@@ -7,15 +7,23 @@ HANDOFF_TILE ?= build/moe_tile_eco
 HANDOFF_TOP ?= build/moe_engine_eco
 HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/views
 
+# The parasitics of the hand-off, its views and its checks come from OpenROAD's extraction with the kit's
+# rules, as sign-off extracts the layout. On the router's own extraction the recovered levels read 11.3 ps
+# (tile) and 20.5 ps (top) of negative setup slack at SS under the committed constraints, because it reads data
+# nets heavier than sign-off does (runs/release_2.rst).
 ifeq ($(HANDOFF_TILE),$(TILE_BUILD))
-HANDOFF_TILE_STEPS ?= tile-gds tile-views
+HANDOFF_TILE_STEPS ?= tile-gds tile-views tile-extract
+HANDOFF_SPEF_moe_tile := $(TILE_BUILD)/6_final_extracted.spef
 else
 HANDOFF_TILE_STEPS ?= eco-tile
+HANDOFF_SPEF_moe_tile := $(HANDOFF_TILE)/6_final_timing.spef
 endif
 ifeq ($(HANDOFF_TOP),$(TOP_BUILD))
-HANDOFF_TOP_STEPS ?= top-gds
+HANDOFF_TOP_STEPS ?= top-gds top-extract
+HANDOFF_SPEF_moe_engine := $(TOP_BUILD)/6_final_extracted.spef
 else
 HANDOFF_TOP_STEPS ?= eco-top
+HANDOFF_SPEF_moe_engine := $(HANDOFF_TOP)/6_final_timing.spef
 endif
 
 # views of the top, beside its database
@@ -44,8 +52,8 @@ $(addprefix top-view-,$(TOP_CORNERS)): top-view-%: $(HANDOFF_TOP_STEPS) $(HANDOF
 	$(call layout_stage,7_view_$*,flow/common/views.tcl,$(HANDOFF_TOP),\
 	  $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(TOP_TOP)' 'SDC_FILE=$(TOP_SDC)' \
 	  'LIB_FILES=$(LIBS_$*) $(TOP_SRAM_LIBS) $(HANDOFF_TILE_VIEWS)/moe_tile_$*.lib' 'CLOCK_TREE_BUILT=1' 'CORNER=$*' \
-	  'INPUT_DB=$(TOP_VIEW_DB)' 'VIEW_DIR=$(TOP_VIEWS)',\
-	  $(TOP_VIEW_INPUTS) $(LIBS_$*) $(HANDOFF_TILE_VIEWS)/moe_tile_$*.lib $(HANDOFF_TOP)/6_final.spef,\
+	  'INPUT_DB=$(TOP_VIEW_DB)' 'SPEF=$(HANDOFF_SPEF_moe_engine)' 'VIEW_DIR=$(TOP_VIEWS)',\
+	  $(TOP_VIEW_INPUTS) $(LIBS_$*) $(HANDOFF_TILE_VIEWS)/moe_tile_$*.lib $(HANDOFF_SPEF_moe_engine),\
 	  $(TOP_VIEWS)/moe_engine_$*.lib)
 
 # constraints for the chip
@@ -87,9 +95,9 @@ endef
 
 # $(1) level, $(2) corner
 handoff_design = 'FLOW_COMMON=flow/common' 'DESIGN_NAME=$(1)' 'LIB_FILES=$(call handoff_libs_$(1),$(2))' \
-  'NETLIST=$(HANDOFF_BUILD_$(1))/6_final.v' 'SPEF=$(HANDOFF_BUILD_$(1))/6_final.spef' 'CORNER=$(2)'
+  'NETLIST=$(HANDOFF_BUILD_$(1))/6_final.v' 'SPEF=$(HANDOFF_SPEF_$(1))' 'CORNER=$(2)'
 handoff_lefs = 'TECH_LEF=$(TECH_LEF)' 'SC_LEF=$(SC_LEFS)' 'EXTRA_LEFS=$(HANDOFF_LEFS_$(1))'
-handoff_inputs = $(call handoff_libs_$(1),$(2)) $(HANDOFF_BUILD_$(1))/6_final.v $(HANDOFF_BUILD_$(1))/6_final.spef
+handoff_inputs = $(call handoff_libs_$(1),$(2)) $(HANDOFF_BUILD_$(1))/6_final.v $(HANDOFF_SPEF_$(1))
 
 # The committed constraints are timed as sign-off reads them, in OpenROAD with the macros known, and the
 # written ones in a plain OpenSTA.
@@ -144,10 +152,10 @@ define handoff_flat_top
 $(HANDOFF_WORK)/moe_engine/slacks_flat_$(1).txt: $(HANDOFF_WORK)/moe_engine/moe_engine_func_$(1).sdc
 	$$(call layout_stage,slacks_flat_$(1),scripts/port_slacks.tcl,$$(HANDOFF_WORK)/moe_engine,\
 	  $$(call handoff_design,moe_engine,$(1)) 'LIB_FILES=$$(LIBS_$(1)) $$(TOP_SRAM_LIBS)' 'TILE_NAME=$$(TILE_TOP)' \
-	  'TILE_NETLIST=$$(HANDOFF_TILE)/6_final.v' 'TILE_SPEF=$$(HANDOFF_TILE)/6_final.spef' 'SDC_FILE=$$<' \
+	  'TILE_NETLIST=$$(HANDOFF_TILE)/6_final.v' 'TILE_SPEF=$$(HANDOFF_SPEF_moe_tile)' 'SDC_FILE=$$<' \
 	  'REPORT=$$@',\
-	  flow/common/checks.tcl $$(LIBS_$(1)) $$(TOP_SRAM_LIBS) $$(HANDOFF_TOP)/6_final.v $$(HANDOFF_TOP)/6_final.spef \
-	    $$(HANDOFF_TILE)/6_final.v $$(HANDOFF_TILE)/6_final.spef $$<,\
+	  flow/common/checks.tcl $$(LIBS_$(1)) $$(TOP_SRAM_LIBS) $$(HANDOFF_TOP)/6_final.v $$(HANDOFF_SPEF_moe_engine) \
+	    $$(HANDOFF_TILE)/6_final.v $$(HANDOFF_SPEF_moe_tile) $$<,\
 	  $$@)
 endef
 
@@ -211,16 +219,17 @@ handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views \
 	cp $(HANDOFF_TILE_VIEWS)/moe_tile.lef $(addprefix $(HANDOFF_TILE_VIEWS)/moe_tile_,$(addsuffix .lib,$(TILE_CORNERS))) \
 	  $(HANDOFF)/moe_tile/
 	cp $(HANDOFF_TILE)/6_final.v $(HANDOFF)/moe_tile/moe_tile.v
-	cp $(HANDOFF_TILE)/6_final.spef $(HANDOFF)/moe_tile/moe_tile.spef
+	cp $(HANDOFF_SPEF_moe_tile) $(HANDOFF)/moe_tile/moe_tile.spef
 	cp $(HANDOFF_WORK)/moe_tile/moe_tile_*.sdc $(HANDOFF)/moe_tile/
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/moe_engine/moe_engine.gds
 	cp $(TOP_VIEWS)/moe_engine.lef $(addprefix $(TOP_VIEWS)/moe_engine_,$(addsuffix .lib,$(TOP_CORNERS))) \
 	  $(HANDOFF)/moe_engine/
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/moe_engine/moe_engine.v
-	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/moe_engine/moe_engine.spef
+	cp $(HANDOFF_SPEF_moe_engine) $(HANDOFF)/moe_engine/moe_engine.spef
 	cp $(HANDOFF_WORK)/moe_engine/moe_engine_*.sdc $(HANDOFF)/moe_engine/
 	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "tile from $(HANDOFF_TILE), top from $(HANDOFF_TOP)"; \
+	  echo "parasitics $(HANDOFF_SPEF_moe_tile) and $(HANDOFF_SPEF_moe_engine)"; \
 	  cd $(HANDOFF) && sha256sum moe_tile/* moe_engine/*; } > $(HANDOFF)/manifest.txt
 	@status=0; { \
 	  $(foreach level,moe_tile moe_engine,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\

@@ -22,8 +22,16 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# A routed database has its extracted parasitics in a SPEF beside it. Earlier ones are estimated.
-set spef [file rootname $::env(INPUT_DB)].spef
+# A routed database has its extracted parasitics in a SPEF beside it, unless SPEF names another extraction.
+# Earlier ones are estimated.
+if {[info exists ::env(SPEF)]} {
+    set spef $::env(SPEF)
+    if {![file readable $spef]} {
+        error "views: missing parasitics '$spef'"
+    }
+} else {
+    set spef [file rootname $::env(INPUT_DB)].spef
+}
 if {[file exists $spef]} {
     read_spef $spef
 } else {
