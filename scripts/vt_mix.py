@@ -38,11 +38,26 @@ def count(masters):
     return flavours
 
 
+# The recovered configurations' RVT share goal adds the resized cells to the closed database's RVT count,
+# which only the closed layout gives, so it is written into the configuration as a number.
+def goal_constant(path):
+    with open(path) as handle:
+        text = handle.read()
+    for block in re.split(r"^\[\[goal\]\]\s*$", text, flags=re.M)[1:]:
+        if not re.search(r'^figure\s*=\s*"rvt_share_pct"', block, flags=re.M):
+            continue
+        match = re.search(r'^value\s*=\s*"\(\s*(\d+)\s*\+\s*cells_resized\s*\)', block, flags=re.M)
+        return int(match.group(1)) if match else None
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="gate-level Verilog netlist or DEF")
     parser.add_argument("--max-slvt", type=float, default=25.0, help="largest SLVT share in percent")
     parser.add_argument("--min-rvt", type=float, default=None, help="smallest RVT share in percent")
+    parser.add_argument("--goal-config", default=None,
+                        help="sign-off configuration whose rvt_share_pct goal counts this design's RVT cells")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -64,6 +79,17 @@ def main():
     if args.min_rvt is not None and shares["RVT"] < args.min_rvt:
         print(f"vt_mix: FAIL RVT {shares['RVT']:.1f}% is below {args.min_rvt}%")
         failed = True
+    if args.goal_config is not None:
+        constant = goal_constant(args.goal_config)
+        if constant is None:
+            print(f"vt_mix: FAIL no rvt_share_pct goal of the form (N + cells_resized) in {args.goal_config}")
+            failed = True
+        elif constant != flavours["RVT"]:
+            print(f"vt_mix: FAIL {args.goal_config} counts {constant} RVT cells before the recovery, "
+                  f"the design holds {flavours['RVT']}")
+            failed = True
+        else:
+            print(f"vt_mix: {args.goal_config} counts the same {constant} RVT cells")
     if not failed:
         print("vt_mix: PASS")
     return 1 if failed else 0

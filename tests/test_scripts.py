@@ -443,3 +443,16 @@ def test_power_sources_fail_where_the_table_disagrees():
 def test_power_sources_stop_on_missing_report(tmp_path):
     code, output = run(POWER_SOURCES, tmp_path)
     assert code == 2
+
+
+def test_vt_mix_fails_on_a_stale_goal_constant():
+    code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v", "--max-slvt", "100",
+                       "--goal-config", CASES / "vt_goal" / "stale.toml")
+    assert code == 1
+    assert "counts 10675 RVT cells before the recovery, the design holds 1" in output
+
+
+def test_vt_mix_passes_a_current_goal_constant():
+    code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v", "--max-slvt", "100",
+                       "--goal-config", CASES / "vt_goal" / "current.toml")
+    assert code == 0, output

@@ -251,8 +251,8 @@ signoff: tile top-gds
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
 	  --pins flow/top/pins.txt --lef $(TILE_VIEWS)/moe_tile.lef
-	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def
-	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def
+	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def --goal-config signoff/moe_tile_eco.toml
+	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def --goal-config signoff/moe_engine_eco.toml
 	$(PYTHON) scripts/ir_split.py --tile build/signoff/moe_tile/report.json --top build/signoff/moe_engine/report.json
 	$(MAKE) eco-tile eco-top eco-flat-timing port-nets
 	signoff run signoff/moe_tile_eco.toml --out build/signoff/moe_tile_eco -j $(SIGNOFF_JOBS) --record
