@@ -5,8 +5,9 @@ ECO_SCRIPTS := eco/vt.tcl flow/common/open.tcl flow/common/checks.tcl flow/commo
 
 # margins, in ps
 # Setup keeps 5 ps at SS, and hold what the closed database had, up to the flow's 10 ps. The sessions read
-# no endpoint more than 0.85 ps (setup at SS) or 0.73 ps (hold at FF) kinder than sign-off on the release
-# 1.0 databases (timing_correlation_1), so sign-off keeps at least 4.1 ps of setup where a swap was made.
+# no endpoint more than 0.76 ps (setup at SS) or 1.11 ps (hold at FF, an SRAM's write data with 99 ps of
+# slack) kinder than sign-off on the databases of release 1.1 (timing_correlation_2), so sign-off keeps at
+# least 4.2 ps of setup where a swap was made, and the hold floor covers the 1.11 ps.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_FLOOR := 10
 
