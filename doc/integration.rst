@@ -5,14 +5,14 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
-The figures below are of the Vt-recovered databases of release 1.0 (``release_1``, built by ``make signoff``
-in a clean checkout of b53ced0), whose ``6_final.v`` and ``6_final.spef`` have the SHA-256 prefixes
-``1f373061`` and ``25c58e2d`` in the tile and ``00776217`` and ``bdec4947`` in the top, unless a figure
-names another run. The recovery started from the closed tile of
-``tile_route_1`` and top of ``route_13`` (fcbf02d) and kept their placement, routing and clock trees. The
-tile's views are those that the recovery wrote, raised in the array as in ``views_1``. The top's views,
-the written constraints and the hand-off checks come from ``make handoff`` with the scripts that the
-commit of these notes holds.
+The figures below are of the Vt-recovered databases of release 1.1 (``release_2``, built by ``make signoff``
+in a clean checkout of 1d53411), whose netlists and hand-off SPEFs have the SHA-256 prefixes ``be7b05ba``
+and ``177a6522`` in the tile and ``dffcfe9d`` and ``2f869e46`` in the top, unless a figure names
+another run. The recovery started from the closed tile and top that the same run built, and kept their
+placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
+in both levels (``runs/boundary_1.rst``). The tile's views are those that the recovery wrote, raised in the
+array. The top's views, the written constraints and the hand-off checks come from that run's
+``make handoff``.
 
 Views
 -----
@@ -61,12 +61,15 @@ result of each hand-off check.
      - Made by
    * - Layout
      - The GDS merge of each level (``flow/common/gds.py``, ``flow/top/gds.py``) from its final DEF
-   * - Netlist, SPEF
-     - The final stage of the recovery (``eco/finish.tcl``), which extracts the recovered database
+   * - Netlist
+     - The final stage of the recovery (``eco/finish.tcl``)
+   * - SPEF
+     - OpenROAD's extraction of the recovered layout with the kit's rules (``eco/extract.tcl``), as sign-off
+       extracts it
    * - Abstract
      - ``flow/common/abstract.tcl`` on the final database, one session a level
    * - Timing
-     - ``flow/common/views.tcl`` on the final database and its SPEF, one session a corner, from the
+     - ``flow/common/views.tcl`` on the final database and the SPEF above, one session a corner, from the
        functional constraints. The tile's models are then raised in the 4 x 4 array that the top builds
        (``flow/tile/view_context.tcl``), as *Tile timing views against flat timing* describes.
    * - Constraints
@@ -74,7 +77,12 @@ result of each hand-off check.
        netlist and SPEF
 
 Each timing view is written in a session with one corner loaded and from constraints without
-``set_driving_cell``, so that the model does not count the clock port's driver into its arcs. The SRAM
+``set_driving_cell``, so that the model does not count the clock port's driver into its arcs. The router's
+own extraction reads data nets heavier than sign-off's, and under it the recovered tile and top read 11.3
+and 20.5 ps of negative setup slack at SS. The views, the SPEF and the hand-off checks therefore all come
+from the extraction that sign-off runs. The router's model writer traces no path through an arc between two
+outputs of a cell, which ``FAx1`` has from its carry to its sum. The tile's models take those paths in
+through the array step. The SRAM
 macros inside have typical views only. Their figures at SS and FF are estimates, and the macro's timing
 views carry a 10% derate on them.
 
@@ -166,23 +174,47 @@ drop comes on top of it.
      - Value
      - Run
    * - Power at the workload, closed macro
-     - 321.2 mW
-     - sign-off of ``moe_engine`` in ``release_1`` (b53ced0)
+     - 323.03 mW
+     - sign-off of ``moe_engine`` in ``release_2`` (1d53411)
    * - Power at the workload, recovered macro
-     - 320.0 mW, of which 2.075 mW is leakage (the SRAMs' locked figures and the cells)
-     - sign-off of ``moe_engine_eco`` in ``release_1`` (b53ced0)
+     - 321.85 mW, of which 2.075 mW is leakage (the SRAMs' and the cells')
+     - sign-off of ``moe_engine_eco`` in ``release_2`` (1d53411)
    * - Static IR drop, VDD and VSS, recovered macro
-     - 1.10% and 1.19% against the top's 2%
-     - sign-off of ``moe_engine_eco`` in ``release_1`` (b53ced0)
+     - 1.10% and 1.18% against the top's 2%
+     - sign-off of ``moe_engine_eco`` in ``release_2`` (1d53411)
    * - Power at the workload, one closed tile
-     - 10.33 mW
-     - sign-off of ``moe_tile`` in ``release_1`` (b53ced0)
+     - 10.47 mW
+     - sign-off of ``moe_tile`` in ``release_2`` (1d53411)
    * - Power at the workload, one recovered tile
-     - 10.261 mW, of which 3.11 uW is leakage
-     - sign-off of ``moe_tile_eco`` in ``release_1`` (b53ced0)
+     - 10.41 mW, of which 3.0 uW is leakage
+     - sign-off of ``moe_tile_eco`` in ``release_2`` (1d53411)
 
-The power at the workload is taken at TT. The leakage of the recovered databases at each corner comes from the
-recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_1``, which sum
+The power at the workload is taken at TT. Sign-off counts each tile with the power of the tile's own run,
+and each SRAM with its Liberty at the workload's activity plus the figure of ``power.macro_mw`` in the
+locked limits (3.0, 2.0 and 0.5 mW for the three kinds, 30 mW in all). ``scripts/power_sources.py`` splits
+the top's figure by source from its sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Closed macro (mW)
+     - Recovered macro (mW)
+   * - The top's own cells
+     - 54.24
+     - 54.12
+   * - 16 tiles
+     - 167.52
+     - 166.56
+   * - 16 SRAMs (Liberty and locked figures)
+     - 101.28
+     - 101.17
+   * - Total
+     - 323.03
+     - 321.85
+
+The leakage of the recovered databases at each corner comes from the
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_2``, which sum
 the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
 typical views only, so their figure is the same estimate at every corner.
 
@@ -195,23 +227,23 @@ typical views only, so their figure is the same estimate at every corner.
      - Engine's cells (uW)
      - 16 SRAMs (uW)
    * - SS
-     - 155.55
-     - 34.44
-     - 706.6
+     - 154.29
+     - 33.90
+     - 696.7
      - 2,062.4
    * - TT
-     - 12.43
-     - 3.12
-     - 62.4
+     - 12.38
+     - 3.04
+     - 61.0
      - 2,062.4
    * - FF
-     - 7.73
-     - 1.98
-     - 39.4
+     - 7.70
+     - 1.96
+     - 39.1
      - 2,062.4
 
-Sign-off's power check of the recovered top gives 2.075 mW of leakage at TT with the SRAMs' locked figures
-(``release_1``), against 2.083 mW for the closed top.
+Sign-off's power check of the recovered top gives 2.075 mW of leakage at TT, most of it the SRAMs'
+(``release_2``), against 2.084 mW for the closed top.
 
 Clocks
 ------
@@ -222,8 +254,8 @@ chip's tree should treat ``clk`` and ``pclk`` as two unrelated clocks and reach 
 insertion delay.
 
 Insertion is measured from the macro's clock pin, midway between the early and the late arrival, as the port
-budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top of
-``route_13`` (fcbf02d). The recovery kept every clock buffer and clock gate.
+budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top in
+``release_2``, on the router's extraction. The recovery kept every clock buffer and clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -234,20 +266,20 @@ budgets take it. The figures come from the finish stage's report (``6_timing.rpt
      - FF min, mean, max (ps)
    * - Top's registers
      - 17,086
-     - 422.1, 442.6, 463.4
-     - 282.0, 292.0, 303.5
+     - 402.4, 420.7, 445.8
+     - 259.6, 276.2, 298.7
    * - Tiles' clock pins
      - 16
-     - 294.7, 301.3, 307.0
-     - 195.3, 201.8, 209.0
+     - 276.6, 287.0, 298.6
+     - 180.2, 189.9, 200.6
    * - SRAM clock pins
      - 24
-     - 438.4, 454.2, 463.4
-     - 288.9, 297.0, 301.9
+     - 419.1, 436.0, 445.8
+     - 272.6, 283.3, 289.4
 
-Inside each tile the registers sit 147.5 to 156.0 ps (mean 151.9 ps) behind the tile's own clock pin at SS
-and 82.7 to 91.9 ps at FF (``tile_route_1``). In the recovered top ``pclk`` reaches the register nearest its
-mean 103.6 ps early and 125.1 ps late at SS, and 64.8 and 76.6 ps at FF. The macro's timing views hold these
+Inside each tile the registers sit 137.3 to 146.7 ps (mean 141.2 ps) behind the tile's own clock pin at SS
+and 80.2 to 90.2 ps at FF. In the recovered top ``pclk`` reaches the register nearest its mean 104.4 ps early
+and 125.9 ps late at SS, and 66.2 and 78.2 ps at FF. The macro's timing views hold these
 insertions in their arcs.
 
 Port timing
@@ -309,32 +341,32 @@ than OpenROAD did, which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
      - Early, late (ps)
    * - ``moe_engine``, ``func`` and ``shift``
      - SS
-     - ``u_drain.u_fifo.res_data[0]``
-     - 410.384, 474.528
+     - ``u_skew.g_row[14].act_line[10]``
+     - 389.503, 453.521
    * - ``moe_engine``, ``func`` and ``shift``
      - FF
-     - ``u_skew.g_row[9].wgt_line[6]``
-     - 271.228, 312.646
+     - ``u_accum.tag_slot[18][6]``
+     - 257.896, 296.648
    * - ``moe_tile``, ``func``
      - SS
-     - ``g_row[6].g_col[1].u_pe/south_sum[2]``
-     - 137.009, 166.728
+     - ``g_row[7].g_col[2].u_pe/south_sum[10]``
+     - 126.255, 156.409
    * - ``moe_tile``, ``func``
      - FF
-     - ``g_row[6].g_col[3].u_pe/south_sum[24]``
-     - 79.857, 95.257
+     - ``g_row[6].g_col[0].u_pe/south_sum[6]``
+     - 77.113, 93.239
    * - ``moe_tile``, ``shift``
      - SS
-     - ``hold[2]``
-     - 140.915, 165.318
+     - ``hold[1]``
+     - 131.617, 155.503
    * - ``moe_tile``, ``shift``
      - FF
      - ``hold[1]``
-     - 84.077, 98.249
+     - 82.510, 96.913
 
-At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 474.528 =
-850.528 ps for ``-max`` and 410.384 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
-``pclk`` is ``u_config_sync.snapshot[126]`` at SS and ``u_apb_regs.stage_scale[44]`` at FF. The tile picks
+At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 453.521 =
+829.521 ps for ``-max`` and 389.503 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
+``pclk`` is ``u_apb_regs.pub_slices[0]`` at SS and ``u_apb_regs.stage_scale[15]`` at FF. The tile picks
 other registers in mode ``shift`` than in mode ``func``.
 
 The constraints keep the clocks, modes, case analysis, uncertainties, derates, drivers, loads and timing
@@ -393,7 +425,7 @@ after an odd number of flops.
      - 512
 
 Chain *k* of 0 to 7 enters at ``scan_in[k]`` straight into its first tile and leaves the second tile of its
-pair into the top's share. The lengths come from the stitch report of the closed top of ``route_13``
+pair into the top's share. The lengths come from the stitch report of the closed top in ``release_2``
 (``3_1_chains.txt``), which the recovery kept. They are checked by the project's scan shift simulation on the
 stitched netlist (``make scan-shift``), which also shows the parity of each chain.
 
@@ -410,9 +442,7 @@ picked another reference register than sign-off's on the closed tile at SS
 (``g_row[4].g_col[2].u_pe/east_wgt[7]`` against ``g_row[1].g_col[3].u_pe/south_sum[25]``), which moved every
 port slack of the tile by 1.0 ps.
 
-Every comparison passed. Figures are in ps, worst slacks as the committed constraints give them. The same
-comparisons passed on the closed databases (the tile of ``tile_route_1`` and the top built at 28bfdf3) and on
-those of ``vt_recovery_1``, with 0.002 ps at most.
+Every comparison passed. Figures are in ps, worst slacks as the committed constraints give them.
 
 .. list-table::
    :header-rows: 1
@@ -427,72 +457,72 @@ those of ``vt_recovery_1``, with 0.002 ps at most.
    * - ``moe_engine``
      - ``func``
      - SS
-     - 3.275
-     - 32.704
+     - 4.538
+     - 38.579
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``func``
      - FF
-     - 212.573
-     - 6.708
+     - 216.650
+     - 6.850
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``shift``
      - SS
-     - 328.632
-     - 32.704
+     - 95.884
+     - 38.579
      - 1,448
-     - 0.001
+     - 0.002
    * - ``moe_engine``
      - ``shift``
      - FF
-     - 644.670
-     - 6.708
+     - 520.887
+     - 6.850
      - 1,448
      - 0.001
    * - ``moe_tile``
      - ``func``
      - SS
-     - 4.964
-     - 29.887
+     - 5.050
+     - 23.968
      - 1,294
      - 0.001
    * - ``moe_tile``
      - ``func``
      - FF
-     - 109.489
-     - 8.839
+     - 110.744
+     - 3.413
      - 1,294
      - 0.001
    * - ``moe_tile``
      - ``shift``
      - SS
-     - 4,803.231
-     - 56.233
+     - 4,793.931
+     - 62.145
      - 1,294
      - 0.001
    * - ``moe_tile``
      - ``shift``
      - FF
-     - 4,889.786
-     - 19.017
+     - 4,883.814
+     - 22.524
      - 1,294
      - 0.001
 
-On the flow's SPEF the recovered top keeps 3.3 ps of setup at SS under the committed constraints, below the
-5 ps that the recovery kept in the router's own timing; sign-off, which extracts the parasitics anew, reads
-+1.26 ps (``release_1``). Its hold at FF, 6.7 ps, is that of the closed top.
+On the hand-off's SPEF the recovered top keeps 4.5 ps of setup at SS under the committed constraints and the
+tile 5.1 ps, where the recovery held 5 ps. Sign-off, which extracts the layout anew with the same rules,
+reads +4.54 ps and +5.05 ps (``release_2``).
 
 Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
 wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and
 hold slack at every port is held to that of the netlist and SPEF under the same constraints. The top is
 timed flat with all 16 tiles by their own netlist and SPEF, and by the router, because OpenSTA leaves every
-net that crosses into a tile without wire parasitics (0 fF on the scan input net of ``u_tile_2_2``, where the
-router reads 8.0 fF). A view may be pessimistic, and optimistic by at most 1 ps. The clock ports are left out,
-since their slack takes in the paths inside the level, and so are the top's resets, whose paths inside end at
-a synchronizer under a max-delay bound that a timing view cannot carry.
+net that crosses into a tile without wire parasitics. A view may be pessimistic, and optimistic by at most
+1 ps. The clock ports are left out, since their slack takes in the paths inside the level, and so are the
+top's resets, whose paths inside end at a synchronizer under a max-delay bound that a timing view cannot
+carry.
 
 .. list-table::
    :header-rows: 1
@@ -505,50 +535,31 @@ a synchronizer under a max-delay bound that a timing view cannot carry.
    * - ``moe_tile``
      - SS
      - 1,288
-     - 1
-     - 1.851, setup at ``north_sum[126]``
+     - 0
+     - 0.118, hold at ``west_wvalid[0]``
    * - ``moe_tile``
      - FF
      - 1,288
      - 0
-     - 0.831, hold at ``scan_in``
+     - 0.090, hold at ``east_act[24]``
    * - ``moe_engine``
      - SS
      - 1,436
-     - 8
-     - 1.687, hold at ``scan_in[4]``
+     - 0
+     - 0.086, hold at ``pready``
    * - ``moe_engine``
      - FF
      - 1,436
-     - 8
-     - 1.476, hold at ``scan_in[4]``
+     - 0
+     - 0.104, setup at ``scan_in[5]``
 
-Three of the four checks fail, so ``make handoff`` ends with an error. The tile's view reads 1.9 ps more setup
-slack at SS than its netlist at ``north_sum[126]``, on a path with 412 ps of slack under the tile's
-constraints. The tile's view serves only the top's own flow, whose sum hops are judged flat.
-
-The top's view reads 1.0 to 1.7 ps more hold slack than flat timing at ``scan_in[2]`` to ``[7]``,
-``wgt_data[53]`` and ``wgt_data[153]`` at both corners. At the scan inputs the top timed through the tile's
-views reads within 0.4 ps of the top's view, so the difference lies below the tile's pins. At
-``wgt_data[53]`` the top's view itself reads 1.0 ps more than the top timed through the tile's views, which
-agrees with flat timing there. The flat top is timed by the router and the views by OpenSTA, whose delays
-differed by up to 0.4 ps at the tile's inputs in a trial, and that is part of these figures. On the closed
-databases the same check read up to 1.5 ps at the scan inputs and the closed tile's view up to 10.7 ps more
-setup slack than its netlist, at ``north_sum[29]``, ``[60]`` and ``[61]``. Until the views are written anew,
-the chip should keep 1.7 ps of hold margin beyond its own at the inputs named above.
-
-The mechanism was traced at ``scan_in`` and ``north_sum[126]`` in OpenSTA on the recovered databases of
-b53ced0. A Liberty view carries the wire between a pin and its first cell as a lumped pin capacitance, and its
-arcs as tables over the slew at the pin. Flat timing reads the same wire as a distributed load. Inside the tile
-``scan_in`` runs over 8.05 fF of wire to its first cell, ``hold1388``. Timed alone at SS, its driver takes
-21.8 ps in the view against 24.6 ps flat, and the slew at ``hold1388/A`` is 46.5 ps against 52.7 ps.
-``north_sum[126]`` depends in the same way on the clock pin's net, 4.36 fF to ``clkbuf_0_clk``. The top's view
-of ``scan_in[2]`` to ``[7]`` inherits the tile view's 0.9 ps there and adds its own port's share.
-At ``wgt_data[53]`` the top's own port net does the same: 6.24 fF to ``rebuffer3824``, where the view's
-driver takes 17.5 ps over the lumped load and flat timing 16.3 ps and then 3.2 ps of wire, with the slew at
-the first cell 37.8 ps against 41.8 ps (SS, traced on the same databases). ``wgt_data[153]`` was not
-traced. A port buffer beside each of these pins in the
-tile would shorten the lumped wire; that changes the tile's layout and was not done.
+Every view is within 0.12 ps of flat timing. A view lumps the wire between a pin and its first cell into a
+pin capacitance, where flat timing reads it as a distributed load. In release 1.0 those wires ran up to
+83 um inside the tile and 40 um in the top, and the views read up to 1.9 ps more slack than flat timing. Each
+port's first cell now stands on the row site nearest its pin, and no pin net of either level carries more
+than 0.26 fF of wire (``make port-nets``). The tile's models also take in the paths through a full adder's
+carry-to-sum arc, which the router's model writer leaves out and which had read up to 11.6 ps kind at the
+``north_sum`` pins once the wires were short (``runs/boundary_1.rst``).
 
 What was not run
 ----------------

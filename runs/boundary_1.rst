@@ -133,7 +133,8 @@ it keeps +2.9 ps, and sign-off decides it. The tile alone reads +6.0 ps setup at
 Not run or not checked
 ----------------------
 
-- Sign-off of the new layouts is in its own record; the figures above are the flow's and flat timing's.
+- Sign-off of the new layouts is in ``release_2``, with the top's port paths before and after; the figures
+  above are the flow's and flat timing's.
 - The top's ``act_data`` paths lost setup to the budget's reference register; no change to the tree was tried.
 - The tile's pin buffers are ``BUFx2`` RVT, fixed and dont-touch, so repair cannot size them. No stronger
   choice was tried.

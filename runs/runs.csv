@@ -71,3 +71,8 @@ moe_engine,buffers_5,detailed placement,30.3,0,27.3,,,79809,72775d8 with the glo
 moe_engine,buffers_5,global route,15.3,0,10.2,0,,80428,72775d8 with the removal; seed 1; 64988 cells; hold at FF; seeds 2 and 3 +28.7 and +32.4 ps with 1 and 2 overflowing edges; 186.27 mW vectorless at TT; not taken into the flow
 moe_tile,boundary_1,detailed route,6.0,0,7.6,0,0,2248,make tile at 72775d8 with port cells and the clock root fixed at the pins; pin nets 0.209 fF of wire at most (release 1.0: 7.838 at scan_in); view check 0.111 ps SS and 0.095 ps FF on the recovered tile
 moe_engine,boundary_1,detailed route,2.9,0,7.4,2,0,80550,make top-gds at 72775d8; pin nets 0.258 fF of wire at most (release 1.0: 8.002 at wgt_data[33]); flat timing on OpenROAD's extraction +7.4 ps SS setup and +6.8 ps FF hold; view check 0.082 ps SS and 0.100 ps FF on the recovered top
+moe_tile,release_2,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean checkout of 1d53411 with the lock compared; SIGNOFF PASS 26; power 10.47 mW; IR 0.35%
+moe_engine,release_2,sign-off,14.0,0,6.9,0,0,10826,make signoff at 1d53411; SIGNOFF PASS 29; worst act_data[136] port path; power 323.03 mW; IR 1.18%
+moe_tile_eco,release_2,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at 1d53411; SIGNOFF PASS 28; 2961 swaps; 85.7% RVT (goal read 80.06 with release 1.0's count); 10.41 mW; leakage 3.04 uW at TT
+moe_engine_eco,release_2,sign-off,4.54,0,6.85,0,0,10826,make signoff at 1d53411; SIGNOFF PASS 30; 9886 swaps; 95.8% RVT (goal read 99.19 with release 1.0's count); 321.85 mW; asg_valid to u_assign.stage_setup[0][57]
+moe_engine_eco,timing_correlation_2,eco timing,4.54,,6.85,,,,make eco-correlation at 1d53411 after its make signoff; sessions at most 0.76 ps kinder in setup and 1.11 ps in hold (SRAM wd_in with 99 ps of slack); tile 0.46 and 0.08 ps

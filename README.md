@@ -10,46 +10,58 @@ expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the po
 
 ![Routed top level](doc/images/moe_engine_routed.png)
 
-The picture shows the routed top level of release 1.0 (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column,
-the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south
-edge.
+The picture shows the routed top level of release 1.1 (`make top-routed-image`; the recovery keeps every
+place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column, the activation SRAMs in
+the south-west, the accumulator regfiles under the array and every pin on the south edge.
 
-**Release 1.0** (tag `v1.0`). Its figures come from commit b53ced0: one `make signoff` in a clean checkout
-with `build/` empty rebuilt both levels from the RTL and gave SIGNOFF PASS at `moe_tile` (25 checks passed),
-`moe_engine` (28), the recovered tile `moe_tile_eco` (27) and the recovered top `moe_engine_eco` (29), all
-with `--record` into [runs/signoff.csv](runs/signoff.csv). The project's checks in it passed (scan shift
-through every chain, the four-state reset check, flat timing of the closed and the recovered hierarchy, the
-clock report, the floorplan checks, the Vt mix and the IR split) except the last: `make handoff` wrote every
-view and then failed its check of the Liberty views against flat timing, as listed below, so `make signoff`
-ended with an error. `signoff run --release` then gave SIGNOFF PASS on both recovered configurations, lock
-included. From b53ced0 to `v1.0` only documents, the CI script and test
-cases of the project's scripts changed. The record is [runs/release_1.rst](runs/release_1.rst). The project's sign-off is
-the machine's `signoff` command; the implementation tools and their versions are in [tools/](tools/README.rst).
+**Release 1.1** (not yet released). Its figures come from commit 1d53411: one `make signoff` in a clean
+checkout with `build/` empty, where sign-off's lock check compared the locked limits, rebuilt both levels
+from the RTL and ended with exit 0. It gave SIGNOFF PASS at `moe_tile` (26 checks passed),
+`moe_engine` (29), the recovered tile `moe_tile_eco` (28) and the recovered top `moe_engine_eco`
+(30), all with `--record` into [runs/signoff.csv](runs/signoff.csv), and every project check
+passed, the hand-off's check of the timing views against flat timing included. After that run, the
+recovered configurations' goal `rvt_share_pct` was found to count release 1.0's closed layout (80.1% read for
+85.7% in the tile, 99.19% for 95.8% in the top). Commit 179ef7e corrects the two numbers and checks
+them in `make signoff`. Sign-off's record check holds each figure within 2% of `runs/signoff.csv`, so the
+four `signoff run --release` runs need a new `make signoff` at that commit first; both are open. The record
+is [runs/release_2.rst](runs/release_2.rst). The project's sign-off is the machine's `signoff` command; the
+implementation tools and their versions are in [tools/](tools/README.rst).
+
+| Release | Figures from | Record | What changed |
+| --- | --- | --- | --- |
+| 1.0 | b53ced0 (tag `v1.0` on 2c02be7) | [runs/release_1.rst](runs/release_1.rst) | First signed-off macro; the view check missed its tolerance by up to 0.85 ps |
+| 1.1 (open) | 1d53411 | [runs/release_2.rst](runs/release_2.rst) | Port cells and clock roots at the pins, views within 0.12 ps of flat timing, timing sessions and hand-off on sign-off's extraction, mutant proofs |
 
 **Closed:** timing at SS and FF at both levels and across the hierarchy, power, IR drop, layout decks,
-equivalence, scan, the threshold-voltage recovery (an ECO under `eco/` on the closed databases: tile 63.7% to
-82.9% RVT, top 83.5% to 96.2%, leakage of each tile at TT 4.33 to 3.11 uW) and the hand-off views
-(`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and self-contained SDC of each mode and
-corner, described in [doc/integration.rst](doc/integration.rst)).
+equivalence, scan, the threshold-voltage recovery (an ECO under `eco/` on the closed databases: tile 68.3% to
+85.7% RVT, top 81.7% to 95.8%, leakage of each tile at TT 4.16 to 3.04 uW), a designed boundary (every pin
+net under 0.26 fF of wire, [runs/boundary_1.rst](runs/boundary_1.rst)) and the hand-off views (`make
+handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and self-contained SDC of each mode and corner,
+within 0.12 ps of flat timing, described in [doc/integration.rst](doc/integration.rst)). The sessions that
+choose the recovery's swaps and the top's last hold repair read the extraction that sign-off runs; on release
+1.1's databases the recovery's sessions read setup at most 0.76 ps kinder than sign-off
+([runs/timing_correlation_1.rst](runs/timing_correlation_1.rst),
+[runs/timing_correlation_2.rst](runs/timing_correlation_2.rst)). Two of the three control mutants that the
+bench cannot catch are proven to change no port of their module (one apart from the weight data while its
+valid is low) ([runs/mutants_2.rst](runs/mutants_2.rst)). The placer's scan-enable tree and its repair
+buffers were measured again and stay, with the figures in [runs/top_buffers_2.rst](runs/top_buffers_2.rst).
 
 **Open**, as [signoff/pending](signoff/pending) and the records list:
-- The Liberty views against flat timing miss the project's own 1 ps tolerance by up to 0.85 ps (tile SS
-  setup at `north_sum[126]`, top hold at `scan_in[2..7]`, `wgt_data[53]`, `wgt_data[153]`), so `make handoff`
-  ends with an error after writing every view. The cause at the scan inputs and `wgt_data[53]` is the wire between a pin and its
-  first cell, which a view lumps into a pin capacitance.
-- The planned scan-enable tree was not delivered (three attempts in
-  [runs/top_closure_1.rst](runs/top_closure_1.rst)); the placer-buffer removal measured in
-  [runs/top_buffers_1.rst](runs/top_buffers_1.rst) is not in the flow; of the three control mutants of the
-  top that survive the bench, two are proven to leave their module's ports unchanged (one of them apart from
-  the weight data while its valid is low) and one rests on reasoning alone
-  ([runs/mutants_2.rst](runs/mutants_2.rst)).
-
-**Since v1.0.** The top's global-route overflow gate also stops on an entry of the congestion report
-that gives no capacity and usage, which v1.0 lists as a miss (`tests/test_route_gate.py`). The top rebuilt
-with it by `make top-gds` gave a global-route database, DEF and GDS byte-identical to those of release 1.0
-(SHA-256 prefixes 9bb639e4, 6c81f015 and 56178592), so the release's figures stand. The gate still takes a
-global route that writes no congestion report as free of overflow; whether the router leaves the report out
-when nothing overflows was not checked.
+- The release of 1.1: a `make signoff` at 179ef7e or later, which records the corrected goal figures, and
+  `signoff run --release` on the four configurations after it (above).
+- Control mutant 109 (`moe_sched.sv` line 140) survives the bench; its proof against an environment model gave
+  no answer within the time-out, so it rests on the reasoning in [runs/mutants_2.rst](runs/mutants_2.rst).
+- The recovery's sessions read hold 1.11 ps kinder than sign-off at one SRAM write-data pin with 99 ps of
+  slack, over the 1 ps bar, so `make eco-correlation` ends with an error; the cause at the SRAM pins was not
+  traced, and the hold floor of 10 ps covers it.
+- The sessions before routing (placement, clock tree, global route) repair on estimated parasitics, which
+  were not compared with sign-off. The router's timing reads output budgets harsher than sign-off does (up
+  to 8.7 ps at the tile's `east_act` pins), which costs leakage and no miss.
+- The top's least setup slack in sign-off is a port path: `asg_valid` into `u_assign.stage_setup[0][57]` at +4.54 ps in the recovered top, where the sessions kept 5 ps (the closed top: `act_data[136]` at +14.0 ps).
+- The top's global-route gate takes a global route that writes no congestion report as free of overflow;
+  whether the router leaves the report out when nothing overflows was not checked.
+- Sign-off holds `scan_en` constant in both modes, so the switching scan-enable tree is timed only by the
+  project's own measurement in [runs/top_buffers_2.rst](runs/top_buffers_2.rst), under an assumed budget.
 
 **RTL freeze.** The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2)
 that the tile at 60% utilization gives, and the south-edge pin order of
@@ -61,23 +73,25 @@ units and left the tile, the outline and the pins as they were.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +15.9 ps (func), +2,286.6 ps (shift); top +39.4 ps (func), +339.8 ps (shift); recovered tile +7.95 ps, recovered top +1.26 ps (func), +339.7 ps (shift); flat across the hierarchy +17.3 ps closed, +2.6 ps recovered; worst sum hop +91.2 ps closed, +44.4 ps recovered | sign-off of the four configurations, `make flat-timing` and `make eco-flat-timing` in `release_1` (b53ced0) |
-| Hold at FF | slack >= 0 | tile +8.5 ps, recovered +8.8 ps; top +6.7 ps, recovered +6.7 ps; flat +6.7 ps closed and recovered; worst sum hop +24.6 ps closed, +29.6 ps recovered | as above, `release_1` (b53ced0) |
-| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in the top's sign-off, `release_1` (b53ced0) |
-| Power at the workload, TT | not limited | top 321.2 mW closed and 320.0 mW recovered, with the 16 SRAMs' locked powers (266.5 mW of it) and the tiles; tile 10.33 mW closed, 10.26 mW recovered | `release_1` (b53ced0) |
-| Leakage (threshold-voltage recovery) | each cell at the highest threshold its slack allows, with setup and hold met at every corner | tile 4.33 uW to 3.11 uW at TT; top 2.083 mW to 2.075 mW at TT with the SRAMs' locked figures, its standard cells 20.64 uW to 12.43 uW | tile and top sign-off in `release_1` (b53ced0); standard cells alone from the recovery's reports (`make eco-top`) in `release_1` |
-| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.2% after routing | `synth_1` (83e2dbf), tile sign-off in `release_1` (b53ced0) |
-| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 43,140 after synthesis, which is the planned size | `synth_5` (fcbf02d), top sign-off in `release_1` (b53ced0) |
-| Whole design | about 415,000 cells (estimate) | 293,108 cells after synthesis (16 x 15,623 + 43,140) and 16 SRAMs | `synth_1` (83e2dbf), `synth_5` (fcbf02d) |
-| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top sign-off in `release_1` (b53ced0) |
-| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `release_1` (b53ced0) |
-| Tile insertion delay at SS | at most 180 ps | 151.2 ps mean, 9.3 ps skew alone; 126.9 to 132.3 ps own insertion inside the top, 8.5 ps spread in a tile | tile sign-off and clock report in `release_1` (b53ced0) |
-| SLVT share | at most 25% of cells at each level | 0% at every level, before and after the recovery | `scripts/vt_mix.py` in `release_1` (b53ced0) |
-| RVT share after recovery | at least 35% of cells, tile and top | tile 82.9% (63.7% before), top 96.2% (83.5% before) | goal `rvt_share_pct` of both recovered configurations, `scripts/vt_mix.py`, `release_1` (b53ced0) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 1.10% (VDD) and 1.19% (VSS); both levels together 1.50% against 3% | tile and top sign-off, `scripts/ir_split.py`, `release_1` (b53ced0) |
-| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | `release_1` (b53ced0) |
-| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make scan-shift` in `release_1` (b53ced0) |
-| Sign-off | SIGNOFF PASS at both levels and both recoveries, then `--release` on the recoveries | SIGNOFF PASS at `moe_tile`, `moe_engine`, `moe_tile_eco` and `moe_engine_eco`; `--release`: SIGNOFF PASS at `moe_tile_eco` and `moe_engine_eco`; no sign-off item pending | `release_1` (b53ced0); release runs on the same databases |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +18.8 ps (func), +2,284.2 ps (shift); top +14.0 ps (func), +225.6 ps (shift); recovered tile +5.05 ps, recovered top +4.54 ps (func), +95.9 ps (shift); flat across the hierarchy +7.4 ps closed, +5.0 ps recovered; worst sum hop +108.5 ps closed, +81.0 ps recovered | sign-off of the four configurations, `make flat-timing` and `make eco-flat-timing` in `release_2` (1d53411), flat timing on the extraction that sign-off runs |
+| Hold at FF | slack >= 0 | tile +3.4 ps, recovered +3.41 ps; top +6.9 ps, recovered +6.85 ps; flat +6.8 ps closed, +6.8 ps recovered; worst sum hop +27.4 ps closed, +28.8 ps recovered | as above, `release_2` (1d53411) |
+| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in the top's sign-off, `release_2` (1d53411) |
+| Power at the workload, TT | not limited | top 323.0 mW closed and 321.85 mW recovered: the top's own cells 54.12 mW, the 16 tiles 166.56 mW and the 16 SRAMs 101.17 mW (their Liberty and the locked 30 mW) in the recovered top; tile 10.47 mW closed, 10.41 mW recovered | sign-off and `scripts/power_sources.py`, `release_2` (1d53411) |
+| Leakage (threshold-voltage recovery) | each cell at the highest threshold its slack allows, with setup and hold met at every corner | tile 4.16 uW to 3.04 uW at TT; top 2.084 mW to 2.075 mW at TT with the SRAMs, its standard cells 21.73 uW to 12.38 uW | tile and top sign-off in `release_2` (1d53411); standard cells alone from the recovery's reports (`make eco-top`) in `release_2` (1d53411) ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)) |
+| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.9% after routing | `synth_1` (83e2dbf), tile sign-off in `release_2` (1d53411) |
+| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 42,937 after synthesis, which is the planned size | top sign-off in `release_2` (1d53411) |
+| Whole design | about 415,000 cells (estimate) | 292,905 cells after synthesis (16 x 15,623 + 42,937) and 16 SRAMs | tile and top sign-off in `release_2` (1d53411) |
+| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top sign-off in `release_2` (1d53411) |
+| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `release_2` (1d53411) |
+| Tile insertion delay at SS | at most 180 ps | 141.4 ps mean, 10.3 ps skew alone; 129.4 to 133.7 ps own insertion inside the top, 9.5 ps spread in a tile | tile sign-off and clock report in `release_2` (1d53411) |
+| Pin nets | a view's lumped pin load must match the wire | at most 0.21 fF of wire in the tile and 0.26 fF in the top (release 1.0: 7.84 and 8.00 fF, 99 and 215 pins over 2 fF) | `make port-nets` in `release_2` (1d53411) |
+| SLVT share | at most 25% of cells at each level | 0% at every level, before and after the recovery | `scripts/vt_mix.py` in `release_2` (1d53411) |
+| RVT share after recovery | at least 35% of cells, tile and top | tile 85.7% (68.3% before), top 95.8% (81.7% before); the goal `rvt_share_pct` of that run read 80.1% and 99.19% with release 1.0's closed counts, corrected in 179ef7e | `scripts/vt_mix.py` in `release_2` (1d53411) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.35%; top 1.10% (VDD) and 1.18% (VSS); both levels together 1.53% against 3% | tile and top sign-off, `scripts/ir_split.py`, `release_2` (1d53411) |
+| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | `release_2` (1d53411) |
+| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make scan-shift` in `release_2` (1d53411) |
+| Hand-off views | within 1 ps of flat timing (the project's tolerance) | tile 0.118 ps (SS) and 0.090 ps (FF), top 0.086 ps and 0.104 ps at most; written constraints within 0.002 ps of the committed ones | `make handoff` in `release_2` (1d53411) |
+| Sign-off | SIGNOFF PASS at both levels and both recoveries, then `--release` on all four | SIGNOFF PASS at `moe_tile` (26), `moe_engine` (29), `moe_tile_eco` (28) and `moe_engine_eco` (30) with `--record`; `--release` not yet run (above); no sign-off item pending | `release_2` (1d53411); release runs on the same databases |
 
 ## What is needed
 
@@ -101,6 +115,8 @@ units and left the tile, the outline and the pins as they were.
 | `make top-place top-timing` | The top level through detailed placement and placed timing |
 | `make -f tools/sim.mk bench-engine` | The top-level testbench's twelve runs in Verilator |
 | `make scan-shift xcheck` | Scan shift through every chain, and the four-state reset check |
+| `make port-nets` | Each port's net in the four routed databases, failing on a pin net with over 2 fF of wire |
+| `make eco-correlation` | The worst 200 endpoints of each recovered level in the recovery's sessions, flat timing and sign-off |
 | `python3 scripts/mutant_proofs.py` | Proofs of the surviving mutants against the RTL, and their negative controls (under a minute) |
 
 Each flow stage saves its database under `build/` and reruns only when the content of its inputs changes.
