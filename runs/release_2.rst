@@ -138,8 +138,11 @@ the tiles and the SRAMs together.
 Commits
 -------
 
-From 1d53411 to the commit of this record only documents, records and the CI script changed: no RTL,
-constraint, flow, recovery, tool or sign-off configuration file.
+After 1d53411: 179ef7e corrects the two ``rvt_share_pct`` goal counts and the tile's leakage goal in
+``signoff/moe_tile_eco.toml`` and ``signoff/moe_engine_eco.toml`` and adds their check to ``make signoff``
+(``scripts/vt_mix.py --goal-config``); 6100cc2 changes only a comment of ``eco/eco.mk`` and empties
+``signoff/pending``; the rest are records and documents. No RTL, constraint, flow or recovery script changed,
+so the databases of a ``make signoff`` at the landed commit are those of this run.
 
 Not run or not checked
 ----------------------
