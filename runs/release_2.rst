@@ -1,5 +1,5 @@
 Release 1.1 candidate: a designed boundary and views within 0.12 ps of flat timing
-=================================================================================
+==================================================================================
 
 What was run
 ------------
@@ -103,20 +103,20 @@ pins changed.
 
 The top's port paths in sign-off, least slack by group of ports, in ps (closed top):
 
-=====================  ======================  ======================
-Ports                  release_1, setup / hold  release_2, setup / hold
-=====================  ======================  ======================
-``act_*`` inputs       107.1 / 31.7            14.0 / 33.2
-``wgt_*`` inputs       43.9 / 28.1             20.9 / 31.3
-``asg_*`` inputs       62.6 / 38.0             61.0 / 25.3
-``res_*`` inputs       39.4 / 41.8             34.6 / 32.3
-APB inputs             2,257.1 / 15.6          2,114.7 / 11.8
-``scan_in``            168.3 / 15.4            199.5 / 22.5
-``act_*`` outputs      234.2 / 116.6           268.7 / 106.3
-``wgt_*`` outputs      204.1 / 100.3           246.3 / 71.9
-``res_*`` outputs      219.8 / 56.1            202.0 / 58.0
-``scan_out``           146.0 / 48.8            90.4 / 50.4
-=====================  ======================  ======================
+=================  =======================  =======================
+Ports              release_1, setup / hold  release_2, setup / hold
+=================  =======================  =======================
+``act_*`` inputs   107.1 / 31.7             14.0 / 33.2
+``wgt_*`` inputs   43.9 / 28.1              20.9 / 31.3
+``asg_*`` inputs   62.6 / 38.0              61.0 / 25.3
+``res_*`` inputs   39.4 / 41.8              34.6 / 32.3
+APB inputs         2,257.1 / 15.6           2,114.7 / 11.8
+``scan_in``        168.3 / 15.4             199.5 / 22.5
+``act_*`` outputs  234.2 / 116.6            268.7 / 106.3
+``wgt_*`` outputs  204.1 / 100.3            246.3 / 71.9
+``res_*`` outputs  219.8 / 56.1             202.0 / 58.0
+``scan_out``       146.0 / 48.8             90.4 / 50.4
+=================  =======================  =======================
 
 The activation inputs lost most: their registers are clocked up to 36 ps before the reference register that
 the budgets count from, and the hold repair at FF put delay cells on them.

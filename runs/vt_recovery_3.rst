@@ -14,27 +14,27 @@ a clean checkout of 1d53411 (``release_2``) and, for ``release_1``, of b53ced0. 
 Results
 -------
 
-=====================================  =====================  =====================
-Figure                                 release_1 (b53ced0)    release_2 (1d53411)
-=====================================  =====================  =====================
-Tile cells, RVT / LVT, closed          10,675 / 6,093         11,639 / 5,394
-Tile cells, RVT / LVT, recovered       13,894 / 2,874 (82.9%) 14,600 / 2,433 (85.7%)
-Tile swaps                             3,219                  2,961
-Tile leakage at SS, closed / recovered 45.84 / 34.44 uW       44.33 / 33.90 uW
-Tile leakage at TT, closed / recovered 4.34 / 3.12 uW         4.16 / 3.04 uW
-Tile power at the workload, recovered  10.26 mW               10.41 mW
-Tile setup at SS, sign-off, recovered  +7.95 ps               +5.05 ps
-Tile hold at FF, sign-off, recovered   +8.76 ps               +3.41 ps
-Top cells, RVT / LVT, closed           59,651 / 11,808        57,253 / 12,853
-Top cells, RVT / LVT, recovered        68,748 / 2,711 (96.2%) 67,139 / 2,967 (95.8%)
-Top swaps                              9,097                  9,886
-Top's own cells' leakage at SS         233.40 / 155.55 uW     243.79 / 154.29 uW
-Top's own cells' leakage at TT         20.64 / 12.43 uW       21.73 / 12.38 uW
-Top power at the workload, recovered   319.95 mW              321.85 mW
-Top leakage at TT in sign-off          2.083 / 2.075 mW       2.084 / 2.075 mW
-Top setup at SS, sign-off, recovered   +1.26 ps               +4.54 ps
-Top hold at FF, sign-off, recovered    +6.67 ps               +6.85 ps
-=====================================  =====================  =====================
+======================================  ======================  ======================
+Figure                                  release_1 (b53ced0)     release_2 (1d53411)
+======================================  ======================  ======================
+Tile cells, RVT / LVT, closed           10,675 / 6,093          11,639 / 5,394
+Tile cells, RVT / LVT, recovered        13,894 / 2,874 (82.9%)  14,600 / 2,433 (85.7%)
+Tile swaps                              3,219                   2,961
+Tile leakage at SS, closed / recovered  45.84 / 34.44 uW        44.33 / 33.90 uW
+Tile leakage at TT, closed / recovered  4.34 / 3.12 uW          4.16 / 3.04 uW
+Tile power at the workload, recovered   10.26 mW                10.41 mW
+Tile setup at SS, sign-off, recovered   +7.95 ps                +5.05 ps
+Tile hold at FF, sign-off, recovered    +8.76 ps                +3.41 ps
+Top cells, RVT / LVT, closed            59,651 / 11,808         57,253 / 12,853
+Top cells, RVT / LVT, recovered         68,748 / 2,711 (96.2%)  67,139 / 2,967 (95.8%)
+Top swaps                               9,097                   9,886
+Top's own cells' leakage at SS          233.40 / 155.55 uW      243.79 / 154.29 uW
+Top's own cells' leakage at TT          20.64 / 12.43 uW        21.73 / 12.38 uW
+Top power at the workload, recovered    319.95 mW               321.85 mW
+Top leakage at TT in sign-off           2.083 / 2.075 mW        2.084 / 2.075 mW
+Top setup at SS, sign-off, recovered    +1.26 ps                +4.54 ps
+Top hold at FF, sign-off, recovered     +6.67 ps                +6.85 ps
+======================================  ======================  ======================
 
 The cells that stay at LVT, by the cause that the final report gives (``reports/SS_func.rpt``):
 
