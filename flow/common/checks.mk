@@ -128,6 +128,21 @@ $(addprefix port-nets-,$(PORT_NET_LEVELS)): port-nets-%:
 	$(PYTHON) scripts/check_port_nets.py --label 'pin nets $*' --limit $(PORT_NET_LIMIT) \
 	  $(foreach port,$(PORT_NET_SKIP_$*),--skip '$(port)') build/$*/port_nets.tsv
 
+# overflow of each level's global route, from the final congestion table in the stage's log
+# The router writes no congestion report where nothing overflows, so the top's gate in its stage script
+# cannot tell a clean route from a report that was never written. The table tells them apart. The top lets
+# through the three single tracks that its gate allows, the tile none.
+ROUTE_OVERFLOW_LIMIT_moe_tile := 0
+ROUTE_OVERFLOW_LIMIT_moe_engine := 3
+
+.PHONY: route-overflow $(addprefix route-overflow-,moe_tile moe_engine)
+
+route-overflow: $(addprefix route-overflow-,moe_tile moe_engine)
+
+$(addprefix route-overflow-,moe_tile moe_engine): route-overflow-%:
+	$(PYTHON) scripts/check_global_route.py build/$*/logs/5_1_global_route.log \
+	  --report build/$*/5_1_congestion.rpt --limit $(ROUTE_OVERFLOW_LIMIT_$*) --label 'global route $*'
+
 # standard cells, their area and a vectorless power at TT of one top database, inputs at 0.1 transitions a
 # cycle on placement wires with the built tree
 TOP_FIGURES_DB ?= $(TOP_BUILD)/5_1_global_route.odb

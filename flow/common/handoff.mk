@@ -247,7 +247,7 @@ SIGNOFF_JOBS := 8
 signoff: tile top-gds
 	signoff run signoff/moe_tile.toml --out build/signoff/moe_tile -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/moe_engine.toml --out build/signoff/moe_engine -j $(SIGNOFF_JOBS) --record
-	$(MAKE) scan-shift xcheck flat-timing clock-report
+	$(MAKE) scan-shift xcheck flat-timing clock-report route-overflow
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
 	  --pins flow/top/pins.txt --lef $(TILE_VIEWS)/moe_tile.lef
