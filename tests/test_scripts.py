@@ -393,6 +393,51 @@ def test_endpoint_untimed_by_the_router_fails():
     assert "setup: 2 endpoints untimed by the router" in output
 
 
+# repair sessions before routing against sign-off
+
+ESTIMATES = ROOT / "scripts" / "compare_estimates.py"
+ESTIMATE_CASES = CASES / "estimates"
+
+
+def compare_estimates(*sessions):
+    words = []
+    for session in sessions:
+        words += ["--session", *session]
+    return run(ESTIMATES, "--level", "top", "--signoff-setup", ESTIMATE_CASES / "signoff_SS.tsv",
+               "--signoff-hold", ESTIMATE_CASES / "signoff_FF.tsv", *words)
+
+
+ROUTE = ("route", ESTIMATE_CASES / "route.tsv", ESTIMATE_CASES / "route.tsv", "20", "10")
+
+
+def test_estimates_within_the_margins_pass():
+    code, output = compare_estimates(ROUTE)
+    assert code == 0, output
+    assert "route        setup at SS       20    16.60     7.22  yes" in output
+    assert "route        hold at FF        10     8.37     4.02  yes" in output
+
+
+def test_estimate_kinder_than_its_margin_fails():
+    place = ("place", ESTIMATE_CASES / "place_SS.tsv", ESTIMATE_CASES / "place_FF.tsv", "0", "-")
+    code, output = compare_estimates(place, ROUTE)
+    assert code == 1, output
+    assert "FAIL place setup: 260.00 ps kinder at u_dispatch.u_act_skid.out_data[136]$_DFFE_PP_/D, margin 0 ps" in output
+    assert "place hold" not in output.split("FAIL")[1]
+
+
+def test_estimate_that_misses_an_endpoint_fails():
+    short = ("route", ESTIMATE_CASES / "route_short.tsv", ESTIMATE_CASES / "route_short.tsv", "20", "10")
+    code, output = compare_estimates(short)
+    assert code == 1, output
+    assert "route setup: 2 endpoints untimed" in output
+
+
+def test_estimate_margin_must_be_a_number():
+    code, output = compare_estimates(ROUTE[:3] + ("twenty", "10"))
+    assert code == 2, output
+    assert "'twenty' is not a margin in ps" in output
+
+
 # pin nets
 
 PORT_NETS = ROOT / "scripts" / "check_port_nets.py"
