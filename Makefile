@@ -8,6 +8,7 @@ include flow/tile/tile.mk
 -include flow/common/checks.mk
 -include flow/common/handoff.mk
 -include eco/eco.mk
+-include scripts/correlation.mk
 
 .PHONY: all ci
 
