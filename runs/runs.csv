@@ -76,3 +76,6 @@ moe_engine,release_2,sign-off,14.0,0,6.9,0,0,10826,make signoff at 1d53411; SIGN
 moe_tile_eco,release_2,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at 1d53411; SIGNOFF PASS 28; 2961 swaps; 85.7% RVT (goal read 80.06 with release 1.0's count); 10.41 mW; leakage 3.04 uW at TT
 moe_engine_eco,release_2,sign-off,4.54,0,6.85,0,0,10826,make signoff at 1d53411; SIGNOFF PASS 30; 9886 swaps; 95.8% RVT (goal read 99.19 with release 1.0's count); 321.85 mW; asg_valid to u_assign.stage_setup[0][57]
 moe_engine_eco,timing_correlation_2,eco timing,4.54,,6.85,,,,make eco-correlation at 1d53411 after its make signoff; sessions at most 0.76 ps kinder in setup and 1.11 ps in hold (SRAM wd_in with 99 ps of slack); tile 0.46 and 0.08 ps
+moe_engine_eco,timing_correlation_3,eco timing,4.54,,6.85,,,,make eco-corr-path at 4a8f213 on release 1.1's recovered top; wd_in[85] hold at FF 100.27 ps in the session and 99.16 in sign-off's set-up; the 1.11 ps is the rising-edge effective capacitance of load_slew30720 on net30721 (6.07 against 2.45 fF); set-up not the cause
+moe_tile,timing_correlation_3,estimate timing,18.8,0,3.4,,,,make estimate-correlation at 4a8f213 on release 1.1 against signoff/moe_tile; worst 200 kinder setup/hold: place 137.99/30.60 (margins 0/-) cts 48.20/9.24 (0/10) route_hold 0.60/9.59 (-/10) route -1.38/8.71 (0/10); FAIL at place and cts setup
+moe_engine,timing_correlation_3,estimate timing,14.0,0,6.9,,,,make estimate-correlation at 4a8f213 against signoff/moe_engine; place 259.65/28.43 (0/-) cts 208.96/9.58 (0/10) route_hold 18.27/9.60 (-/10) route 19.63/10.88 (20/10); FAIL at place and cts setup (later hold buffers) and route hold at u_skew.g_row[6].wgt_line[17]
