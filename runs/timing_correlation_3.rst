@@ -77,7 +77,8 @@ same arc, and at every other cell on the path, the two agree within 0.1 fF. The 
 delay calculation of one strongly shielded net, and not the session's set-up: the router, given sign-off's
 own set-up (its DEF, its SPEF, the helper, the constraints and the SPEF read again after them), reads the pin
 at 100.2749 ps as the session does (a scratch session in ``build/corr_sram``). The effect is local. Over the
-41,755 hold endpoints of the top only two read more than 0.25 ps kinder than sign-off, and the three largest
+41,755 hold endpoints of the top (the release build's ``eco_correlation/top_FF_router.tsv`` from ``make
+eco-correlation``, against sign-off's ``sta.tsv``) only two read more than 0.25 ps kinder than sign-off, and the three largest
 figures are the ``wd_in[85]`` pins of the activation SRAMs behind this net (1.11, 0.26 and 0.21 ps, at 99 to
 137 ps of slack). At setup, where the edge comes from the SS corner, the session and sign-off read the pin alike
 (658.79 and 658.78 ps).
@@ -178,7 +179,8 @@ which it reads at +20.72 ps and sign-off at +9.84 ps. The top's hold repair afte
 that sign-off runs, follows that session (``top-eco-hold``, margin 5 ps), so the miss costs no hold at
 sign-off. The tile has no such session, and its 10 ps covers its largest figure of 9.59 ps by 0.41 ps.
 
-The copies were checked against the figures that the stages wrote themselves. Where a stage reads its
+The copies were checked against the figures that the stages wrote themselves (``3_2_timing.rpt``,
+``4_1_timing.rpt`` and ``5_1_timing.rpt`` of each level in the release build). Where a stage reads its
 constraints on its input database, the copy reads them on the output one, and the register that the port
 budgets count from can differ: in the tile's global-route copy it is ``g_row[5].g_col[3].u_pe/product[0]``
 (clock at 165.7 ps) against the stage's ``g_row[6].g_col[2].u_pe/east_wbank`` (167.5 ps), which moves the
