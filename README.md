@@ -44,7 +44,9 @@ choose the recovery's swaps and the top's last hold repair read the extraction t
 [runs/timing_correlation_2.rst](runs/timing_correlation_2.rst)). Two of the three control mutants that the
 bench cannot catch are proven to change no port of their module (one apart from the weight data while its
 valid is low) ([runs/mutants_2.rst](runs/mutants_2.rst)). The placer's scan-enable tree and its repair
-buffers were measured again and stay, with the figures in [runs/top_buffers_2.rst](runs/top_buffers_2.rst).
+buffers were measured again and stay, with the figures in [runs/top_buffers_2.rst](runs/top_buffers_2.rst). Both levels'
+global routes are judged by the final congestion table that the router prints, which tells a route without
+overflow from a missing report ([runs/route_overflow_1.rst](runs/route_overflow_1.rst)).
 
 **Open**, as [signoff/pending](signoff/pending) and the records list:
 - The release of 1.1: a `make signoff` at 179ef7e or later, which records the corrected goal figures, and
@@ -52,14 +54,18 @@ buffers were measured again and stay, with the figures in [runs/top_buffers_2.rs
 - Control mutant 109 (`moe_sched.sv` line 140) survives the bench; its proof against an environment model gave
   no answer within the time-out, so it rests on the reasoning in [runs/mutants_2.rst](runs/mutants_2.rst).
 - The recovery's sessions read hold 1.11 ps kinder than sign-off at one SRAM write-data pin with 99 ps of
-  slack, over the 1 ps bar, so `make eco-correlation` ends with an error; the cause at the SRAM pins was not
-  traced, and the hold floor of 10 ps covers it.
-- The sessions before routing (placement, clock tree, global route) repair on estimated parasitics, which
-  were not compared with sign-off. The router's timing reads output budgets harsher than sign-off does (up
-  to 8.7 ps at the tile's `east_act` pins), which costs leakage and no miss.
+  slack, over the 1 ps bar, so `make eco-correlation` ends with an error. The cause is the two timers'
+  effective capacitance on the rising edge of one buffer that drives a strongly coupled net (6.07 against
+  2.45 fF), not the sessions' set-up; the hold floor of 10 ps covers it
+  ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)).
+- The sessions before routing repair on estimated parasitics, and `make estimate-correlation` ends with an
+  error: placement and clock-tree sessions read setup up to 260 and 209 ps kinder than sign-off, mostly
+  through hold buffers that later stages add, and the top's global-route session reads hold 10.88 ps kinder
+  at one register against its 10 ps margin, which the top's hold repair on the routed layout follows. On the
+  same netlist the global-route estimate stays within its setup margin of 20 ps by 0.37 ps
+  ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)). The router's timing reads output budgets
+  harsher than sign-off does (up to 8.7 ps at the tile's `east_act` pins), which costs leakage and no miss.
 - The top's least setup slack in sign-off is a port path: `asg_valid` into `u_assign.stage_setup[0][57]` at +4.54 ps in the recovered top, where the sessions kept 5 ps (the closed top: `act_data[136]` at +14.0 ps).
-- The top's global-route gate takes a global route that writes no congestion report as free of overflow;
-  whether the router leaves the report out when nothing overflows was not checked.
 - Sign-off holds `scan_en` constant in both modes, so the switching scan-enable tree is timed only by the
   project's own measurement in [runs/top_buffers_2.rst](runs/top_buffers_2.rst), under an assumed budget.
 
@@ -117,6 +123,8 @@ units and left the tile, the outline and the pins as they were.
 | `make scan-shift xcheck` | Scan shift through every chain, and the four-state reset check |
 | `make port-nets` | Each port's net in the four routed databases, failing on a pin net with over 2 fF of wire |
 | `make eco-correlation` | The worst 200 endpoints of each recovered level in the recovery's sessions, flat timing and sign-off |
+| `make estimate-correlation` | The repair sessions before routing against sign-off at the worst 200 endpoints of each level, each against its own margin |
+| `make route-overflow` | Each level's global-route overflow from the final congestion table in its stage log |
 | `python3 scripts/mutant_proofs.py` | Proofs of the surviving mutants against the RTL, and their negative controls (under a minute) |
 
 Each flow stage saves its database under `build/` and reruns only when the content of its inputs changes.
