@@ -41,16 +41,15 @@ within 0.12 ps of flat timing, described in [doc/integration.rst](doc/integratio
 choose the recovery's swaps and the top's last hold repair read the extraction that sign-off runs; on release
 1.1's databases the recovery's sessions read setup at most 0.76 ps kinder than sign-off
 ([runs/timing_correlation_1.rst](runs/timing_correlation_1.rst),
-[runs/timing_correlation_2.rst](runs/timing_correlation_2.rst)). Two of the three control mutants that the
-bench cannot catch are proven to change no port of their module (one apart from the weight data while its
-valid is low) ([runs/mutants_2.rst](runs/mutants_2.rst)). The placer's scan-enable tree and its repair
+[runs/timing_correlation_2.rst](runs/timing_correlation_2.rst)). The three control mutants that the bench
+cannot catch are proven to change no port of their module: one apart from the weight data while its valid is
+low, and the scheduler's release guard (109) under nine properties of its environment that every bench run
+asserts ([runs/mutants_2.rst](runs/mutants_2.rst)). The placer's scan-enable tree and its repair
 buffers were measured again and stay, with the figures in [runs/top_buffers_2.rst](runs/top_buffers_2.rst).
 
 **Open**, as [signoff/pending](signoff/pending) and the records list:
 - The release of 1.1: a `make signoff` at 179ef7e or later, which records the corrected goal figures, and
   `signoff run --release` on the four configurations after it (above).
-- Control mutant 109 (`moe_sched.sv` line 140) survives the bench; its proof against an environment model gave
-  no answer within the time-out, so it rests on the reasoning in [runs/mutants_2.rst](runs/mutants_2.rst).
 - The recovery's sessions read hold 1.11 ps kinder than sign-off at one SRAM write-data pin with 99 ps of
   slack, over the 1 ps bar, so `make eco-correlation` ends with an error; the cause at the SRAM pins was not
   traced, and the hold floor of 10 ps covers it.
