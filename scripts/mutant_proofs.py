@@ -56,10 +56,13 @@ MUTANTS = {
     # controls: no slot spacing, and first slices that ignore the pending bits, which the bench catches
     "sched_release_guard_spacing": ("moe_sched", [SPACING_CHECK], "", "FAIL"),
     "sched_release_guard_pending": ("moe_sched", [PENDING_CHECK], "", "FAIL"),
+    # the environment leaves room for a load at a slice's end, two full buffers and two batches with a drain
+    "sched_release_guard_reach": ("moe_sched", [], "", "PASS"),
 }
 
 # the reader takes none of the RTL's concurrent assertions, so the guard tasks drop them as the miters do
-GUARD_TASKS = ("sched_release_guard", "sched_release_guard_spacing", "sched_release_guard_pending")
+GUARD_TASKS = ("sched_release_guard", "sched_release_guard_spacing", "sched_release_guard_pending",
+               "sched_release_guard_reach")
 RTL_ASSERTION = "  assert property ("
 
 # the checker of the scheduler's environment, instantiated at the end of a copy of the top
