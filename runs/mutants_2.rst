@@ -145,8 +145,10 @@ copy of the scheduler that lacks one half of the reasoning, and both fail at ``r
        ``setups``) fail on results that differ at ``res_data``. The other five stop at the accumulator's
        own assertions.
 
-A cover run of the same environment reaches two batches in a row with the drain's walk between them at
-step 10, so the assumptions do not rule out the scheduler's normal work.
+The task ``sched_release_guard_reach`` covers three cases under the same assumptions. It reaches a load in
+the cycle that a slice ends and both buffers full while a slice runs, each at step 3. It reaches two batches
+in a row with the drain's walk between them at step 10. The assumptions therefore do not rule out the
+scheduler's normal work.
 
 ``scripts/mutant_proofs.py`` asserts the environment in every bench run after the proofs. It writes a copy of
 ``rtl/moe_engine.sv`` into ``build/formal/environment/`` with the checker instantiated at its end, on the nets
@@ -245,20 +247,23 @@ Report lines
 ``python3 scripts/ci.py "mutant proofs"`` at the commit of this record, from a clean bench build::
 
     == mutant proofs: python3 scripts/mutant_proofs.py -j 2
-    drain_slot_token: PASS, expected PASS, 19 s
-    drain_control: FAIL, expected FAIL, 11 s
-    sched_weight_data: PASS, expected PASS, 24 s
-    sched_weight_data_always: FAIL, expected FAIL, 4 s
-    sched_control: FAIL, expected FAIL, 4 s
-    sched_release_guard: PASS, expected PASS, 8 s
+    drain_slot_token: PASS, expected PASS, 20 s
+    drain_control: FAIL, expected FAIL, 10 s
+    sched_weight_data: PASS, expected PASS, 26 s
+    sched_weight_data_always: FAIL, expected FAIL, 5 s
+    sched_control: FAIL, expected FAIL, 5 s
+    sched_release_guard: PASS, expected PASS, 10 s
     sched_release_guard_spacing: FAIL, expected FAIL, 4 s
     sched_release_guard_pending: FAIL, expected FAIL, 8 s
-    8 of 8 as expected
+    sched_release_guard_reach: PASS, expected PASS, 5 s
+    9 of 9 as expected
     environment test=workload: PASS, 27408 busy cycles, 192 fills, 6 slot 0 reads, 6 walks
     ...
     environment test=setups,setups_stalls: PASS, 7248 busy cycles, 33 fills, 10 slot 0 reads, 10 walks
     environment: 12 of 12 bench runs hold it
-    == mutant proofs: pass in 117 s
+    == mutant proofs: pass in 125 s
+
+The bench build takes most of that time. With the build kept from an earlier run, the step took 50 s.
 
 The guard proof, from ``build/formal/sched_release_guard.log``::
 
@@ -298,8 +303,8 @@ The failing assertions, from ``build/formal/TASK.log``::
      - survives, reasoning only, and two proofs without an answer
      - proven: no port of ``moe_sched`` changes, under nine properties of its environment that all twelve
        bench runs hold
-     - ``sched_release_guard``, and ``sched_release_guard_spacing`` and ``sched_release_guard_pending`` fail as
-       expected
+     - ``sched_release_guard`` with its cover task ``sched_release_guard_reach``, and
+       ``sched_release_guard_spacing`` and ``sched_release_guard_pending`` fail as expected
 
 What was run and what was not
 -----------------------------
@@ -320,5 +325,4 @@ RTL and bench are unchanged since the release run, so the sign-off mutant check 
 still lists the three mutants as survivors, since it does not read the project's proofs. The proofs start
 from a state of zeros and take every input sequence from there. Registers without a reset therefore start at
 zero in the proofs, not at arbitrary values. The environment of 109 is asserted in the bench's twelve runs
-only. The cover run that shows the assumptions leave two batches reachable was run by hand and is not a task
-of ``formal/mutants.sby``.
+only, and the bench was run on the controls of 109 by hand, outside the landing checks.

@@ -76,4 +76,4 @@ moe_engine,release_2,sign-off,14.0,0,6.9,0,0,10826,make signoff at 1d53411; SIGN
 moe_tile_eco,release_2,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at 1d53411; SIGNOFF PASS 28; 2961 swaps; 85.7% RVT (goal read 80.06 with release 1.0's count); 10.41 mW; leakage 3.04 uW at TT
 moe_engine_eco,release_2,sign-off,4.54,0,6.85,0,0,10826,make signoff at 1d53411; SIGNOFF PASS 30; 9886 swaps; 95.8% RVT (goal read 99.19 with release 1.0's count); 321.85 mW; asg_valid to u_assign.stage_setup[0][57]
 moe_engine_eco,timing_correlation_2,eco timing,4.54,,6.85,,,,make eco-correlation at 1d53411 after its make signoff; sessions at most 0.76 ps kinder in setup and 1.11 ps in hold (SRAM wd_in with 99 ps of slack); tile 0.46 and 0.08 ps
-moe_engine,mutants_2,mutant proofs,,,,,,,scripts/mutant_proofs.py after 69a44dc: 8 of 8 tasks as expected; 109 proven at the ports of moe_sched by induction at depth 3 under nine environment properties that all 12 bench runs hold on a copy of the top; its controls fail at steps 4 and 7; signoff --only design bench coverage PASS; 117 s
+moe_engine,mutants_2,mutant proofs,,,,,,,scripts/mutant_proofs.py at 0b8c389: 9 of 9 tasks as expected; 109 proven at the ports of moe_sched by induction at depth 3 under nine environment properties that all 12 bench runs hold on a copy of the top; its controls fail at steps 4 and 7 and its cover task reaches two batches; signoff --only design bench coverage PASS; 125 s
