@@ -80,3 +80,4 @@ moe_engine,route_overflow_1,global route,,,,0,,,make route-overflow on the clean
 moe_engine_eco,timing_correlation_3,eco timing,4.54,,6.85,,,,make eco-corr-path at 4a8f213 on release 1.1's recovered top; wd_in[85] hold at FF 100.27 ps in the session and 99.16 in sign-off's set-up; the 1.11 ps is the rising-edge effective capacitance of load_slew30720 on net30721 (6.07 against 2.45 fF); set-up not the cause
 moe_tile,timing_correlation_3,estimate timing,18.8,0,3.4,,,,make estimate-correlation at 4a8f213 on release 1.1 against signoff/moe_tile; worst 200 kinder setup/hold: place 137.99/30.60 (margins 0/-) cts 48.20/9.24 (0/10) route_hold 0.60/9.59 (-/10) route -1.38/8.71 (0/10); FAIL at place and cts setup
 moe_engine,timing_correlation_3,estimate timing,14.0,0,6.9,,,,make estimate-correlation at 4a8f213 against signoff/moe_engine; place 259.65/28.43 (0/-) cts 208.96/9.58 (0/10) route_hold 18.27/9.60 (-/10) route 19.63/10.88 (20/10); FAIL at place and cts setup (later hold buffers) and route hold at u_skew.g_row[6].wgt_line[17]
+moe_engine,mutants_2,mutant proofs,,,,,,,scripts/mutant_proofs.py at 0b8c389: 9 of 9 tasks as expected; 109 proven at the ports of moe_sched by induction at depth 3 under nine environment properties that all 12 bench runs hold on a copy of the top; its controls fail at steps 4 and 7 and its cover task reaches two batches; signoff --only design bench coverage PASS; 125 s
