@@ -225,6 +225,13 @@ design, so sign-off's design check still passes. All twelve runs hold the enviro
      - 10
      - 10
 
+The checker is seen to fail on a bad input in the same step. A second copy of the top feeds it every buffer
+release one cycle late, so that a buffer empties while the checker still takes it as full, and its run
+``idle`` must fail on an environment property. It fails at property 3::
+
+    [342000] %Error: moe_sched_environment.sv:139: Assertion failed in moe_engine_tb.dut.u_sched_environment.g_check.unnamedblk1.environment: scheduler environment property 3 fails
+    environment control test=idle: FAIL as expected
+
 In ``reset_core`` one walk read slot 0 and was then cut short by a core reset. No property covers that walk,
 because the reset clears the drain and the checker's counts alike.
 

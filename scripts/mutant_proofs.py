@@ -92,6 +92,17 @@ ENVIRONMENT_CHECKER = """
   );
 """
 
+# control: the checker sees every buffer release one cycle late, so a buffer empties while the checker still
+# holds it full, which properties 2 to 4 must report
+LATE_RELEASE = """
+  logic [1:0] abuf_release_late;
+
+  always_ff @(posedge clk) begin
+    abuf_release_late <= abuf_release;
+  end
+"""
+CONTROL_RUN = "+test=idle"
+
 # the kit's cell model for the clock gate, as sign-off's bench build uses it
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODEL = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -156,15 +167,22 @@ def run_bench(binary, plusargs, period, folder):
     return name, good, summary[0] if summary else "no summary"
 
 
-def check_environment(jobs):
-    """Run every bench run on a copy of the top that asserts the scheduler's environment."""
+def check_environment(jobs, control=False):
+    """Run every bench run on a copy of the top that asserts the scheduler's environment. The control copy
+    feeds the checker late releases, and its one run must fail on an environment property."""
     design = json.loads(DESIGN.read_text())
-    folder = WORK / "environment"
+    folder = WORK / ("environment_control" if control else "environment")
     folder.mkdir(parents=True, exist_ok=True)
 
     top = (ROOT / "rtl" / "moe_engine.sv").read_text()
     end = top.rindex("endmodule")
-    (folder / "moe_engine.sv").write_text(top[:end] + ENVIRONMENT_CHECKER.lstrip("\n") + "\n" + top[end:])
+    checker = ENVIRONMENT_CHECKER
+    if control:
+        wiring = "    .abuf_release    (abuf_release),\n"
+        if checker.count(wiring) != 1:
+            raise SystemExit("environment control: the checker's release wiring is not found once")
+        checker = LATE_RELEASE + checker.replace(wiring, "    .abuf_release    (abuf_release_late),\n")
+    (folder / "moe_engine.sv").write_text(top[:end] + checker.lstrip("\n") + "\n" + top[end:])
 
     files = [str(folder / "moe_engine.sv") if name == "rtl/moe_engine.sv" else name for name in design["files"]]
     models = [model for macro in design.get("macros") or [] for model in macro.get("model") or []]
@@ -182,6 +200,15 @@ def check_environment(jobs):
     binary = folder / "obj" / f"V{bench_top}"
     period = design["clocks"][0]["period_ns"]
     runs = design["bench"]["plusargs"]
+    if control:
+        if CONTROL_RUN not in runs:
+            raise SystemExit(f"environment control: no bench run {CONTROL_RUN}")
+        name, good, summary = run_bench(binary, CONTROL_RUN, period, folder)
+        log = (folder / f"{name}.log").read_text()
+        caught = not good and "scheduler environment property" in log
+        print(f"environment control {name}: {'FAIL as expected' if caught else 'not caught'}"
+              f"{'' if caught else ' (see ' + str(folder / (name + '.log')) + ')'}", flush=True)
+        return caught
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda plusargs: run_bench(binary, plusargs, period, folder), runs))
     for name, good, summary in results:
@@ -221,6 +248,8 @@ def main():
     if not arguments.no_bench and any(task in GUARD_TASKS for task in tasks):
         if not check_environment(arguments.jobs + 1):
             failed.append("environment")
+        if not check_environment(arguments.jobs + 1, control=True):
+            failed.append("environment control")
 
     return 1 if failed else 0
 
