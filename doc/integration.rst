@@ -5,9 +5,11 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
-The figures below are of the Vt-recovered databases of release 1.1 (``release_2``, built by ``make signoff``
-in a clean checkout of 1d53411), whose netlists and hand-off SPEFs have the SHA-256 prefixes ``be7b05ba``
-and ``177a6522`` in the tile and ``dffcfe9d`` and ``2f869e46`` in the top, unless a figure names
+The figures below are of the Vt-recovered databases of release 1.1 (``release_3``, built by ``make
+signoff`` in a clean checkout of dce4bcd, the same databases as the candidate ``release_2`` at 1d53411),
+whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile and ``dffcfe9d`` in the top, and whose
+hand-off SPEFs, without their ``*DATE`` line (the time of writing), have ``3ba40ee6`` and ``68c764ad``,
+unless a figure names
 another run. The recovery started from the closed tile and top that the same run built, and kept their
 placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
 in both levels (``runs/boundary_1.rst``). The tile's views are those that the recovery wrote, raised in the
@@ -175,19 +177,19 @@ drop comes on top of it.
      - Run
    * - Power at the workload, closed macro
      - 323.03 mW
-     - sign-off of ``moe_engine`` in ``release_2`` (1d53411)
+     - sign-off of ``moe_engine`` in ``release_3`` (dce4bcd)
    * - Power at the workload, recovered macro
      - 321.85 mW, of which 2.075 mW is leakage (the SRAMs' and the cells')
-     - sign-off of ``moe_engine_eco`` in ``release_2`` (1d53411)
+     - sign-off of ``moe_engine_eco`` in ``release_3`` (dce4bcd)
    * - Static IR drop, VDD and VSS, recovered macro
      - 1.10% and 1.18% against the top's 2%
-     - sign-off of ``moe_engine_eco`` in ``release_2`` (1d53411)
+     - sign-off of ``moe_engine_eco`` in ``release_3`` (dce4bcd)
    * - Power at the workload, one closed tile
      - 10.47 mW
-     - sign-off of ``moe_tile`` in ``release_2`` (1d53411)
+     - sign-off of ``moe_tile`` in ``release_3`` (dce4bcd)
    * - Power at the workload, one recovered tile
      - 10.41 mW, of which 3.0 uW is leakage
-     - sign-off of ``moe_tile_eco`` in ``release_2`` (1d53411)
+     - sign-off of ``moe_tile_eco`` in ``release_3`` (dce4bcd)
 
 The power at the workload is taken at TT. Sign-off counts each tile with the power of the tile's own run,
 and each SRAM with its Liberty at the workload's activity plus the figure of ``power.macro_mw`` in the
@@ -214,7 +216,7 @@ the top's figure by source from its sign-off report.
      - 321.85
 
 The leakage of the recovered databases at each corner comes from the
-recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_2``, which sum
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_3``, which sum
 the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
 typical views only, so their figure is the same estimate at every corner.
 
@@ -243,7 +245,7 @@ typical views only, so their figure is the same estimate at every corner.
      - 2,062.4
 
 Sign-off's power check of the recovered top gives 2.075 mW of leakage at TT, most of it the SRAMs'
-(``release_2``), against 2.084 mW for the closed top.
+(``release_3``), against 2.084 mW for the closed top.
 
 Clocks
 ------
@@ -255,7 +257,7 @@ insertion delay.
 
 Insertion is measured from the macro's clock pin, midway between the early and the late arrival, as the port
 budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top in
-``release_2``, on the router's extraction. The recovery kept every clock buffer and clock gate.
+``release_3``, on the router's extraction. The recovery kept every clock buffer and clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +427,7 @@ after an odd number of flops.
      - 512
 
 Chain *k* of 0 to 7 enters at ``scan_in[k]`` straight into its first tile and leaves the second tile of its
-pair into the top's share. The lengths come from the stitch report of the closed top in ``release_2``
+pair into the top's share. The lengths come from the stitch report of the closed top in ``release_3``
 (``3_1_chains.txt``), which the recovery kept. They are checked by the project's scan shift simulation on the
 stitched netlist (``make scan-shift``), which also shows the parity of each chain.
 
@@ -513,7 +515,7 @@ Every comparison passed. Figures are in ps, worst slacks as the committed constr
 
 On the hand-off's SPEF the recovered top keeps 4.5 ps of setup at SS under the committed constraints and the
 tile 5.1 ps, where the recovery held 5 ps. Sign-off, which extracts the layout anew with the same rules,
-reads +4.54 ps and +5.05 ps (``release_2``).
+reads +4.54 ps and +5.05 ps (``release_3``).
 
 Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
 wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and

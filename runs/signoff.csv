@@ -23,7 +23,7 @@ moe_engine_eco,hold_slack_ns,0.00685
 moe_engine_eco,max_delays_ns,5.941
 moe_engine_eco,period_ns,0.941
 moe_engine_eco,power_mw,321.849
-moe_engine_eco,rvt_share_pct,99.1884
+moe_engine_eco,rvt_share_pct,95.7678
 moe_engine_eco,setup_slack_ns,0.004538
 moe_engine_eco,synth_cells,42937
 moe_engine_eco,timed_endpoints,83518
@@ -48,7 +48,7 @@ moe_tile_eco,exceptions,2
 moe_tile_eco,hold_slack_ns,0.003413
 moe_tile_eco,period_ns,0.941
 moe_tile_eco,power_mw,10.4062
-moe_tile_eco,rvt_share_pct,80.0564
+moe_tile_eco,rvt_share_pct,85.716
 moe_tile_eco,setup_slack_ns,0.00505
 moe_tile_eco,synth_cells,15623
 moe_tile_eco,timed_endpoints,11932
