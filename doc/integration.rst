@@ -9,8 +9,8 @@ The figures below are of the Vt-recovered databases of release 1.1 (``release_3`
 signoff`` in a clean checkout of dce4bcd, the same databases as the candidate ``release_2`` at 1d53411),
 whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile and ``dffcfe9d`` in the top, and whose
 hand-off SPEFs, without their ``*DATE`` line (the time of writing), have ``3ba40ee6`` and ``68c764ad``,
-unless a figure names
-another run. The recovery started from the closed tile and top that the same run built, and kept their
+unless a figure names another run. The sign-off command's release runs of the four configurations
+(``release_4``) ran on a rebuild at aaaac08 whose recovered netlists and SPEFs have the same hashes. The recovery started from the closed tile and top that the same run built, and kept their
 placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
 in both levels (``runs/boundary_1.rst``). The tile's views are those that the recovery wrote, raised in the
 array. The top's views, the written constraints and the hand-off checks come from that run's

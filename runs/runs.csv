@@ -81,3 +81,11 @@ moe_engine_eco,timing_correlation_3,eco timing,4.54,,6.85,,,,make eco-corr-path 
 moe_tile,timing_correlation_3,estimate timing,18.8,0,3.4,,,,make estimate-correlation at 4a8f213 on release 1.1 against signoff/moe_tile; worst 200 kinder setup/hold: place 137.99/30.60 (margins 0/-) cts 48.20/9.24 (0/10) route_hold 0.60/9.59 (-/10) route -1.38/8.71 (0/10); FAIL at place and cts setup
 moe_engine,timing_correlation_3,estimate timing,14.0,0,6.9,,,,make estimate-correlation at 4a8f213 against signoff/moe_engine; place 259.65/28.43 (0/-) cts 208.96/9.58 (0/10) route_hold 18.27/9.60 (-/10) route 19.63/10.88 (20/10); FAIL at place and cts setup (later hold buffers) and route hold at u_skew.g_row[6].wgt_line[17]
 moe_engine,mutants_2,mutant proofs,,,,,,,scripts/mutant_proofs.py at 0b8c389: 9 of 9 tasks as expected; 109 proven at the ports of moe_sched by induction at depth 3 under nine environment properties that all 12 bench runs hold on a copy of the top; its controls fail at steps 4 and 7 and its cover task reaches two batches; signoff --only design bench coverage PASS; 125 s
+moe_tile,release_3,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean clone of dce4bcd with the lock compared (exit 0 in 192 min); SIGNOFF PASS 26 (--record); figures equal release_2; --release on that build: SIGNOFF PASS 27
+moe_engine,release_3,sign-off,14.0,0,6.9,0,0,10826,make signoff at dce4bcd; SIGNOFF PASS 29 (--record); figures equal release_2; --release cut off by a machine shutdown before its verdict
+moe_tile_eco,release_3,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at dce4bcd; SIGNOFF PASS 28 (--record); rvt_share_pct 85.716 (goal corrected in 179ef7e); --release on that build: SIGNOFF PASS 29
+moe_engine_eco,release_3,sign-off,4.54,0,6.85,0,0,10826,make signoff at dce4bcd; SIGNOFF PASS 30 (--record); rvt_share_pct 95.768; 321.85 mW; make handoff views within 0.118 ps of flat timing
+moe_tile,release_4,sign-off,18.8,0,3.4,0,0,2231.8,rebuild in a clean clone of aaaac08 (recovered netlists and SPEFs hash as release_3); signoff --release: SIGNOFF PASS 27; record 14 of 14
+moe_tile_eco,release_4,sign-off,5.05,0,3.41,0,0,2231.8,rebuild at aaaac08; signoff --release: SIGNOFF PASS 29; record 15 of 15
+moe_engine,release_4,sign-off,14.0,0,6.9,0,0,10826,rebuild at aaaac08; signoff --release: SIGNOFF PASS 30 in 57 min; record 16 of 16
+moe_engine_eco,release_4,sign-off,4.54,0,6.85,0,0,10826,rebuild at aaaac08; signoff --release: SIGNOFF PASS 31 in 57 min; record 17 of 17; rvt_share_pct 95.768; 321.85 mW
