@@ -113,3 +113,78 @@ Not run or not checked
 - ``make signoff``, the project's checks and ``make handoff`` were not run on this build; their results are
   those of ``release_3`` at dce4bcd, whose layouts these are (the hashes above).
 - What ``release_3`` lists as not run or not checked holds here too.
+
+Summary of release 1.1
+----------------------
+
+Release 1.1's figures come from one ``make signoff`` at dce4bcd in a clean checkout with ``build/`` empty
+(``release_3``). The sign-off command's lock check compared the locked limits, both levels were rebuilt from
+the RTL, and the run ended with exit 0. It gave SIGNOFF PASS at ``moe_tile`` (26 checks passed),
+``moe_engine`` (29), ``moe_tile_eco`` (28) and ``moe_engine_eco`` (30), all with ``--record`` into
+``runs/signoff.csv``. Every project check that ``make signoff`` runs passed, the hand-off's check of the
+timing views against flat timing included. The machine was shut down during the release runs that followed,
+so the release runs of this record were made on the rebuild at aaaac08 (dce4bcd with that run's record),
+whose recovered netlists and parasitics hash the same. They gave SIGNOFF PASS at ``moe_tile`` (27),
+``moe_engine`` (30), ``moe_tile_eco`` (29) and ``moe_engine_eco`` (31), each into its own folder, with the
+lock and the record compared in each. The databases are those of the candidate run at 1d53411, with the
+same figures and the same hand-off netlist hashes, so the figure tables of ``release_2`` stand. The records
+of the release are ``release_3`` and this one.
+
+What the release closed, with the records that hold the figures:
+
+=======================================  ===================================================  ===========================================
+Item                                     Result                                               Record
+=======================================  ===================================================  ===========================================
+Timing at SS and FF, both levels         Met at both levels and across the hierarchy          ``release_2``, ``release_3``
+Power, IR drop, layout decks             Met in sign-off                                      ``release_2``, ``release_3``
+Equivalence and scan                     Met in sign-off and ``make scan-shift``              ``release_3``
+Threshold-voltage recovery               An ECO under ``eco/`` on the closed databases.       ``vt_recovery_3``, ``release_3``
+                                         RVT 68.3% to 85.7% in the tile, 81.7% to 95.8% in
+                                         the top, leakage of each tile at TT 4.16 to 3.04 uW
+Designed boundary                        Every pin net under 0.26 fF of wire                  ``boundary_1``, ``release_3``
+Hand-off views                           GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF    ``release_3``, *Integration of moe_engine*
+                                         and self-contained SDC of each mode and corner,
+                                         within 0.12 ps of flat timing (``make handoff``)
+Recovery sessions                        The sessions that choose the recovery's swaps and    ``timing_correlation_1``,
+                                         the top's last hold repair read the extraction that  ``timing_correlation_2``
+                                         sign-off runs. They read setup at most 0.76 ps
+                                         kinder than sign-off on release 1.1's databases.
+Control mutants                          The three that the bench cannot catch are proven to  ``mutants_2``
+                                         change no port of their module, 107 apart from the
+                                         weight data while its valid is low, and 109 under
+                                         nine properties of its environment that every bench
+                                         run asserts
+Top's scan-enable tree and buffers       The placer's scan-enable tree and its repair         ``top_buffers_2``
+                                         buffers were measured again and stay
+Global-route overflow                    Both levels are judged by the router's final         ``route_overflow_1``
+                                         congestion table, which tells a route without
+                                         overflow from a missing report
+=======================================  ===================================================  ===========================================
+
+What stays open after the release:
+
+- The proof of control mutant 109 assumes nine properties of the scheduler's environment. The twelve bench
+  runs check them on an instrumented copy of the top, but no proof covers every input sequence at the top's
+  ports. Sign-off's mutant check does not read the project's proofs and still lists 100, 107 and 109 as
+  survivors (``mutants_2``).
+- ``make eco-correlation`` ends with an error. The recovery's sessions read hold 1.11 ps kinder than
+  sign-off at one SRAM write-data pin with 99 ps of slack, over the bar of 1 ps. The cause is the two
+  timers' effective capacitance on the rising edge of one buffer that drives a strongly coupled net (6.07
+  against 2.45 fF), not the sessions' set-up, and the hold floor of 10 ps covers it
+  (``timing_correlation_3``).
+- ``make estimate-correlation`` ends with an error. The sessions before routing repair on estimated
+  parasitics, and the placement and clock-tree sessions read setup up to 260 and 209 ps kinder than
+  sign-off, mostly through hold buffers that later stages add. The top's global-route session reads hold
+  10.88 ps kinder at one register against its margin of 10 ps, and the top's hold repair on the routed
+  layout follows it. On the same netlist the global-route estimate stays within its setup margin of 20 ps
+  by 0.37 ps (``timing_correlation_3``).
+- The router's timing reads the tile's output budgets harsher than sign-off does, by up to 8.7 ps at its
+  ``east_act`` pins. The cells on those paths stay at LVT, which costs leakage and no miss
+  (``vt_recovery_3``).
+- The top's least setup slack in sign-off is a port path, ``asg_valid`` into ``u_assign.stage_setup[0][57]``
+  at +4.54 ps in the recovered top, where the sessions kept 5 ps (``vt_recovery_3``). In the closed top it
+  is ``act_data[136]`` at +14.0 ps (``boundary_1``, ``release_2``).
+- Sign-off holds ``scan_en`` constant in both modes, so the switching scan-enable tree is timed only by the
+  project's own measurement under an assumed budget (``top_buffers_2``).
+
+The two failing checks stand in ``signoff/pending`` with their figures.
