@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 
 include flow/common/platform.mk
+include flow/common/grade.mk
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk

@@ -1,5 +1,8 @@
 # core and APB clocks
-create_clock -name clk -period 941 [get_ports clk]
+# The speed grade sets the core period (941 ps, or 888 ps for the fast grade), and the core budgets below
+# follow it.
+set period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -26,22 +29,27 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# Stream budgets keep the 941 ps grade's shares of the period, rounded up to whole picoseconds.
+set near_budget [expr {int(ceil(376 * $period / 941.0))}]
+set far_budget [expr {int(ceil(470 * $period / 941.0))}]
+set result_budget [expr {int(ceil(423 * $period / 941.0))}]
+
 # assignments and activations, from the adjacent shared buffer
-set_input_delay {*}$core -max 376 [get_ports {asg_valid asg_data* act_valid act_data*}]
+set_input_delay {*}$core -max $near_budget [get_ports {asg_valid asg_data* act_valid act_data*}]
 set_input_delay {*}$core -min 0 [get_ports {asg_valid asg_data* act_valid act_data*}]
-set_output_delay {*}$core -max 376 [get_ports {asg_ready act_ready}]
+set_output_delay {*}$core -max $near_budget [get_ports {asg_ready act_ready}]
 set_output_delay {*}$core -min 0 [get_ports {asg_ready act_ready}]
 
 # weights, from two blocks away
-set_input_delay {*}$core -max 470 [get_ports {wgt_valid wgt_data*}]
+set_input_delay {*}$core -max $far_budget [get_ports {wgt_valid wgt_data*}]
 set_input_delay {*}$core -min 0 [get_ports {wgt_valid wgt_data*}]
-set_output_delay {*}$core -max 470 [get_ports wgt_ready]
+set_output_delay {*}$core -max $far_budget [get_ports wgt_ready]
 set_output_delay {*}$core -min 0 [get_ports wgt_ready]
 
 # results
-set_input_delay {*}$core -max 423 [get_ports res_ready]
+set_input_delay {*}$core -max $result_budget [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
-set_output_delay {*}$core -max 423 [get_ports {res_valid res_data*}]
+set_output_delay {*}$core -max $result_budget [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
 
 # APB
@@ -55,9 +63,9 @@ set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr}]
 # of their clock's period outside, as the APB ports do. Scan inputs are held static by the chip and take
 # 5%, because each clk chain runs from its scan input straight into its first tile, as in the RTL, and the
 # tiles of the far row are 250 um from the south edge. Their real budget is the shift mode's.
-set_input_delay {*}$core -max 47 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -max [expr {round(0.05 * $period)}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max 376 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max [expr {round(0.40 * $period)}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$apb -max 250 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
@@ -69,7 +77,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 # domain. The zero input delay gives the path a start, and the bound of one period of that domain keeps
 # the wire short, because the synchronizer resolves whatever edge arrives.
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 # The synchronizer's first stage takes the pin at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
@@ -81,9 +89,9 @@ set_false_path -hold -from [get_ports presetn]
 # Only the setup handshake crosses: its request and acknowledge through two-flop synchronizers, and the
 # setup and status words, which are held while the synchronized request or acknowledge is high. The held
 # words settle within one core period, while the capture waits at least two periods of the receiving clock
-# for the synchronized handshake, so every crossing path is bounded to 941 ps without clock latency.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
+# for the synchronized handshake, so every crossing path is bounded to one core period without clock latency.
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks pclk] -to [get_clocks clk]
 # A synchronizer stage or a held word has no hold requirement across asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

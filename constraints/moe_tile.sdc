@@ -1,5 +1,7 @@
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+# The speed grade sets the period (941 ps, or 888 ps for the fast grade), and every budget below follows it.
+set period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,7 +23,6 @@ set_load 5 [all_outputs]
 
 # budgets from the mean clock arrival at the tile's registers
 source /opt/signoff/sdc.tcl
-set period 941
 set outside [at_mean_arrival clk]
 
 # array rows and sums

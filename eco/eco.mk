@@ -17,8 +17,8 @@ ECO_TILE_CLOSED ?= tile-finish
 ECO_TOP_SOURCE ?= $(TOP_BUILD)
 ECO_TOP_CLOSED ?= top-finish
 
-ECO_TILE_BUILD := build/moe_tile_eco
-ECO_TOP_BUILD := build/moe_engine_eco
+ECO_TILE_BUILD := build/$(TILE_CONFIG)_eco
+ECO_TOP_BUILD := build/$(TOP_CONFIG)_eco
 ECO_TILE_VIEWS := $(ECO_TILE_BUILD)/views
 
 # the tile against its own constraints
@@ -316,7 +316,7 @@ eco-cases: eco-tile-finish-extract
 # flat timing of the recovered hierarchy, as make flat-timing reads the closed one
 # It reads the parasitics that the recovery's sessions read. With the router's own extraction it read
 # -16.9 ps of setup at SS between the top's registers of a recovery made on these, which read +5.0 ps.
-ECO_FLAT_BUILD := build/flat_eco
+ECO_FLAT_BUILD := build/flat$(GRADE_SUFFIX)_eco
 
 .PHONY: eco-flat-timing
 
@@ -331,7 +331,7 @@ eco-flat-timing: eco-top-finish-extract eco-tile-finish-extract
 ECO_CORR_TILE ?= $(ECO_TILE_BUILD)
 ECO_CORR_TOP ?= $(ECO_TOP_BUILD)
 ECO_CORR_SIGNOFF ?= build/signoff
-ECO_CORR_BUILD ?= build/eco_correlation
+ECO_CORR_BUILD ?= build/eco_correlation$(GRADE_SUFFIX)
 ECO_CORR_LIMIT ?= 1
 ECO_CORR_COUNT := 200
 
@@ -343,8 +343,8 @@ ECO_CORR_tile_SDC := $(TILE_SDC)
 ECO_CORR_top_SDC := $(TOP_SDC)
 ECO_CORR_tile_LEFS :=
 ECO_CORR_top_LEFS = $(TOP_SRAM_LEFS) $(ECO_CORR_TILE)/views/moe_tile.lef
-ECO_CORR_tile_SIGNOFF = $(ECO_CORR_SIGNOFF)/moe_tile_eco
-ECO_CORR_top_SIGNOFF = $(ECO_CORR_SIGNOFF)/moe_engine_eco
+ECO_CORR_tile_SIGNOFF = $(ECO_CORR_SIGNOFF)/$(TILE_CONFIG)_eco
+ECO_CORR_top_SIGNOFF = $(ECO_CORR_SIGNOFF)/$(TOP_CONFIG)_eco
 ECO_CORR_tile_COPIES := --copies 'u_tile_*'
 ECO_CORR_top_COPIES :=
 eco_corr_libs_tile = $(LIBS_$(1))

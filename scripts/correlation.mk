@@ -7,7 +7,7 @@ EST_CORR_TILE ?= $(TILE_BUILD)
 EST_CORR_TOP ?= $(TOP_BUILD)
 EST_CORR_TILE_VIEWS ?= $(EST_CORR_TILE)/views
 EST_CORR_SIGNOFF ?= build/signoff
-EST_CORR_BUILD ?= build/estimate_correlation
+EST_CORR_BUILD ?= build/estimate_correlation$(GRADE_SUFFIX)
 EST_CORR_COUNT := 200
 
 # sessions: database, corners loaded, tree built, clock wire layer, estimate, setup and hold margins in ps
@@ -24,8 +24,8 @@ est_corr_field = $(word $(2),$(or $(EST_CORR_$(1)_$(3)),$(EST_CORR_$(3))))
 
 EST_CORR_tile_DB = $(EST_CORR_TILE)
 EST_CORR_top_DB = $(EST_CORR_TOP)
-EST_CORR_tile_SIGNOFF = $(EST_CORR_SIGNOFF)/moe_tile
-EST_CORR_top_SIGNOFF = $(EST_CORR_SIGNOFF)/moe_engine
+EST_CORR_tile_SIGNOFF = $(EST_CORR_SIGNOFF)/$(TILE_CONFIG)
+EST_CORR_top_SIGNOFF = $(EST_CORR_SIGNOFF)/$(TOP_CONFIG)
 EST_CORR_tile_ROUTE_LAYERS :=
 EST_CORR_top_ROUTE_LAYERS := flow/top/route_layers.tcl
 est_corr_libs_tile = $(LIBS_$(1))

@@ -10,6 +10,7 @@ gds = "build/moe_engine_eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/moe_engine.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"

@@ -9,6 +9,7 @@ gds = "build/moe_tile_eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/moe_tile.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"

@@ -1,4 +1,4 @@
-FLAT_BUILD := build/flat
+FLAT_BUILD := build/flat$(GRADE_SUFFIX)
 FLAT_CORNERS := SS FF
 
 # inputs, from the routed top by default
@@ -107,13 +107,13 @@ top-buffers:
 # Each port's first cell stands at its pin, so that a timing view's lumped pin load matches the wire. A pin
 # net over 2 fF shows a port whose cell has left its pin.
 PORT_NET_LIMIT := 2
-PORT_NET_LEVELS := moe_tile moe_engine moe_tile_eco moe_engine_eco
-port_net_libs_moe_tile = $(LIBS_SS)
-port_net_libs_moe_tile_eco = $(LIBS_SS)
-port_net_libs_moe_engine = $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
-port_net_libs_moe_engine_eco = $(LIBS_SS) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_SS.lib
-PORT_NET_SKIP_moe_engine := paddr[0] paddr[1]
-PORT_NET_SKIP_moe_engine_eco := $(PORT_NET_SKIP_moe_engine)
+PORT_NET_LEVELS := $(TILE_CONFIG) $(TOP_CONFIG) $(TILE_CONFIG)_eco $(TOP_CONFIG)_eco
+port_net_libs_$(TILE_CONFIG) = $(LIBS_SS)
+port_net_libs_$(TILE_CONFIG)_eco = $(LIBS_SS)
+port_net_libs_$(TOP_CONFIG) = $(LIBS_SS) $(TOP_SRAM_LIBS) $(TILE_VIEWS)/moe_tile_SS.lib
+port_net_libs_$(TOP_CONFIG)_eco = $(LIBS_SS) $(TOP_SRAM_LIBS) $(ECO_TILE_VIEWS)/moe_tile_SS.lib
+PORT_NET_SKIP_$(TOP_CONFIG) := paddr[0] paddr[1]
+PORT_NET_SKIP_$(TOP_CONFIG)_eco := paddr[0] paddr[1]
 
 .PHONY: port-nets $(addprefix port-nets-,$(PORT_NET_LEVELS))
 
@@ -132,14 +132,14 @@ $(addprefix port-nets-,$(PORT_NET_LEVELS)): port-nets-%:
 # The router writes no congestion report where nothing overflows, so the top's gate in its stage script
 # cannot tell a clean route from a report that was never written. The table tells them apart. The top lets
 # through the three single tracks that its gate allows, the tile none.
-ROUTE_OVERFLOW_LIMIT_moe_tile := 0
-ROUTE_OVERFLOW_LIMIT_moe_engine := 3
+ROUTE_OVERFLOW_LIMIT_$(TILE_CONFIG) := 0
+ROUTE_OVERFLOW_LIMIT_$(TOP_CONFIG) := 3
 
-.PHONY: route-overflow $(addprefix route-overflow-,moe_tile moe_engine)
+.PHONY: route-overflow $(addprefix route-overflow-,$(TILE_CONFIG) $(TOP_CONFIG))
 
-route-overflow: $(addprefix route-overflow-,moe_tile moe_engine)
+route-overflow: $(addprefix route-overflow-,$(TILE_CONFIG) $(TOP_CONFIG))
 
-$(addprefix route-overflow-,moe_tile moe_engine): route-overflow-%:
+$(addprefix route-overflow-,$(TILE_CONFIG) $(TOP_CONFIG)): route-overflow-%:
 	$(PYTHON) scripts/check_global_route.py build/$*/logs/5_1_global_route.log \
 	  --report build/$*/5_1_congestion.rpt --limit $(ROUTE_OVERFLOW_LIMIT_$*) --label 'global route $*'
 

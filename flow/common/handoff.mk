@@ -1,10 +1,10 @@
 # hand-off of both levels to the chip
-# The views come from the Vt-recovered databases. HANDOFF_TILE=build/moe_tile HANDOFF_TOP=build/moe_engine
+# The views come from the Vt-recovered databases. HANDOFF_TILE=$(TILE_BUILD) HANDOFF_TOP=$(TOP_BUILD)
 # names the closed ones instead.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
-HANDOFF_TILE ?= build/moe_tile_eco
-HANDOFF_TOP ?= build/moe_engine_eco
+HANDOFF := build/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK := build/handoff$(GRADE_SUFFIX)_work
+HANDOFF_TILE ?= build/$(TILE_CONFIG)_eco
+HANDOFF_TOP ?= build/$(TOP_CONFIG)_eco
 HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/views
 
 # The parasitics of the hand-off, its views and its checks come from OpenROAD's extraction with the kit's
@@ -245,20 +245,20 @@ handoff: $(HANDOFF_TILE_STEPS) $(HANDOFF_TOP_STEPS) top-views \
 SIGNOFF_JOBS := 8
 
 signoff: tile top-gds
-	signoff run signoff/moe_tile.toml --out build/signoff/moe_tile -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/moe_engine.toml --out build/signoff/moe_engine -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(TILE_CONFIG).toml --out build/signoff/$(TILE_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(TOP_CONFIG).toml --out build/signoff/$(TOP_CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) scan-shift xcheck flat-timing clock-report route-overflow
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
 	  --pins flow/top/pins.txt --lef $(TILE_VIEWS)/moe_tile.lef
-	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def --goal-config signoff/moe_tile_eco.toml
-	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def --goal-config signoff/moe_engine_eco.toml
-	$(PYTHON) scripts/ir_split.py --tile build/signoff/moe_tile/report.json --top build/signoff/moe_engine/report.json
+	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def --goal-config signoff/$(TILE_CONFIG)_eco.toml
+	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def --goal-config signoff/$(TOP_CONFIG)_eco.toml
+	$(PYTHON) scripts/ir_split.py --tile build/signoff/$(TILE_CONFIG)/report.json --top build/signoff/$(TOP_CONFIG)/report.json
 	$(MAKE) eco-tile eco-top eco-flat-timing port-nets
-	signoff run signoff/moe_tile_eco.toml --out build/signoff/moe_tile_eco -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/moe_engine_eco.toml --out build/signoff/moe_engine_eco -j $(SIGNOFF_JOBS) --record
-	$(PYTHON) scripts/vt_mix.py build/moe_tile_eco/6_final.def
-	$(PYTHON) scripts/vt_mix.py build/moe_engine_eco/6_final.def
-	$(PYTHON) scripts/power_sources.py build/signoff/moe_engine
-	$(PYTHON) scripts/power_sources.py build/signoff/moe_engine_eco
+	signoff run signoff/$(TILE_CONFIG)_eco.toml --out build/signoff/$(TILE_CONFIG)_eco -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(TOP_CONFIG)_eco.toml --out build/signoff/$(TOP_CONFIG)_eco -j $(SIGNOFF_JOBS) --record
+	$(PYTHON) scripts/vt_mix.py $(ECO_TILE_BUILD)/6_final.def
+	$(PYTHON) scripts/vt_mix.py $(ECO_TOP_BUILD)/6_final.def
+	$(PYTHON) scripts/power_sources.py build/signoff/$(TOP_CONFIG)
+	$(PYTHON) scripts/power_sources.py build/signoff/$(TOP_CONFIG)_eco
 	$(MAKE) handoff

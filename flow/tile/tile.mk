@@ -1,5 +1,5 @@
 TILE_TOP := moe_tile
-TILE_BUILD := build/moe_tile
+TILE_BUILD := build/$(TILE_CONFIG)
 TILE_RTL := rtl/moe_pkg.sv rtl/moe_clock_gate.sv rtl/moe_pe.sv rtl/moe_tile.sv
 TILE_SDC := constraints/moe_tile.sdc
 TILE_KEEP := moe_pe moe_clock_gate

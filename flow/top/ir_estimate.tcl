@@ -70,11 +70,11 @@ foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[dict exists $macro_powers $master]} {
         set added [expr {[dict get $macro_powers $master] / 1000.0}]
-    } elseif {[regexp -line "^$master,power_mw,(\[0-9.\]+)\\s*$" $figures -> recorded]} {
+    } elseif {[regexp -line "^$master$::env(BLOCK_SUFFIX),power_mw,(\[0-9.\]+)\\s*$" $figures -> recorded]} {
         set watts 0.0
         set added [expr {$recorded / 1000.0}]
     } else {
-        error "ir: $::env(BLOCK_FIGURES) records no power_mw of $master"
+        error "ir: $::env(BLOCK_FIGURES) records no power_mw of $master$::env(BLOCK_SUFFIX)"
     }
     set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$watts + $added}]
     if {![dict exists $blocks $master]} {

@@ -1,5 +1,5 @@
 TOP_TOP := moe_engine
-TOP_BUILD := build/moe_engine
+TOP_BUILD := build/$(TOP_CONFIG)
 TOP_RTL := rtl/moe_pkg.sv $(filter-out rtl/moe_pkg.sv rtl/moe_pe.sv rtl/moe_tile.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/moe_engine.sdc
 TOP_SCRIPTS := $(wildcard flow/common/*.tcl) flow/top/floorplan.py flow/top/pins.txt
@@ -134,9 +134,10 @@ TOP_IR_AFTER := top-place
 TOP_IR_NAME := 2_2_ir
 endif
 TOP_TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/moe_tile_TT.lib
-TOP_IR_FILES := signoff/moe_engine.bumps.toml signoff/moe_engine.limits.toml runs/signoff.csv
+TOP_IR_FILES := signoff/moe_engine.bumps.toml signoff/$(TOP_CONFIG).limits.toml runs/signoff.csv
 TOP_IR := 'SUPPLY_VOLTAGE=0.70' 'SUPPLY_LAYER_RC=M8 0.01 M9 0.01' 'INPUT_ACTIVITY=0.5' \
-  'BUMPS=signoff/moe_engine.bumps.toml' 'LIMITS=signoff/moe_engine.limits.toml' 'BLOCK_FIGURES=runs/signoff.csv'
+  'BUMPS=signoff/moe_engine.bumps.toml' 'LIMITS=signoff/$(TOP_CONFIG).limits.toml' 'BLOCK_FIGURES=runs/signoff.csv' \
+  'BLOCK_SUFFIX=$(GRADE_SUFFIX)'
 
 .PHONY: top-ir
 

@@ -1,0 +1,52 @@
+include = "signoff/moe_tile_fast.limits.toml"
+design = "designs/moe_tile_fast.json"
+
+[files]
+synth = "build/moe_tile_fast/1_synth.v"
+def = "build/moe_tile_fast/6_final.def"
+gds = "build/moe_tile_fast/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moe_tile.sdc"]
+vars = { CORE_PERIOD_PS = "888" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moe_tile_shift.sdc"]
+
+[[timing.port]]
+name = ["west_*", "north_sum*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["east_*", "south_sum*"]
+modes = ["func", "shift"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "shift"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
