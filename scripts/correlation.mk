@@ -110,3 +110,26 @@ eco-corr-path: $(ECO_CORR_BUILD)/$(ECO_CORR_PATH_LEVEL).spef
 	  'REPORT=$(ECO_CORR_PATH_BUILD)/signoff.rpt' \
 	  openroad -threads 1 -no_splash -exit scripts/signoff_path.tcl > $(ECO_CORR_PATH_BUILD)/signoff.log
 	head -1 $(ECO_CORR_PATH_BUILD)/session.rpt $(ECO_CORR_PATH_BUILD)/signoff.rpt
+
+# Endpoints of one level's sign-off run by path class, setup at SS and hold at FF, with the cells on each
+# class's failing setup paths in a session on sign-off's own layout and parasitics. PATH_CLASS_SIGNOFF names
+# the sign-off run, PATH_CLASS_LEVEL its level and PATH_CLASS_VIEWS the tile views that a top run read.
+PATH_CLASS_LEVEL ?= tile
+PATH_CLASS_SIGNOFF ?= build/signoff/$(if $(filter top,$(PATH_CLASS_LEVEL)),$(TOP_CONFIG),$(TILE_CONFIG))
+PATH_CLASS_VIEWS ?= $(TILE_VIEWS)
+PATH_CLASS_SDC = $(if $(filter top,$(PATH_CLASS_LEVEL)),$(TOP_SDC),$(TILE_SDC))
+path_class_libs = $(if $(filter top,$(PATH_CLASS_LEVEL)),$(LIBS_SS) $(TOP_SRAM_LIBS) $(PATH_CLASS_VIEWS)/moe_tile_SS.lib,$(LIBS_SS))
+path_class_lefs = $(if $(filter top,$(PATH_CLASS_LEVEL)),$(TOP_SRAM_LEFS) $(PATH_CLASS_VIEWS)/moe_tile.lef)
+path_class_design = $(if $(filter top,$(PATH_CLASS_LEVEL)),$(TOP_TOP),$(TILE_TOP))
+
+.PHONY: path-classes
+
+path-classes:
+	env $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' 'ECO_DIR=eco' 'LIB_FILES=' 'DESIGN_NAME=$(path_class_design)' \
+	  'EXTRA_LEFS=$(path_class_lefs)' 'SLOW_LIB_FILES=$(path_class_libs)' 'FAST_LIB_FILES=' \
+	  'SDC_FILE=$(PATH_CLASS_SDC)' 'NETLIST=$(PATH_CLASS_SIGNOFF)/layout/final.v' \
+	  'INPUT_SPEF=$(PATH_CLASS_SIGNOFF)/parasitics/SS.spef' 'REPORT=$(PATH_CLASS_SIGNOFF)/failing_paths.tsv' \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/failing_paths.tcl > $(PATH_CLASS_SIGNOFF)/failing_paths.log
+	$(PYTHON) scripts/path_classes.py --level $(PATH_CLASS_LEVEL) --label $(notdir $(PATH_CLASS_SIGNOFF)) \
+	  --setup $(PATH_CLASS_SIGNOFF)/timing/func/SS/sta.tsv --hold $(PATH_CLASS_SIGNOFF)/timing/func/FF/sta.tsv \
+	  --paths $(PATH_CLASS_SIGNOFF)/failing_paths.tsv | tee $(PATH_CLASS_SIGNOFF)/path_classes.txt
