@@ -1,8 +1,8 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 
-include flow/common/platform.mk
 include flow/common/grade.mk
+include flow/common/platform.mk
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk

@@ -6,9 +6,19 @@ GRADE ?= nominal
 ifeq ($(GRADE),nominal)
 CORE_PERIOD_PS := 941
 GRADE_SUFFIX :=
+GRADE_VTS :=
 else ifeq ($(GRADE),fast)
 CORE_PERIOD_PS := 888
 GRADE_SUFFIX := _fast
+# The fast grade's layout repair may also take SLVT cells, which synthesis leaves alone, so that they stand
+# only on the paths that miss without them.
+GRADE_VTS := SLVT
+export SYNTH_DONT_USE := *_ASAP7_75t_SL
+# The tile keeps the nominal grade's outline, which 60% of its synthesized area set at RTL freeze, so that
+# the top's floorplan, channels and pins are those of the nominal grade.
+TILE_OUTLINE := 'CORE_ROWS=156' 'CORE_SITES=1547'
+# the top's stream controls with the widest fan-out, each driven from a strong cell at its pin
+TOP_STRONG_PORTS := 'STRONG_PORTS=asg_valid res_ready' 'STRONG_PORT_BUFFER=BUFx6f_ASAP7_75t_L'
 else
 $(error GRADE is nominal or fast, not $(GRADE))
 endif

@@ -3,7 +3,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # threshold flavours, the first sets the tap, tie and filler cells
-VTS := RVT LVT
+VTS := RVT LVT $(GRADE_VTS)
 vt_tag = $(patsubst %VT,%,$(1))
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -25,6 +25,14 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION)}]
 set rows [expr {int(ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# A grade that must fit the slot of another keeps that grade's rows and sites, whatever its netlist's area.
+if {[info exists ::env(CORE_ROWS)]} {
+    puts [format "outline: %d rows of %d sites given, where the cells at %s%% would take %d of %d" \
+        $::env(CORE_ROWS) $::env(CORE_SITES) $::env(CORE_UTILIZATION) $rows $sites]
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+}
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $margin
 source $::env(MAKE_TRACKS)

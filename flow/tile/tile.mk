@@ -7,7 +7,7 @@ TILE_SCRIPTS := $(wildcard flow/common/*.tcl)
 
 # floorplan
 TILE_FLOORPLAN := 'CORE_UTILIZATION=60' 'CORE_ASPECT_RATIO=0.5' 'CORE_MARGIN=1.08' 'PLACE_SITE=asap7sc7p5t' \
-  'TAP_DISTANCE=25'
+  'TAP_DISTANCE=25' $(TILE_OUTLINE)
 
 # power grid
 TILE_GRID := 'STRAP_PITCH=5.4'

@@ -46,6 +46,20 @@ foreach group [$block getGroups] {
 # scan_en is under case analysis, which buffer_ports passes over, so repair_design buffers it later.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# Stream controls that fan out to a wide register bank get a strong port cell, because the kit's BUFx2
+# took 30 ps into a repair buffer right behind it (asg_valid, res_ready at 888 ps).
+if {[info exists ::env(STRONG_PORTS)]} {
+    foreach port $::env(STRONG_PORTS) {
+        set net [[$block findBTerm $port] getNet]
+        set cells [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
+        if {[llength $cells] != 1} {
+            error "port $port drives [llength $cells] cells, not its port buffer"
+        }
+        [lindex $cells 0] swapMaster [[ord::get_db] findMaster $::env(STRONG_PORT_BUFFER)]
+        puts "port $port: [[lindex $cells 0] getName] is $::env(STRONG_PORT_BUFFER)"
+    }
+}
+
 # port buffers at their pins, ahead of the placer
 source $::env(FLOW_COMMON)/boundary.tcl
 place_port_cells $::env(PORT_BUFFER) [clock_ports] 0

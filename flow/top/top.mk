@@ -25,7 +25,7 @@ TOP_FLOORPLAN := 'TAP_DISTANCE=25' 'MACRO_ROWS_HALO=1.08' 'ROW_MIN_WIDTH=14'
 
 # placement
 TOP_PLACEMENT := 'PLACE_DENSITY=0.60' 'PLACE_SEED=1' 'PORT_BUFFER=BUFx2_ASAP7_75t_R' \
-  'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*'
+  'DONT_USE_CELLS=DFF* DHL* DLL* *x1p*_ASAP7*' $(TOP_STRONG_PORTS)
 
 # scan chains
 # Each of chains 0 to 7 runs from its scan input straight into its first tile, as the RTL connects it, so
