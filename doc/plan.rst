@@ -582,10 +582,69 @@ are the IR-drop loads of the SRAMs. Sign-off adds them to the power that the SRA
 workload, which is mostly their clock pins' energy at every cycle. A slot map then draws 3.5 mW and a regfile
 7.9 mW, so the slot maps and regfiles in the middle of the south band are the top's heaviest load.
 
+Speed grades
+------------
+
+The macro is built in two speed grades from the same RTL, outline, pins, pin order, memories and tile size,
+so that either drops into the same slot beside the shared buffer. The nominal grade clocks the core at
+941 ps (1.0625 GHz) and the fast grade at 888 ps (1.125 GHz), both at SS, and the period is the only
+difference between them. ``GRADE=nominal`` or ``GRADE=fast`` selects the grade in make. The constraints read
+the period from ``CORE_PERIOD_PS``, which make and each sign-off mode set, and derive every core budget from it.
+``pclk``, the shift mode's 10 ns, the uncertainties, drivers and loads are the same in both grades.
+
+The stream budgets keep the nominal grade's shares of the period, rounded up to whole picoseconds, so the
+share outside never falls below the specification's.
+
+=================  ==========================  ==========================
+Ports              Nominal, outside / inside   Fast, outside / inside
+=================  ==========================  ==========================
+``asg_*``          376 / 535 ps                355 / 503 ps
+``act_*``          376 / 535 ps                355 / 503 ps
+``wgt_*``          470 / 441 ps                444 / 414 ps
+``res_*``          423 / 488 ps                400 / 458 ps
+APB                2 / 2.97 ns                 2 / 2.97 ns
+Scan inputs        47 ps (5%)                  44 ps (5%)
+Scan outputs       376 ps (40%)                355 ps (40%)
+=================  ==========================  ==========================
+
+The inside figure is the period less the outside budget and the 30 ps of setup uncertainty.
+
+The fast grade's tile keeps the nominal tile's outline of 156 rows of 1,547 sites (85.698 x 44.280 um), so
+that the top's floorplan, channels and pins are the same in both grades. Its synthesis at 888 ps gives
+2,138 um2 of cells with their scan twins against the nominal 2,110 um2, which start at 60.8% of that core
+where the nominal tile starts at 60%. The tile's
+constraints are shares of the period, so at 888 ps a sum leaves its tile within 222 ps (192 ps after the
+uncertainty), the capturing tile has 622 ps (592 ps), the channel wire 44 ps and ``rst_n`` 444 ps.
+
+Every timing exception holds at 888 ps for the reason that it holds at 941 ps. The crossing between ``clk``
+and ``pclk`` is bounded by one core period without clock latency, because the held words settle within a
+core period while their capture waits for a synchronized handshake, which takes at least two cycles of the
+receiving clock at either period. The resets' first synchronizer stages are bounded by one period of their
+domain and have no hold check. ``scan_en`` is held by case analysis in each mode. The testbench checks the
+handshake and the resets at either period: the fast grade's sign-off configurations run all of its tests
+with ``+period_ns=0.888``.
+
+The released layouts at 888 ps (``fast_gap_1``) miss by 18 to 23 ps when closed and by up to 48 ps when
+recovered, in the multiplier, the sum hop inside the tile, the drain, the scheduler, the assignment unit, the
+dispatch unit and the stream ports, and nowhere by more than one stage of logic. Each class closes by physical
+means, in this order:
+
+- Threshold voltage. The fast grade's layout repair may use SLVT cells, which synthesis does not use, so
+  they stand only on paths that miss without them. The SLVT share stays under 25% at each level.
+- Port cells. ``asg_valid`` and ``res_ready`` fan out to the setup staging registers and to the result FIFO's
+  pointers, data and credits. Their port cells at the pins are ``BUFx6f`` instead of ``BUFx2``, because the
+  repair placed a strong buffer right behind the small one on both paths.
+- The threshold-voltage recovery then takes back every SLVT and LVT cell that the slack allows, with the
+  same margins as in the nominal grade, so that RVT stays at least 35% of the cells.
+
+The two fixed latencies are the same in both grades: a column's sum moves one element row per cycle with no
+added stage at a tile boundary, and the accumulator's read, add and write-back complete within 5 cycles.
+
 Threshold voltage mix
 ---------------------
 
-SLVT cells are at most 25% of the cells at every level and at every stage of the flow. After recovery, RVT
+SLVT cells are at most 25% of the cells at every level and at every stage of the flow. The nominal grade uses
+none, and the fast grade only where its layout repair places them. After recovery, RVT
 cells are at least 35% of the cells in the tile and in the top, because that share sets the product's leakage
 across 128 engines. The recovery is an ECO on the closed database. Its least slack lies on the sum hop between
 tiles and on the accumulator's read, add and write-back, and setup at SS and hold at FF must still be met after
