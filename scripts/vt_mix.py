@@ -39,15 +39,19 @@ def count(masters):
 
 
 # The recovered configurations' RVT share goal adds the resized cells to the closed database's RVT count,
-# which only the closed layout gives, so it is written into the configuration as a number.
+# which only the closed layout gives, so it is written into the configuration as a number. Where the closed
+# database holds SLVT cells, a resize may end at LVT, so the goal takes the SLVT count off as a bound.
 def goal_constant(path):
     with open(path) as handle:
         text = handle.read()
     for block in re.split(r"^\[\[goal\]\]\s*$", text, flags=re.M)[1:]:
         if not re.search(r'^figure\s*=\s*"rvt_share_pct"', block, flags=re.M):
             continue
-        match = re.search(r'^value\s*=\s*"\(\s*(\d+)\s*\+\s*cells_resized\s*\)', block, flags=re.M)
-        return int(match.group(1)) if match else None
+        match = re.search(r'^value\s*=\s*"\(\s*(\d+)\s*\+\s*cells_resized\s*(?:-\s*(\d+)\s*)?\)', block,
+                          flags=re.M)
+        if match is None:
+            return None
+        return int(match.group(1)), int(match.group(2) or 0)
     return None
 
 
@@ -82,14 +86,19 @@ def main():
     if args.goal_config is not None:
         constant = goal_constant(args.goal_config)
         if constant is None:
-            print(f"vt_mix: FAIL no rvt_share_pct goal of the form (N + cells_resized) in {args.goal_config}")
+            print(f"vt_mix: FAIL no rvt_share_pct goal of the form (N + cells_resized) or "
+                  f"(N + cells_resized - S) in {args.goal_config}")
             failed = True
-        elif constant != flavours["RVT"]:
-            print(f"vt_mix: FAIL {args.goal_config} counts {constant} RVT cells before the recovery, "
+        elif constant[0] != flavours["RVT"]:
+            print(f"vt_mix: FAIL {args.goal_config} counts {constant[0]} RVT cells before the recovery, "
                   f"the design holds {flavours['RVT']}")
             failed = True
+        elif constant[1] != flavours["SLVT"]:
+            print(f"vt_mix: FAIL {args.goal_config} takes off {constant[1]} SLVT cells, "
+                  f"the design holds {flavours['SLVT']}")
+            failed = True
         else:
-            print(f"vt_mix: {args.goal_config} counts the same {constant} RVT cells")
+            print(f"vt_mix: {args.goal_config} counts the same {constant[0]} RVT and {constant[1]} SLVT cells")
     if not failed:
         print("vt_mix: PASS")
     return 1 if failed else 0

@@ -129,9 +129,10 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the threshold-voltage recovery swaps LVT cells for RVT cells of the same footprint and pins on the closed database, so every connection, place and wire stays"
 
-# The closed database holds 57,253 RVT cells (scripts/vt_mix.py, which make signoff checks against this
-# number), and every resized cell is an LVT cell made RVT.
+# The closed database holds 55,139 RVT cells (scripts/vt_mix.py, which make signoff checks against this
+# number), and a resized cell is an LVT cell made RVT or an SLVT cell made LVT or RVT, so its 5,976 SLVT
+# cells are taken off as a bound.
 [[goal]]
 figure = "rvt_share_pct"
-value = "(57253 + cells_resized) * 100.0 / placed_cells"
+value = "(55139 + cells_resized - 5976) * 100.0 / placed_cells"
 min = 35.0

@@ -59,14 +59,15 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "the threshold-voltage recovery swaps LVT cells for RVT cells of the same footprint and pins on the closed database, so every connection, place and wire stays"
 
-# The closed database holds 11,639 RVT cells (scripts/vt_mix.py, which make signoff checks against this
-# number), and every resized cell is an LVT cell made RVT.
+# The closed database holds 11,604 RVT cells (scripts/vt_mix.py, which make signoff checks against this
+# number), and a resized cell is an LVT cell made RVT or an SLVT cell made LVT or RVT, so its 1,245 SLVT
+# cells are taken off as a bound.
 [[goal]]
 figure = "rvt_share_pct"
-value = "(11639 + cells_resized) * 100.0 / placed_cells"
+value = "(11604 + cells_resized - 1245) * 100.0 / placed_cells"
 min = 35.0
 
-# The recovery's own target: leakage at the workload a quarter under the closed tile's 4.15 uW at TT.
+# The recovery's own target: leakage at the workload a quarter under the closed tile's 10.43 uW at TT.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.00311
+max = 0.00782

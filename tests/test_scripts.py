@@ -497,6 +497,13 @@ def test_vt_mix_fails_on_a_stale_goal_constant():
     assert "counts 10675 RVT cells before the recovery, the design holds 1" in output
 
 
+def test_vt_mix_fails_on_a_goal_without_the_slvt_cells():
+    code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v", "--max-slvt", "100",
+                       "--goal-config", CASES / "vt_goal" / "no_slvt.toml")
+    assert code == 1
+    assert "takes off 0 SLVT cells, the design holds 2" in output
+
+
 def test_vt_mix_passes_a_current_goal_constant():
     code, output = run(VT_MIX, CASES / "vt_mix_slvt_heavy.v", "--max-slvt", "100",
                        "--goal-config", CASES / "vt_goal" / "current.toml")
