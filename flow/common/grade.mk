@@ -17,6 +17,9 @@ export SYNTH_DONT_USE := *_ASAP7_75t_SL
 # The tile keeps the nominal grade's outline, which 60% of its synthesized area set at RTL freeze, so that
 # the top's floorplan, channels and pins are those of the nominal grade.
 TILE_OUTLINE := 'CORE_ROWS=156' 'CORE_SITES=1547'
+# The global router ended seed 1's placement of the fast top one track over on seven M5 gcells at the skew
+# column's east edge, where the climbing bytes turn into the tiles (fast_closure_1). Seed 2 routes clean.
+TOP_PLACE_SEED := 2
 # the top's stream controls with the widest fan-out, each driven from a strong cell at its pin
 TOP_STRONG_PORTS := 'STRONG_PORTS=asg_valid res_ready' 'STRONG_PORT_BUFFER=BUFx6f_ASAP7_75t_L'
 else
