@@ -67,4 +67,8 @@ The nominal grade's settings are unchanged by all of this. After these changes, 
 the nominal grade gives the same files as release 1.1 (SHA-256, first 8 digits): ``moe_tile/1_synth.v``
 ``764f5692``, ``moe_tile/6_final.def`` ``3d57f029``, ``moe_tile/6_final.v`` ``5406c1d7``,
 ``moe_engine/1_synth.v`` ``f92aa468``, ``moe_engine/6_final.def`` ``e27275b9``, ``moe_engine/6_final.v``
-``0ebcf7f8``.
+``0ebcf7f8``. ``make eco`` of the nominal grade on them gives the recovered levels of release 1.1 too:
+``moe_tile_eco/6_final.def`` ``c10a7832``, ``6_final.v`` ``be7b05ba``, ``6_final.gds`` ``8a63a906``;
+``moe_engine_eco/6_final.def`` ``4d2d3e16``, ``6_final.v`` ``dffcfe9d``, ``6_final.gds`` ``ee15a3e6``; and
+their timing SPEFs without the ``*DATE`` line ``3ba40ee6`` and ``68c764ad``. These are the hashes that
+``release_4`` gives, so the nominal grade's release stands as signed off.

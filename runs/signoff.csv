@@ -53,3 +53,15 @@ moe_tile_eco,setup_slack_ns,0.00505
 moe_tile_eco,synth_cells,15623
 moe_tile_eco,timed_endpoints,11932
 moe_tile_eco,wire_length_um,52328.6
+moe_tile_fast,cell_area_um2,2264.52
+moe_tile_fast,core_area_um2,3518.62
+moe_tile_fast,die_area_um2,3794.71
+moe_tile_fast,excepted_endpoints,0
+moe_tile_fast,exceptions,2
+moe_tile_fast,hold_slack_ns,0.009581
+moe_tile_fast,period_ns,0.888
+moe_tile_fast,power_mw,11.3095
+moe_tile_fast,setup_slack_ns,0.010022
+moe_tile_fast,synth_cells,16100
+moe_tile_fast,timed_endpoints,11932
+moe_tile_fast,wire_length_um,53412.6
