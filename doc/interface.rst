@@ -26,7 +26,7 @@ Every port is on the south edge of the macro. Stream fields are packed from the 
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.0625 GHz (941 ps)
+     - Core clock, 1.0625 GHz (941 ps), or 1.125 GHz (888 ps) in the fast speed grade
    * - ``rst_n``
      - in
      - 1

@@ -303,7 +303,7 @@ Clocks and resets
 ===========  ===============================  =========================================
 Mode         Clocks                           Use
 ===========  ===============================  =========================================
-``func``     ``clk`` 941 ps, ``pclk`` 5 ns    Operation
+``func``     ``clk`` 941 ps, ``pclk`` 5 ns    Operation (``clk`` 888 ps in the fast grade)
 ``shift``    every clock 10 ns                Scan shift, ``scan_en`` high
 ===========  ===============================  =========================================
 

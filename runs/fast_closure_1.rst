@@ -11,16 +11,45 @@ sign-off extracts it. Sign-off figures name their run.
 Runs
 ----
 
-===  ==============================================  ==============  =============  ==============  ==========
-Run  Change                                          Tile setup /    Top setup /    ``asg_valid`` /  SLVT tile /
-                                                     hold (ps)       hold (ps)      ``res_ready``    top
-===  ==============================================  ==============  =============  ==============  ==========
-a0   none: the nominal flow at 888 ps                +11.4 / +8.7    -4.6 / +8.7    not timed       0% / 0%
-a1   layout repair may take SLVT cells               +16.6 / +9.1    +46.4 / +6.1   +72.7 / +43.8   13.1% / 9.8%
-a2   a1 and a ``BUFx6f`` port cell at both pins      as a1           +39.3 / +7.5   +80.8 / +47.4   13.1% / 10.1%
-a3   a2 and the tile on the nominal outline          +8.1 / +9.7     stopped at the global route    7.0% / -
-a4   a3 and placement seed 2 at the top              as a3           see below      see below       7.0% / -
-===  ==============================================  ==============  =============  ==============  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tile setup / hold (ps)
+     - Top setup / hold (ps)
+     - ``asg_valid`` / ``res_ready`` (ps)
+     - SLVT tile / top
+   * - a0
+     - none: the nominal flow at 888 ps
+     - +11.4 / +8.7
+     - -4.6 / +8.7
+     - not timed
+     - 0% / 0%
+   * - a1
+     - layout repair may take SLVT cells
+     - +16.6 / +9.1
+     - +46.4 / +6.1
+     - +72.7 / +43.8
+     - 13.1% / 9.8%
+   * - a2
+     - a1 and a ``BUFx6f`` port cell at both pins
+     - as a1
+     - +39.3 / +7.5
+     - +80.8 / +47.4
+     - 13.1% / 10.1%
+   * - a3
+     - a2 and the tile on the nominal outline
+     - +8.1 / +9.7
+     - stopped at the global route
+     - not timed
+     - 7.0% / -
+   * - a4
+     - a3 and placement seed 2 at the top
+     - as a3
+     - +11.7 / +6.6
+     - +34.6 / +37.2
+     - 7.0% / 8.6%
 
 a0. At 888 ps the nominal flow's repair closed the tile on LVT cells (sign-off ``--only timing``: setup
 +13.6 ps at the sum hop, hold +8.2 ps) and left the top 4.6 ps short on two paths from ``res_ready`` into the
@@ -59,6 +88,14 @@ stopped::
 The nominal top routes the same floorplan clean, and the route gate's own notes record a single-track
 overflow that moves with each placement of a netlist. The fast grade's top therefore takes placement seed 2
 (``TOP_PLACE_SEED``), whose global route has no overflow (setup +25.8 ps at SS on the global routes).
+
+a4. The routed top keeps +11.7 ps of setup at SS and +6.6 ps of hold at FF on the router's extraction, with
+8.6% SLVT. Its ``asg_valid`` path has less margin than a2's: the hold repair put three ``HB1xp67`` cells
+(101 ps) on the D pin of ``u_assign.stage_setup[0][140]``, which the short path from ``stage_setup[1]`` and
+the port path share. The recovery of a4 (``make eco GRADE=fast``) swapped 2,988 tile cells and 10,626 top
+cells to higher thresholds, and its sessions read setup +5.01 ps at SS and hold +25.15 ps (tile) and +5.96 ps
+(top) at FF, with RVT at 80.7% and 93.9% and SLVT at 1.8% and 1.3%. This is the layout that the fast grade's
+``make signoff`` signs off (``release_5``).
 
 Unchanged
 ---------

@@ -24,7 +24,9 @@ What sign-off printed
     moe_engine (closed):    fail setup/func/SS: -0.018022 ns, act_data[136] -> u_dispatch.u_act_skid.out_data[136];
                             31 of 41640 endpoints miss, by 0.2023 ns in all
                             fail min_period/func/SS: -0.033352 ns, u_tile_0_0/clk; 16 of 16 endpoints miss
-    moe_engine (recovered): fail min_period/func/SS: -0.048735 ns, u_tile_0_0/clk; 16 of 16 endpoints miss
+    moe_engine (recovered): fail setup/func/SS: -0.047906 ns, u_drain.g_lane[1].u_lane.x_factor[2] -> product[31];
+                            1768 of 41640 endpoints miss, by 37.04 ns in all
+                            fail min_period/func/SS: -0.048735 ns, u_tile_0_0/clk; 16 of 16 endpoints miss
 
 Hold passed at FF in all four. The tiles' clock pins fail their minimum period at the top because the
 released tile views carry the tile's own worst path at 941 ps, which the tile misses at 888 ps.

@@ -89,3 +89,17 @@ moe_tile,release_4,sign-off,18.8,0,3.4,0,0,2231.8,rebuild in a clean clone of aa
 moe_tile_eco,release_4,sign-off,5.05,0,3.41,0,0,2231.8,rebuild at aaaac08; signoff --release: SIGNOFF PASS 29; record 15 of 15
 moe_engine,release_4,sign-off,14.0,0,6.9,0,0,10826,rebuild at aaaac08; signoff --release: SIGNOFF PASS 30 in 57 min; record 16 of 16
 moe_engine_eco,release_4,sign-off,4.54,0,6.85,0,0,10826,rebuild at aaaac08; signoff --release: SIGNOFF PASS 31 in 57 min; record 17 of 17; rvt_share_pct 95.768; 321.85 mW
+moe_tile_fast,fast_gap_1,sign-off timing,-22.9,-330,3.4,,,2231.8,release 1.1's closed tile at 888 ps (aaaac08 layouts; f0def17 constraints); 40 of 5645 endpoints miss; multiplier and sum hop
+moe_tile_fast_eco,fast_gap_1,sign-off timing,-48.0,-8120,3.4,,,2231.8,release 1.1's recovered tile at 888 ps; 259 endpoints miss; multiplier; column add; sum hop
+moe_engine_fast,fast_gap_1,sign-off timing,-18.0,-202,6.9,,,10826,release 1.1's closed top at 888 ps; 31 endpoints miss; stream ports; drain; assignment; scheduler; dispatch; tile clock pins fail their views' min period
+moe_engine_fast_eco,fast_gap_1,sign-off timing,-47.9,-37040,6.9,,,10826,release 1.1's recovered top at 888 ps; 1768 endpoints miss; asg_valid -27.5 and res_ready -25.3; most classes at -47 to -48
+moe_tile_fast,fast_closure_1 a0,route,11.4,0,8.7,0,0,,nominal flow at 888 ps (f0def17); sign-off --only timing +13.6 setup and +8.2 hold; 0% SLVT
+moe_engine_fast,fast_closure_1 a0,route,-4.6,-4.8,8.7,0,0,,nominal flow at 888 ps; two res_ready paths into the result FIFO miss; 0% SLVT
+moe_tile_fast,fast_closure_1 a1,sign-off,24.4,0,9.3,0,0,2278.6,SLVT in layout repair (13.1%); SIGNOFF PASS but outline grew to 86.238 x 44.550 um; not kept
+moe_engine_fast,fast_closure_1 a1,route,46.4,0,6.1,0,0,,SLVT in layout repair (9.8%); asg_valid +72.7 and res_ready +43.8 on OpenROAD's extraction
+moe_engine_fast,fast_closure_1 a2,route,39.3,0,7.5,0,0,,BUFx6f port cells at asg_valid and res_ready; their paths +80.8 and +47.4
+moe_tile_fast,fast_closure_1 a3,sign-off,10.0,0,9.6,0,0,2264.5,tile on the nominal outline (156 rows of 1547 sites); SIGNOFF PASS 26 at 4a34906 flow; 7.0% SLVT
+moe_engine_fast,fast_closure_1 a3,global route,,,,7,,,placement seed 1: one track over on seven M5 gcells at the skew column's east edge; stopped by the route gate
+moe_engine_fast,fast_closure_1 a4,route,11.7,0,6.6,0,0,,placement seed 2; global route +25.8 ps with no overflow; 8.6% SLVT
+moe_tile_fast_eco,fast_closure_1 a4,recovery,5.01,0,25.15,0,0,,2988 swaps; RVT 65.6% to 80.7%; SLVT 7.0% to 1.8%
+moe_engine_fast_eco,fast_closure_1 a4,recovery,5.01,0,5.96,0,0,,10626 swaps; RVT 79.5% to 93.9%; SLVT 8.6% to 1.3%
