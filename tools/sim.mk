@@ -54,8 +54,8 @@ bench-engine-poppy bench-tile-poppy: bench-%-poppy:
 	  --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) --cache $(call sim_dir,$*)/poppy/cache,$(call sim_dir,$*)/poppy)
 
 # scan shift through every chain of the stitched netlists
-# The kit models the RVT cells only. The LVT cells take a renamed copy, without the primitives that the
-# RVT files already define.
+# The kit models the RVT cells only. The LVT cells, and the SLVT cells of the fast grade, take a renamed copy
+# each, without the primitives that the RVT files already define.
 SCAN_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SCAN_MACRO_MODELS := tb/macros/fakeram7_64x28.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeregfile_128x64.sv
 SCAN_TOP_WORDS = --tile-netlist $(TILE_BUILD)/3_1_stitch.v --tile-chains $(TILE_BUILD)/3_1_chains.txt
@@ -65,11 +65,11 @@ SCAN_TOP_WORDS = --tile-netlist $(TILE_BUILD)/3_1_stitch.v --tile-chains $(TILE_
 # Shifting drives arbitrary addresses into both regfile ports, so the model's collision check is off.
 define scan_shift_run
 	@mkdir -p $(1)
-	awk '/^primitive/,/^endprimitive/ {next} {print}' $(SCAN_CELL_MODELS) | \
-	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(1)/cells_lvt.v
+	$(foreach vt,$(filter-out RVT,$(VTS)),awk '/^primitive/,/^endprimitive/ {next} {print}' $(SCAN_CELL_MODELS) | \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(call vt_tag,$(vt))/g' > $(1)/cells_$(vt).v;)
 	$(PYTHON) scripts/scan_shift.py --netlist $(3) --top $(2) --chains $(4) $(5) --out $(1)/scan_setup.sv
-	@printf '%s\n' $(SCAN_CELL_MODELS) $(1)/cells_lvt.v $(SCAN_MACRO_MODELS) $(3) $(6) $(1)/scan_setup.sv \
-	  tb/scan_shift_tb.sv > $(1)/files.f
+	@printf '%s\n' $(SCAN_CELL_MODELS) $(foreach vt,$(filter-out RVT,$(VTS)),$(1)/cells_$(vt).v) $(SCAN_MACRO_MODELS) \
+	  $(3) $(6) $(1)/scan_setup.sv tb/scan_shift_tb.sv > $(1)/files.f
 	$(POPPY) sim -f $(1)/files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads 1 \
 	  --build-threads $(SIM_THREADS) --cache $(1)/cache +allow_regfile_collisions > $(1)/scan_shift.log 2>&1; \
 	  echo $$? > $(1)/status
