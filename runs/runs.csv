@@ -103,3 +103,7 @@ moe_engine_fast,fast_closure_1 a3,global route,,,,7,,,placement seed 1: one trac
 moe_engine_fast,fast_closure_1 a4,route,11.7,0,6.6,0,0,,placement seed 2; global route +25.8 ps with no overflow; 8.6% SLVT
 moe_tile_fast_eco,fast_closure_1 a4,recovery,5.01,0,25.15,0,0,,2988 swaps; RVT 65.6% to 80.7%; SLVT 7.0% to 1.8%
 moe_engine_fast_eco,fast_closure_1 a4,recovery,5.01,0,5.96,0,0,,10626 swaps; RVT 79.5% to 93.9%; SLVT 8.6% to 1.3%
+moe_tile_fast,release_5,sign-off,10.0,0,9.6,0,0,2264.5,make signoff GRADE=fast in a clean clone of 17c22cc; SIGNOFF PASS 26 with --record; 7.0% SLVT
+moe_engine_fast,release_5,sign-off,15.7,0,6.0,0,0,10854,SIGNOFF PASS 29 with --record; make signoff then stopped at scan-shift (no SLVT models; fixed in 542fd4a); flat timing -0.1 ps closed
+moe_tile_fast_eco,release_5,sign-off,5.01,0,9.47,0,0,2264.5,rest of make signoff by hand in the same clone at 542fd4a; SIGNOFF PASS 28 with --record; RVT 80.7%; leakage TT 4.76 uW
+moe_engine_fast_eco,release_5,sign-off,4.45,0,5.97,0,0,10854,SIGNOFF PASS 30 with --record; RVT 93.9%; 341.40 mW; flat timing +0.3 ps; release runs not run

@@ -28,6 +28,35 @@ moe_engine_eco,setup_slack_ns,0.004538
 moe_engine_eco,synth_cells,42937
 moe_engine_eco,timed_endpoints,83518
 moe_engine_eco,wire_length_um,661908
+moe_engine_fast,bench_batch_cycles,4656
+moe_engine_fast,cell_area_um2,10853.9
+moe_engine_fast,core_area_um2,118842
+moe_engine_fast,die_area_um2,120367
+moe_engine_fast,excepted_endpoints,708
+moe_engine_fast,exceptions,18
+moe_engine_fast,hold_slack_ns,0.00597
+moe_engine_fast,max_delays_ns,6.829
+moe_engine_fast,period_ns,0.888
+moe_engine_fast,power_mw,343.824
+moe_engine_fast,setup_slack_ns,0.015716
+moe_engine_fast,synth_cells,42752
+moe_engine_fast,timed_endpoints,83518
+moe_engine_fast,wire_length_um,655287
+moe_engine_fast_eco,bench_batch_cycles,4656
+moe_engine_fast_eco,cell_area_um2,10853.9
+moe_engine_fast_eco,core_area_um2,118842
+moe_engine_fast_eco,die_area_um2,120367
+moe_engine_fast_eco,excepted_endpoints,708
+moe_engine_fast_eco,exceptions,18
+moe_engine_fast_eco,hold_slack_ns,0.00597
+moe_engine_fast_eco,max_delays_ns,6.829
+moe_engine_fast_eco,period_ns,0.888
+moe_engine_fast_eco,power_mw,341.4
+moe_engine_fast_eco,rvt_share_pct,86.1587
+moe_engine_fast_eco,setup_slack_ns,0.004454
+moe_engine_fast_eco,synth_cells,42752
+moe_engine_fast_eco,timed_endpoints,83518
+moe_engine_fast_eco,wire_length_um,655287
 moe_tile,cell_area_um2,2231.83
 moe_tile,core_area_um2,3518.62
 moe_tile,die_area_um2,3794.71
@@ -65,3 +94,16 @@ moe_tile_fast,setup_slack_ns,0.010022
 moe_tile_fast,synth_cells,16100
 moe_tile_fast,timed_endpoints,11932
 moe_tile_fast,wire_length_um,53412.6
+moe_tile_fast_eco,cell_area_um2,2264.52
+moe_tile_fast_eco,core_area_um2,3518.62
+moe_tile_fast_eco,die_area_um2,3794.71
+moe_tile_fast_eco,excepted_endpoints,0
+moe_tile_fast_eco,exceptions,2
+moe_tile_fast_eco,hold_slack_ns,0.009469
+moe_tile_fast_eco,period_ns,0.888
+moe_tile_fast_eco,power_mw,11.175
+moe_tile_fast_eco,rvt_share_pct,75.4238
+moe_tile_fast_eco,setup_slack_ns,0.005007
+moe_tile_fast_eco,synth_cells,16100
+moe_tile_fast_eco,timed_endpoints,11932
+moe_tile_fast_eco,wire_length_um,53412.6
