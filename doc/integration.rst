@@ -16,6 +16,66 @@ in both levels (``runs/boundary_1.rst``). The tile's views are those that the re
 array. The top's views, the written constraints and the hand-off checks come from that run's
 ``make handoff``.
 
+Speed grades
+------------
+
+The macro comes in two speed grades with the same outline, pins, pin order, SRAMs and tile size, so that
+either fills the same slot: the nominal grade with ``clk`` at 941 ps (1.0625 GHz) and the fast grade at
+888 ps (1.125 GHz). Everything else at the boundary is the same in both: ``pclk``, the shift mode, drivers,
+loads and the APB budgets. The stream budgets of the fast grade are the nominal grade's shares of its
+period: 355 ps on ``asg_*`` and ``act_*``, 444 ps on ``wgt_*`` and 400 ps on ``res_*``.
+
+This document gives the nominal grade's figures, of release 1.1, unless a figure names the fast grade. The
+fast grade's figures come from ``release_5`` at 17c22cc, which is a release candidate and not signed off
+(see *What was not run*).
+
+``make handoff`` writes the nominal grade's views into ``build/handoff/`` and ``make handoff GRADE=fast`` the
+fast grade's into ``build/handoff_fast/``. The files carry the same names in both grades. The folder tells
+them apart, and so does ``manifest.txt``, which names the source databases (``build/moe_tile_fast_eco`` and
+``build/moe_engine_fast_eco`` for the fast grade). A chip takes one grade's views as a set, because the top's
+views of each grade were written around that grade's tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz grade
+     - 1.125 GHz grade
+   * - ``clk`` period
+     - 941 ps
+     - 888 ps
+   * - Stream budgets, ``asg_*`` and ``act_*``, ``wgt_*``, ``res_*``
+     - 376, 470, 423 ps
+     - 355, 444, 400 ps
+   * - Setup at SS / hold at FF in sign-off, recovered tile
+     - +5.05 / +3.41 ps
+     - +5.01 / +9.47 ps
+   * - Setup at SS / hold at FF in sign-off, recovered top
+     - +4.54 / +6.85 ps
+     - +4.45 / +5.97 ps
+   * - Clock insertion at SS inside the tile, from its clock pin (mean, spread)
+     - 141.2 ps, 9.4 ps
+     - 157.0 ps, 10.6 ps
+   * - Clock insertion at SS of the top's registers (min, mean, max), closed top
+     - 402.4, 420.7, 445.8 ps
+     - 439.7, 472.7, 491.9 ps
+   * - Netlist, recovered tile / top (SHA-256, first 8 digits)
+     - ``be7b05ba`` / ``dffcfe9d``
+     - ``1dd1b926`` / ``7f3a5b0a``
+   * - SPEF without ``*DATE``, recovered tile / top
+     - ``3ba40ee6`` / ``68c764ad``
+     - ``f4866db0`` / ``d2d830ba``
+   * - Most optimism of a view against flat timing, tile SS / FF, top SS / FF
+     - 0.118 / 0.090 / 0.086 / 0.104 ps
+     - 0.127 / 0.068 / 0.074 / 0.093 ps
+   * - Written constraints against the committed ones, largest difference
+     - 0.002 ps
+     - 0.002 ps
+
+The fast grade's tile has SLVT cells (1.8% of its cells after the recovery, 1.3% of the top's), so a chip
+flow that reads the macro's netlist needs the kit's SLVT library as well. The insertion figures of the fast
+grade come from ``make clock-report`` on the closed levels of ``release_5``.
+
 Views
 -----
 
@@ -565,6 +625,10 @@ carry-to-sum arc, which the router's model writer leaves out and which had read 
 
 What was not run
 ----------------
+
+* The fast grade's release runs (``signoff run --release``), and one uninterrupted ``make signoff`` of it in a
+  clean clone. Its flat timing reads -0.1 ps of setup at SS inside one tile (``signoff/pending``), so the
+  fast grade's views are handed over as a candidate.
 
 * Constraints at TT, and the check of the TT views. The TT views are handed over unchecked.
 * Timing views of mode ``shift``. The views are written from the functional constraints only.

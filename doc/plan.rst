@@ -622,7 +622,9 @@ core period while their capture waits for a synchronized handshake, which takes 
 receiving clock at either period. The resets' first synchronizer stages are bounded by one period of their
 domain and have no hold check. ``scan_en`` is held by case analysis in each mode. The testbench checks the
 handshake and the resets at either period: the fast grade's sign-off configurations run all of its tests
-with ``+period_ns=0.888``.
+with ``+period_ns=0.888``. The shift mode's constraints are the same file in both grades, because shift runs
+at 10 ns in both. They keep the nominal grade's stream budgets and its bound of 941 ps on ``rst_n`` and on
+the crossing, and the fast grade's functional mode bounds the same paths to 888 ps.
 
 The released layouts at 888 ps (``fast_gap_1``) miss by 18 to 23 ps when closed and by up to 48 ps when
 recovered, in the multiplier, the sum hop inside the tile, the drain, the scheduler, the assignment unit, the

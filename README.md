@@ -1,43 +1,48 @@
 # joinery-moe
 
-joinery-moe is a mixture-of-experts grouped-GEMM engine, hardened as one ASAP7 macro for a 1.0625 GHz core
-clock. It takes batches of up to 128 (token, expert, gate) assignments over eight local experts, gathers every
-token's INT8 activations into expert-contiguous slots, multiplies them by the experts' INT8 weights in a
-32 x 16 weight-stationary array of 16 hardened tiles, accumulates in INT32 and returns BF16 results scaled by
-expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+joinery-moe is a mixture-of-experts grouped-GEMM engine, hardened as one ASAP7 macro in two speed grades: a
+1.0625 GHz core clock (release 1.1, signed off) and a 1.125 GHz core clock (release 1.2, a candidate) with the
+same outline, pins, SRAMs and tiles. It takes batches of up to 128 (token, expert, gate) assignments over
+eight local experts, gathers every token's INT8 activations into expert-contiguous slots, multiplies them by
+the experts' INT8 weights in a 32 x 16 weight-stationary array of 16 hardened tiles, accumulates in INT32 and
+returns BF16 results scaled by expert scale and gate. The specification is [doc/plan.rst](doc/plan.rst), the
+ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed top level](doc/images/moe_engine_routed.png)
 
-The routed top level of release 1.1 (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column, the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south edge.
+The routed top level of release 1.1 (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column, the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south edge. The fast grade's top and tile are in [doc/images/moe_engine_fast_routed.png](doc/images/moe_engine_fast_routed.png) and [doc/images/moe_tile_fast_routed.png](doc/images/moe_tile_fast_routed.png).
 
 ## Targets and results
 
-Figures come from release 1.1's `make signoff` at dce4bcd ([runs/release_3.rst](runs/release_3.rst)) unless
-the Run column names another run. Where a result reads a / b, a is the closed level and b the recovered one.
+The 1.0625 GHz figures come from release 1.1's `make signoff` at dce4bcd ([runs/release_3.rst](runs/release_3.rst)),
+the 1.125 GHz figures from release 1.2's candidate run at 17c22cc ([runs/release_5.rst](runs/release_5.rst)),
+unless the Run column names another run. Where a result reads a / b, a is the closed level and b the recovered
+one. `make GRADE=fast` builds the fast grade.
 
-| Target | Specification | Result | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack >= 0 | tile +18.8 / +5.05 ps, top +14.0 / +4.54 ps, flat +7.4 / +5.0 ps, worst sum hop +108.5 / +81.0 ps (func); tile +2,284.2 ps, top +225.6 / +95.9 ps (shift) | sign-off of the four configurations, `make flat-timing` and `make eco-flat-timing` in `release_3` (dce4bcd), flat timing on the extraction that sign-off runs |
-| Hold at FF | slack >= 0 | tile +3.4 / +3.41 ps, top +6.9 / +6.85 ps, flat +6.8 / +6.8 ps, worst sum hop +27.4 / +28.8 ps | as above, `release_3` (dce4bcd) |
-| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles (`FIGURE batch_cycles`) | bench run `workload` in the top's sign-off, `release_3` (dce4bcd) |
-| Power at the workload, TT | not limited | top 323.0 / 321.85 mW, tile 10.47 / 10.41 mW; in the recovered top, own cells 54.12 mW, 16 tiles 166.56 mW and 16 SRAMs 101.17 mW (their Liberty and the locked 30 mW) | sign-off and `scripts/power_sources.py`, `release_3` (dce4bcd) |
-| Leakage (threshold-voltage recovery) | each cell at the highest threshold its slack allows, with setup and hold met at every corner | at TT, tile 4.16 to 3.04 uW, top 2.084 to 2.075 mW with the SRAMs, its standard cells 21.73 to 12.38 uW | tile and top sign-off in `release_3` (dce4bcd); standard cells alone from the recovery's reports (`make eco-top`) in `release_3` (dce4bcd) ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)) |
-| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.9% after routing | `synth_1` (83e2dbf), tile sign-off in `release_3` (dce4bcd) |
-| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 (1.5 times the specification's size setting of 30,000) | 42,937 after synthesis, which is the planned size | top sign-off in `release_3` (dce4bcd) |
-| Whole design | about 415,000 cells (estimate) | 292,905 cells after synthesis (16 x 15,623 + 42,937) and 16 SRAMs | tile and top sign-off in `release_3` (dce4bcd) |
-| Outline | 3:2, long side south; 120,368 um2 at most since RTL freeze | 424.98 x 283.23 um (120,367 um2) | top sign-off in `release_3` (dce4bcd) |
-| Channels between tiles | at most 10 um | 9.86 to 9.92 um | floorplan check in `release_3` (dce4bcd) |
-| Tile insertion delay at SS | at most 180 ps | 141.4 ps mean, 10.3 ps skew alone; 129.4 to 133.7 ps own insertion inside the top, 9.5 ps spread in a tile | tile sign-off and clock report in `release_3` (dce4bcd) |
-| Pin nets | a view's lumped pin load must match the wire | wire at most 0.21 fF (tile), 0.26 fF (top); release 1.0: 7.84 and 8.00 fF, 99 and 215 pins over 2 fF | `make port-nets` in `release_3` (dce4bcd) |
-| SLVT share | at most 25% of cells at each level | 0% at every level, before and after the recovery | `scripts/vt_mix.py` in `release_3` (dce4bcd) |
-| RVT share after recovery | at least 35% of cells, tile and top | tile 68.3% to 85.7%, top 81.7% to 95.8%; sign-off's `rvt_share_pct` 85.716% and 95.768% (80.1% and 99.19% at 1d53411 with release 1.0's closed counts, corrected in 179ef7e) | `scripts/vt_mix.py` and sign-off in `release_3` (dce4bcd) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.35%; top 1.10% (VDD) and 1.18% (VSS); both levels together 1.53% against 3% | tile and top sign-off, `scripts/ir_split.py`, `release_3` (dce4bcd) |
-| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | tile routed on M2-M6, top on M2-M7 with the mesh on M8 and M9; 0 router violations at either level | `release_3` (dce4bcd) |
-| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains of 7,773 to 7,774 (clk) and 512 (pclk) flops, each clk chain from its scan input into two tiles and then the top's share; shift simulation passes | `make scan-shift` in `release_3` (dce4bcd) |
-| Hand-off views | within 1 ps of flat timing (the project's tolerance) | tile 0.118 ps (SS) and 0.090 ps (FF), top 0.086 ps and 0.104 ps at most; written constraints within 0.002 ps of the committed ones | `make handoff` in `release_3` (dce4bcd) |
-| Sign-off | SIGNOFF PASS at both levels and both recoveries, then `--release` on all four | SIGNOFF PASS at `moe_tile`, `moe_engine`, `moe_tile_eco` and `moe_engine_eco`, with `--record` (26, 29, 28, 30 checks passed) and with `--release` (27, 30, 29, 31, lock and record compared); no sign-off check in `signoff/pending` | `release_3` (dce4bcd); release runs in `release_4` (aaaac08, the same layouts) |
+| Target | Specification | 1.0625 GHz (941 ps) | 1.125 GHz (888 ps) | Run |
+| --- | --- | --- | --- | --- |
+| Setup at SS (0.63 V, 100 C), sign-off | slack >= 0 | tile +18.8 / +5.05 ps, top +14.0 / +4.54 ps (func); tile +2,284.2 ps, top +225.6 / +95.9 ps (shift) | tile +10.0 / +5.01 ps, top +15.7 / +4.45 ps (func); tile +2,319.1 ps, top +459.0 / +271.2 ps (shift) | sign-off of the four configurations in `release_3`, `release_5` |
+| Setup at SS, flat across the hierarchy | slack >= 0 | +7.4 / +5.0 ps | **-0.1** / +0.3 ps (a column add inside `u_tile_2_2`, in [signoff/pending](signoff/pending)) | `make flat-timing`, `make eco-flat-timing` |
+| Hold at FF | slack >= 0 | tile +3.4 / +3.41 ps, top +6.9 / +6.85 ps, flat +6.8 / +6.8 ps | tile +9.6 / +9.47 ps, top +6.0 / +5.97 ps, flat +6.0 / +6.0 ps | as above |
+| Port paths, setup at SS | budgets 376, 470, 423 ps / 355, 444, 400 ps | `asg_valid` +61.0 / +4.5 ps, `res_ready` +34.6 / +4.7 ps, other stream ports +14.0 / +5.0 ps | `asg_valid` +33.8 / +5.0 ps, `res_ready` +36.4 / +4.5 ps, other stream ports +15.7 / +4.5 ps | `make path-classes` on the sign-off runs of `release_4` and `release_5` |
+| Sum hops between tiles | one element row a cycle, no added stage | setup +108.5 / +81.0 ps, hold +27.4 / +28.8 ps | setup +79.5 / +55.3 ps, hold +29.4 / +31.6 ps | flat timing, as above |
+| Throughput, 128 slots over 1,024 elements | one batch per 4,700 cycles or fewer | 4,656 cycles, 4,381.3 ns a batch | 4,656 cycles, 4,134.5 ns a batch | bench run `workload` in the top's sign-off |
+| Power at the workload, TT | not limited | top 323.0 / 321.85 mW: own cells 54.12, 16 tiles 166.56, 16 SRAMs 101.17 mW (recovered); tile 10.47 / 10.41 mW | top 343.82 / 341.40 mW: own cells 57.26, 16 tiles 178.72, 16 SRAMs 105.42 mW (recovered); tile 11.31 / 11.18 mW | sign-off and `scripts/power_sources.py` |
+| Leakage at TT | each cell at the highest threshold its slack allows | tile 4.16 to 3.04 uW; top 2.084 to 2.075 mW with the SRAMs, its standard cells 21.73 to 12.38 uW | tile 10.43 to 4.76 uW; top 2.135 to 2.082 mW with the SRAMs, its standard cells 74.54 to 18.81 uW | sign-off; the top's cells alone from the recovery's reports |
+| Cells by threshold, RVT / LVT / SLVT | SLVT at most 25% at every level; RVT at least 35% after recovery | tile 68.3 / 31.7 / 0% to 85.7 / 14.3 / 0%; top 81.7 / 18.3 / 0% to 95.8 / 4.2 / 0% | tile 65.6 / 27.4 / 7.0% to 80.7 / 17.5 / 1.8%; top 79.5 / 11.9 / 8.6% to 93.9 / 4.9 / 1.3% | `scripts/vt_mix.py` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.35%; top 1.10% (VDD), 1.18% (VSS); together 1.53% | tile 0.38%; top 1.25%; together 1.62% | sign-off, `scripts/ir_split.py` |
+| Tile size | about 25,000 cells, 60% utilization at start | 15,623 cells after synthesis, 63.9% after routing | 16,100 cells after synthesis in the same outline (60.8% at start), 64.8% after routing | `synth_1` (83e2dbf); tile sign-off |
+| Top's own cells | about 15,000 (estimate), sign-off ceiling 45,000 | 42,937 after synthesis | 42,752 after synthesis | top sign-off |
+| Whole design | about 415,000 cells (estimate) | 292,905 after synthesis and 16 SRAMs | 300,352 after synthesis and 16 SRAMs | tile and top sign-off |
+| Outline | 3:2, long side south; 120,368 um2 at most | 424.98 x 283.23 um (120,367 um2) | the same | top sign-off |
+| Channels between tiles | at most 10 um | 9.86 to 9.92 um | 9.86 to 9.92 um | floorplan check |
+| Tile insertion delay at SS | at most 180 ps | 141.4 ps mean, 10.3 ps skew | 157.0 ps mean, 10.6 ps spread | tile sign-off and clock report |
+| Pin nets | a view's lumped pin load must match the wire | at most 0.21 fF (tile), 0.26 fF (top) | 0 of 645 (tile) and 0 of 720 (top) pin nets over 2 fF, at all four databases | `make port-nets` |
+| Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | routed on M2-M6 and M2-M7, mesh on M8-M9, 0 router violations | the same | sign-off |
+| Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains; shift passes | the same chains, 0 wrong bits | `make scan-shift` |
+| Hand-off views | within 1 ps of flat timing | tile 0.118 / 0.090 ps, top 0.086 / 0.104 ps (SS / FF) | tile 0.127 / 0.068 ps, top 0.074 / 0.093 ps (SS / FF); written constraints within 0.002 ps | `make handoff` |
+| Sign-off | SIGNOFF PASS at all four configurations, then `--release` on all four | PASS with `--record` (26, 29, 28, 30 checks) and `--release` (27, 30, 29, 31) | PASS with `--record` at `moe_tile_fast` (26), `moe_engine_fast` (29), `moe_tile_fast_eco` (28) and `moe_engine_fast_eco` (30); release runs not run | `release_3`, `release_4`; `release_5` |
 
 ## Releases
 
@@ -45,19 +50,22 @@ the Run column names another run. Where a result reads a / b, a is the closed le
 | --- | --- | --- | --- |
 | 1.0 | b53ced0 (tag `v1.0` on 2c02be7) | [runs/release_1.rst](runs/release_1.rst) | First signed-off macro; the view check missed its tolerance by up to 0.85 ps |
 | 1.1 | dce4bcd (candidate 1d53411; release runs on a rebuild at aaaac08) | [runs/release_3.rst](runs/release_3.rst), [runs/release_4.rst](runs/release_4.rst), [runs/release_2.rst](runs/release_2.rst) | Port cells and clock roots at the pins, views within 0.12 ps of flat timing, timing sessions and hand-off on sign-off's extraction, mutant proofs |
+| 1.2 (candidate, not signed off) | 17c22cc | [runs/release_5.rst](runs/release_5.rst), [runs/fast_closure_1.rst](runs/fast_closure_1.rst), [runs/fast_gap_1.rst](runs/fast_gap_1.rst) | The 1.125 GHz speed grade from the same RTL, with the grade as a variable of the flow; the 1.0625 GHz grade rebuilds as release 1.1, file for file |
 
-The section *Summary of release 1.1* of [runs/release_4.rst](runs/release_4.rst) gives how the release was run,
-what it closed and what it left open, with the records that hold each figure.
+The section *Summary of release 1.1* of [runs/release_4.rst](runs/release_4.rst) gives how release 1.1 was run,
+what it closed and what it left open. Release 1.1 stays buildable from its commit, and the nominal grade of the
+current flow gives the same netlists, DEFs and GDS ([runs/fast_closure_1.rst](runs/fast_closure_1.rst)).
 
 The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2) that the tile at 60%
 utilization gives and the south-edge pin order of [doc/integration.rst](doc/integration.rst). One change has
 followed, RV-2 in [doc/design_review.rst](doc/design_review.rst) (every setup commit serves exactly one batch),
-which touched three top units and left the tile, the outline and the pins as they were.
+which touched three top units and left the tile, the outline and the pins as they were. The fast grade
+changes no RTL.
 
 ## Closed
 
-- Timing at SS and FF at both levels and across the hierarchy, power, IR drop, layout decks, equivalence and
-  scan ([runs/release_3.rst](runs/release_3.rst)).
+- Release 1.1: timing at SS and FF at both levels and across the hierarchy, power, IR drop, layout decks,
+  equivalence and scan ([runs/release_3.rst](runs/release_3.rst)).
 - The threshold-voltage recovery, an ECO under `eco/` on the closed databases
   ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)).
 - A designed boundary, with every pin net under 0.26 fF of wire ([runs/boundary_1.rst](runs/boundary_1.rst)).
@@ -70,23 +78,30 @@ which touched three top units and left the tile, the outline and the pins as the
   ([runs/top_buffers_2.rst](runs/top_buffers_2.rst)).
 - Global-route overflow judged from the router's final congestion table
   ([runs/route_overflow_1.rst](runs/route_overflow_1.rst)).
+- The fast grade: the released layouts timed at 888 ps by path class ([runs/fast_gap_1.rst](runs/fast_gap_1.rst)),
+  closure by SLVT cells in repair, strong port cells at `asg_valid` and `res_ready` and the nominal tile outline
+  ([runs/fast_closure_1.rst](runs/fast_closure_1.rst)), and SIGNOFF PASS at its four configurations
+  ([runs/release_5.rst](runs/release_5.rst)).
 
 ## Open
 
-The two failing project checks stand in [signoff/pending](signoff/pending) with their figures.
+The failing project checks stand in [signoff/pending](signoff/pending) with their figures.
 
+- The fast grade is not signed off. Its closed hierarchy reads -0.1 ps of setup in flat timing, on a column
+  add inside one tile, and its `make signoff` stopped at the scan shift simulation, which lacked SLVT models
+  (fixed in 542fd4a; the remaining steps ran by hand in the same clone). One uninterrupted `make signoff
+  GRADE=fast` in a clean clone and the four `--release` runs remain ([runs/release_5.rst](runs/release_5.rst)).
 - `make eco-correlation` fails, with the recovery's sessions reading hold 1.11 ps kinder than sign-off at one
-  SRAM pin ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)).
+  SRAM pin ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)); not run on the fast grade.
 - `make estimate-correlation` fails on the repair sessions before routing
-  ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)).
+  ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)); not run on the fast grade.
 - The proof of mutant 109 rests on nine environment properties that the bench checks and no proof covers,
   and sign-off's mutant check still lists 100, 107 and 109 ([runs/mutants_2.rst](runs/mutants_2.rst)).
 - The router reads the tile's `east_act` output budgets harsher than sign-off, which costs leakage
   ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)).
-- The top's least setup slack in sign-off is a port path, `asg_valid` at +4.54 ps in the recovered top
-  ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)).
+- The least setup slacks of both grades' recovered tops are port paths ([runs/release_5.rst](runs/release_5.rst)).
 - Sign-off holds `scan_en` constant, so the switching scan-enable tree is timed only by the project's own
-  measurement ([runs/top_buffers_2.rst](runs/top_buffers_2.rst)).
+  measurement ([runs/top_buffers_2.rst](runs/top_buffers_2.rst)), of the nominal grade only.
 
 ## What is needed
 
@@ -102,7 +117,7 @@ The two failing project checks stand in [signoff/pending](signoff/pending) with 
 | Command | What it does |
 | --- | --- |
 | `python3 scripts/ci.py` | The landing checks, as `.ci/run` calls them. Prints `N passed, N failed`. |
-| `make` | Both levels from the RTL to routed GDS, with the tile's views and the pictures |
+| `make` | Both levels from the RTL to routed GDS, with the tile's views and the pictures; `GRADE=fast` (with any target) builds the 1.125 GHz grade into its own folders |
 | `make eco` | The threshold-voltage recovery of both levels on the closed databases (`build/moe_tile_eco`, `build/moe_engine_eco`) |
 | `make handoff` | The hand-off views of both recovered levels into `build/handoff`, and their checks |
 | `make signoff` | All of the above, the sign-off command on the four configurations with `--record`, and the project's checks (about three hours) |
@@ -114,6 +129,7 @@ The two failing project checks stand in [signoff/pending](signoff/pending) with 
 | `make eco-correlation` | The worst 200 endpoints of each recovered level in the recovery's sessions, flat timing and sign-off |
 | `make estimate-correlation` | The repair sessions before routing against sign-off at the worst 200 endpoints of each level, each against its own margin |
 | `make route-overflow` | Each level's global-route overflow from the final congestion table in its stage log |
+| `make path-classes` | A level's sign-off endpoints by path class, with the cells on the failing setup paths |
 | `python3 scripts/mutant_proofs.py` | Proofs of the surviving mutants against the RTL, and their negative controls (under a minute) |
 
 Each flow stage saves its database under `build/` and reruns only when the content of its inputs changes.
