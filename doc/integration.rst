@@ -626,7 +626,7 @@ carry-to-sum arc, which the router's model writer leaves out and which had read 
 What was not run
 ----------------
 
-* The fast grade's release runs (``signoff run --release``), and one uninterrupted ``make signoff`` of it in a
+* The release runs (``signoff run --release``) of the fast grade's two tops, and one uninterrupted ``make signoff`` of it in a
   clean clone. Its flat timing reads -0.1 ps of setup at SS inside one tile (``signoff/pending``), so the
   fast grade's views are handed over as a candidate.
 

@@ -24,8 +24,10 @@ split), the recovery of both levels with its flat timing and the pin nets, the s
 ``moe_tile_fast_eco`` and ``moe_engine_fast_eco`` with ``--record``, the Vt mix and power by source, and
 ``make handoff``.
 
-So this is not yet the one uninterrupted ``make signoff`` in a clean clone that the release needs, and the
-release runs (``signoff run --release``) of the four configurations were not made in this session.
+So this is not yet the one uninterrupted ``make signoff`` in a clean clone that the release needs. After it,
+``signoff run --release`` ran on the two tiles in the same clone, each into its own folder, with the lock and
+the record compared: SIGNOFF PASS at ``moe_tile_fast`` (27 passed) and ``moe_tile_fast_eco`` (29 passed). The
+release runs of the two tops were not made in this session.
 
 The layouts are those of ``fast_closure_1`` (a4): the clone's files hash as the working build's.
 
@@ -175,7 +177,7 @@ timing SPEFs without the ``*DATE`` line hash ``1dd1b926`` and ``f4866db0`` (tile
 What was not run
 ----------------
 
-* One uninterrupted ``make signoff GRADE=fast`` in a clean clone, and the four ``signoff run --release``
-  runs of the fast grade.
+* One uninterrupted ``make signoff GRADE=fast`` in a clean clone, and the release runs of
+  ``moe_engine_fast`` and ``moe_engine_fast_eco``.
 * ``make eco-correlation`` and ``make estimate-correlation`` on the fast grade.
 * ``make top-ir`` on the fast grade (the sign-off command's own IR check ran).

@@ -107,3 +107,5 @@ moe_tile_fast,release_5,sign-off,10.0,0,9.6,0,0,2264.5,make signoff GRADE=fast i
 moe_engine_fast,release_5,sign-off,15.7,0,6.0,0,0,10854,SIGNOFF PASS 29 with --record; make signoff then stopped at scan-shift (no SLVT models; fixed in 542fd4a); flat timing -0.1 ps closed
 moe_tile_fast_eco,release_5,sign-off,5.01,0,9.47,0,0,2264.5,rest of make signoff by hand in the same clone at 542fd4a; SIGNOFF PASS 28 with --record; RVT 80.7%; leakage TT 4.76 uW
 moe_engine_fast_eco,release_5,sign-off,4.45,0,5.97,0,0,10854,SIGNOFF PASS 30 with --record; RVT 93.9%; 341.40 mW; flat timing +0.3 ps; release runs not run
+moe_tile_fast,release_5 release,sign-off,10.0,0,9.6,0,0,2264.5,signoff run --release in the same clone: SIGNOFF PASS 27; lock and record compared
+moe_tile_fast_eco,release_5 release,sign-off,5.01,0,9.47,0,0,2264.5,signoff run --release in the same clone: SIGNOFF PASS 29; lock and record compared

@@ -42,7 +42,7 @@ one. `make GRADE=fast` builds the fast grade.
 | Layers | tiles M1-M6, top M1-M7, M8 and M9 for power | routed on M2-M6 and M2-M7, mesh on M8-M9, 0 router violations | the same | sign-off |
 | Scan | full scan, synchronous resets, clock gating | 1 chain of 2,820 flops a tile; 9 top chains; shift passes | the same chains, 0 wrong bits | `make scan-shift` |
 | Hand-off views | within 1 ps of flat timing | tile 0.118 / 0.090 ps, top 0.086 / 0.104 ps (SS / FF) | tile 0.127 / 0.068 ps, top 0.074 / 0.093 ps (SS / FF); written constraints within 0.002 ps | `make handoff` |
-| Sign-off | SIGNOFF PASS at all four configurations, then `--release` on all four | PASS with `--record` (26, 29, 28, 30 checks) and `--release` (27, 30, 29, 31) | PASS with `--record` at `moe_tile_fast` (26), `moe_engine_fast` (29), `moe_tile_fast_eco` (28) and `moe_engine_fast_eco` (30); release runs not run | `release_3`, `release_4`; `release_5` |
+| Sign-off | SIGNOFF PASS at all four configurations, then `--release` on all four | PASS with `--record` (26, 29, 28, 30 checks) and `--release` (27, 30, 29, 31) | PASS with `--record` at `moe_tile_fast` (26), `moe_engine_fast` (29), `moe_tile_fast_eco` (28) and `moe_engine_fast_eco` (30); `--release` at the two tiles (27, 29); the tops' release runs not run | `release_3`, `release_4`; `release_5` |
 
 ## Releases
 
@@ -90,7 +90,7 @@ The failing project checks stand in [signoff/pending](signoff/pending) with thei
 - The fast grade is not signed off. Its closed hierarchy reads -0.1 ps of setup in flat timing, on a column
   add inside one tile, and its `make signoff` stopped at the scan shift simulation, which lacked SLVT models
   (fixed in 542fd4a; the remaining steps ran by hand in the same clone). One uninterrupted `make signoff
-  GRADE=fast` in a clean clone and the four `--release` runs remain ([runs/release_5.rst](runs/release_5.rst)).
+  GRADE=fast` in a clean clone and the release runs of the two tops remain (the tiles' passed) ([runs/release_5.rst](runs/release_5.rst)).
 - `make eco-correlation` fails, with the recovery's sessions reading hold 1.11 ps kinder than sign-off at one
   SRAM pin ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)); not run on the fast grade.
 - `make estimate-correlation` fails on the repair sessions before routing
