@@ -53,11 +53,11 @@
       "+test=shapes",
       "+test=slices,tokens128",
       "+test=extremes +case=extremes,readport,rounding",
-      "+test=reset_core",
+      "+test=reset_core,reset_pending",
       "+test=reset_apb",
       "+test=dr4 +case=dr4,spacing",
       "+test=idle",
-      "+test=handover",
+      "+test=handover,reset_commit",
       "+test=apb",
       "+test=setups,setups_stalls"
     ]

@@ -53,11 +53,11 @@
       "+test=shapes +period_ns=0.888",
       "+test=slices,tokens128 +period_ns=0.888",
       "+test=extremes +case=extremes,readport,rounding +period_ns=0.888",
-      "+test=reset_core +period_ns=0.888",
+      "+test=reset_core,reset_pending +period_ns=0.888",
       "+test=reset_apb +period_ns=0.888",
       "+test=dr4 +case=dr4,spacing +period_ns=0.888",
       "+test=idle +period_ns=0.888",
-      "+test=handover +period_ns=0.888",
+      "+test=handover,reset_commit +period_ns=0.888",
       "+test=apb +period_ns=0.888",
       "+test=setups,setups_stalls +period_ns=0.888"
     ]

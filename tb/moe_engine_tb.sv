@@ -32,6 +32,21 @@ module moe_engine_tb;
   localparam int APB_RESET_HELD     = 2;
   localparam real PCLK_HALF_NS      = 2.5;
 
+  // core resets that meet a commit
+  localparam int PENDING_TRIES      = 80;
+  localparam int PENDING_LEAD_PCLK  = 60;
+  localparam int PENDING_LONGEST    = 16;
+  localparam int COMMIT_TRIES       = 80;
+  localparam int COMMIT_SHORTEST    = 8;
+  localparam int COMMIT_LONGEST     = 20;
+  localparam real COMMIT_LEAD_NS    = 10.0;
+  localparam real COMMIT_EDGE_NS    = 3.0 * PCLK_HALF_NS;
+  localparam real RESET_MARGIN_NS   = 1.0;
+  localparam real PCLK_NS           = 2.0 * PCLK_HALF_NS;
+  localparam int COMMIT_ATTEMPTS    = 25;
+  localparam int SETTLE_PCLK        = 45;
+  localparam int EXCHANGE_PCLK      = 20;
+
   // the specification's throughput target
   localparam int BATCH_CYCLES_LIMIT = 4700;
 
@@ -127,6 +142,8 @@ module moe_engine_tb;
   bit          eager_sender    = 1'b0;
   bit          try_refused     = 1'b0;
   bit          core_pulse_test = 1'b0;
+  bit          pending_sweep   = 1'b0;
+  bit          commit_sweep    = 1'b0;
   bit          measure_batches = 1'b0;
   bit          measure_total   = 1'b0;
 
@@ -180,6 +197,7 @@ module moe_engine_tb;
   int  pulse_count          = 0;
   bit  pulse_active         = 1'b0;
   bit  short_reset          = 1'b0;
+  int  reset_hold_cycles    = 8;
   int  ready_check_from     = 10;
   int  ready_check_pclk     = 0;
   bit  ready_check_open     = 1'b1;
@@ -302,7 +320,7 @@ module moe_engine_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "stalls", "shapes", "slices", "tokens128", "extremes", "reset_core", "reset_apb", "dr4", "idle",
-      "handover", "apb", "setups", "setups_stalls": return 1'b1;
+      "handover", "apb", "setups", "setups_stalls", "reset_pending", "reset_commit": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -370,6 +388,8 @@ module moe_engine_tb;
     eager_sender    = 1'b0;
     try_refused     = 1'b0;
     core_pulse_test = 1'b0;
+    pending_sweep   = 1'b0;
+    commit_sweep    = 1'b0;
     measure_batches = 1'b0;
     measure_total   = 1'b0;
 
@@ -421,6 +441,14 @@ module moe_engine_tb;
       "handover": begin
         case_name       = "handover";
         core_pulse_test = 1'b1;
+      end
+      "reset_pending": begin
+        case_name     = "resets";
+        pending_sweep = 1'b1;
+      end
+      "reset_commit": begin
+        case_name    = "resets";
+        commit_sweep = 1'b1;
       end
       "apb": begin
         case_name     = "dr4";
@@ -593,6 +621,7 @@ module moe_engine_tb;
     pulse_count          = 0;
     pulse_active         = 1'b0;
     short_reset          = 1'b0;
+    reset_hold_cycles    = 8;
     ready_check_from     = 10;
     ready_check_pclk     = 0;
     ready_check_open     = 1'b1;
@@ -1383,7 +1412,8 @@ module moe_engine_tb;
         ready_check_open    = 1'b1;
         ready_check_from    = cycle + READY_DROP_CYCLES;
         held_valid          = 1'b0;
-      end else if (core_in_reset && !core_reset_settled && (pulse_active || cycle >= core_reset_cycle + 8)) begin
+      end else if (core_in_reset && !core_reset_settled
+                   && (pulse_active || cycle >= core_reset_cycle + reset_hold_cycles)) begin
         core_reset_settled = 1'b1;
         driver_hold        = pulse_active;
       end
@@ -1487,6 +1517,249 @@ module moe_engine_tb;
     pulse_count++;
     pulse_active = 1'b0;
     driver_hold  = 1'b0;
+  endtask
+
+  // core reset of a given length, released by the monitor
+  task automatic request_core_reset(input int length);
+    reset_hold_cycles    = length;
+    short_reset          = 1'b1;
+    core_release_request = 1'b1;
+    core_reset_request   = 1'b1;
+  endtask
+
+  // The sweeps commit one setup after another, and only the last one or two are the case's batches 0 and 1,
+  // whose results then show which setup the core kept. The others differ in their BATCH word.
+  task automatic stage_sweep_setup(input int index, input int last);
+    logic [31:0] value;
+    if (index == last) begin
+      stage_setup(0);
+    end else if (index == last + 1) begin
+      stage_setup(1);
+    end else begin
+      value = (32'(1 + index % 64) << 16) | 32'(1 + (index * 37) % SLOTS);
+      reg_write(ADDR_BATCH, value);
+      shadow_batch = value;
+      staged_batch = -1;
+    end
+  endtask
+
+  // Every try resets the core while it holds one setup and the next one is pending, and commits again from
+  // the first pclk cycle after the release until the commit is taken. The pending setup must reach the core
+  // first. The fall of rst_n comes one clk cycle later in every try, counted from the last commit taken, so
+  // that the tries sweep over more than one exchange of the crossing. Even tries hold rst_n low for 16
+  // cycles, and odd ones run over 1 to 16 cycles.
+  task automatic pending_reset_sweep();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          length;
+    int          attempts;
+    int          release_pclk;
+    int          accept_pclk;
+    int          refused_first;
+
+    // core holds the first setup, the second is pending
+    stage_sweep_setup(0, PENDING_TRIES);
+    commit_batch(0);
+    wait_core_setup("first commit");
+    stage_sweep_setup(1, PENDING_TRIES);
+    commit_batch(0);
+    accept_pclk = pclk_count;
+    expect_pending("second commit with no batch");
+
+    refused_first = 0;
+    for (int try_index = 0; try_index < PENDING_TRIES; try_index++) begin
+      stage_sweep_setup(try_index + 2, PENDING_TRIES);
+      length = (try_index % 2 == 0) ? PENDING_LONGEST : 1 + (try_index / 2) % PENDING_LONGEST;
+      while (pclk_count < accept_pclk + PENDING_LEAD_PCLK) begin
+        @(negedge pclk);
+      end
+      repeat (try_index) begin
+        @(posedge clk);
+      end
+      request_core_reset(length);
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+      release_pclk = pclk_count;
+
+      // commits from the first pclk cycle after the release
+      for (attempts = 1; ; attempts++) begin
+        apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error, waits);
+        if (waits != 0 || $isunknown(error)) begin
+          fail($sformatf("commit after a core reset took %0d wait states, pslverr %b", waits, error));
+        end
+        if (error === 1'b0) begin
+          break;
+        end
+        refused_commits++;
+        if (attempts == COMMIT_ATTEMPTS) begin
+          fail($sformatf("core reset of %0d cycles with generation %0d pending: %0d commits refused after the release",
+                         length, gen_latest, attempts));
+        end
+      end
+      if (attempts > 1) begin
+        refused_first++;
+      end
+      note_commit((try_index + 2 == PENDING_TRIES + 1) ? 1 : 0);
+      accept_pclk = pclk_count;
+
+      // the pending setup is in the core and the new one is pending
+      while (pclk_count < release_pclk + SETTLE_PCLK || pclk_count < accept_pclk + EXCHANGE_PCLK) begin
+        @(negedge pclk);
+      end
+      read_status(status);
+      expected = {8'h00, 6'h00, 2'b01, 8'(gen_before), 8'(gen_latest)};
+      if (status !== expected) begin
+        fail({$sformatf("core reset of %0d cycles falling %0d cycles into the sweep, generation %0d pending: ",
+                        length, try_index, gen_before),
+              $sformatf("commit taken at attempt %0d, then STATUS %08h, expected %08h", attempts, status,
+                        expected)});
+      end
+    end
+    $display("cycle %0d: %0d core resets with a setup pending, the first commit after the release refused in %0d",
+             cycle, PENDING_TRIES, refused_first);
+  endtask
+
+  // Every try lets a batch take the core's setup with its first assignment, then commits the next setup
+  // with the commit's edge inside a core reset, and reads STATUS back to back until well after the release.
+  // The setup that the batch took must not show as held again, and the core must end holding the new one,
+  // which the next try's first assignment takes. Even tries hold rst_n low for 20 cycles and commit late in
+  // it, with the fall two clk cycles later from try to try, counted from the exchange that reported the
+  // batch's take. Odd tries run over 8 to 20 cycles, committing late or early.
+  task automatic commit_reset_sweep();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          length;
+    int          taken_gen;
+    int          period_ps;
+    int          posedge_ps;
+    int          release_pclk;
+    int          commit_pclk;
+    int          reads;
+    bit          late;
+    bit          lost;
+    bit          reset_seen;
+    string       where;
+    real         lock_time;
+    real         fall_time;
+    real         rise_time;
+    real         start_time;
+    real         commit_edge;
+
+    stage_sweep_setup(0, COMMIT_TRIES);
+    commit_batch(0);
+    wait_core_setup("first commit");
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+    for (int try_index = 0; try_index < COMMIT_TRIES; try_index++) begin
+      stage_sweep_setup(try_index + 1, COMMIT_TRIES);
+
+      // a batch takes the core's setup
+      @(negedge clk);
+      offer_assignment(0, 0, core_epoch, lost);
+      if (lost) begin
+        fail("first assignment lost without a core reset");
+      end
+      taken_gen = gen_latest;
+      for (int poll = 0; ; poll++) begin
+        read_status(status);
+        if (status[16] === 1'b0) begin
+          break;
+        end
+        if (poll == COPY_POLLS) begin
+          fail($sformatf("STATUS %08h, CORE_VALID stays set after a batch took generation %0d", status, taken_gen));
+        end
+      end
+      if (status[17] !== 1'b1 || status[15:8] != 8'(taken_gen)) begin
+        fail($sformatf("STATUS %08h after a batch took generation %0d", status, taken_gen));
+      end
+
+      // times of the fall, the release and the start of the commit
+      if (try_index % 2 == 0) begin
+        length = COMMIT_LONGEST;
+        late   = 1'b1;
+      end else begin
+        length = COMMIT_SHORTEST + (try_index / 2) % (COMMIT_LONGEST - COMMIT_SHORTEST + 1);
+        late   = (try_index / 2 / (COMMIT_LONGEST - COMMIT_SHORTEST + 1)) % 2 == 0;
+      end
+      lock_time  = $realtime;
+      posedge_ps = $rtoi((lock_time + COMMIT_LEAD_NS) * 1000.0 + 0.5) - (period_ps - period_ps / 2);
+      posedge_ps = (period_ps - period_ps / 2) + (posedge_ps / period_ps + 1 + try_index) * period_ps;
+      fall_time  = real'(posedge_ps + period_ps / 2) / 1000.0;
+      rise_time  = fall_time + real'(length * period_ps) / 1000.0;
+      if (late) begin
+        start_time = lock_time + PCLK_NS * $floor((rise_time - RESET_MARGIN_NS - COMMIT_EDGE_NS - lock_time) / PCLK_NS);
+      end else begin
+        start_time = lock_time + PCLK_NS * $ceil((fall_time + RESET_MARGIN_NS - COMMIT_EDGE_NS - lock_time) / PCLK_NS);
+      end
+
+      release_pclk = -1;
+      fork
+        begin
+          #(real'(posedge_ps) / 1000.0 + 0.1 - $realtime);
+          request_core_reset(length);
+          wait (rst_n === 1'b0);
+          fall_time = $realtime;
+          wait (rst_n === 1'b1);
+          rise_time = $realtime;
+          release_pclk = pclk_count;
+        end
+        begin
+          #(start_time - 0.5 - $realtime);
+          @(negedge pclk);
+          apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error, waits);
+          commit_edge = transfer_edge;
+          commit_pclk = pclk_count;
+          if (error !== 1'b0 || waits != 0) begin
+            fail($sformatf("commit with COMMIT_FREE 1 during a core reset ends with pslverr %b after %0d wait states",
+                           error, waits));
+          end
+          note_commit(0);
+
+          // STATUS from the commit on
+          reset_seen = 1'b0;
+          for (reads = 1; ; reads++) begin
+            read_status(status);
+            where = {$sformatf("core reset of %0d cycles falling %.2f ns before a commit, ", length,
+                               commit_edge - fall_time),
+                     $sformatf("read %0d, %0d pclk cycles after the commit with rst_n %b", reads,
+                               pclk_count - commit_pclk, rst_n)};
+            if (status[16] && status[15:8] != 8'(gen_latest)) begin
+              fail($sformatf("%s: STATUS %08h shows the core holding generation %0d, a batch took it", where, status,
+                             status[15:8]));
+            end
+            if (status[15:8] == 8'h00 || status[15:8] == 8'(gen_latest)) begin
+              reset_seen = 1'b1;
+            end else if (status[15:8] != 8'(taken_gen)) begin
+              fail($sformatf("%s: STATUS %08h, the core never took generation %0d", where, status, status[15:8]));
+            end else if (reset_seen) begin
+              fail($sformatf("%s: STATUS %08h shows generation %0d again after the reset's report or generation %0d",
+                             where, status, taken_gen, gen_latest));
+            end
+            if (release_pclk >= 0 && pclk_count >= release_pclk + SETTLE_PCLK) begin
+              break;
+            end
+          end
+        end
+      join
+      if (!(fall_time < commit_edge && commit_edge < rise_time)) begin
+        fail($sformatf("commit edge at %.3f ns outside the core reset from %.3f to %.3f ns", commit_edge, fall_time,
+                       rise_time));
+      end
+
+      // the core holds the new setup
+      expected = {8'h00, 6'h00, 2'b11, 8'(gen_latest), 8'(gen_latest)};
+      if (status !== expected) begin
+        fail($sformatf("core reset of %0d cycles with a commit in it: STATUS %08h, expected %08h", length, status,
+                       expected));
+      end
+    end
+    $display("cycle %0d: %0d commits inside a core reset after a batch took the setup before", cycle, COMMIT_TRIES);
   endtask
 
   // The reset comes in batch 0's drain, while the core holds the setup of the first held batch and the
@@ -1740,6 +2013,14 @@ module moe_engine_tb;
     end
     if (core_reset_test) begin
       pending_core_reset();
+    end
+    if (pending_sweep) begin
+      cycle_limit += PENDING_TRIES * 800;
+      pending_reset_sweep();
+    end
+    if (commit_sweep) begin
+      cycle_limit += COMMIT_TRIES * 800;
+      commit_reset_sweep();
     end
 
     while (results_finished < batch_total) begin
