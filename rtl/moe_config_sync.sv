@@ -24,7 +24,8 @@ module moe_config_sync (
 );
 
   localparam int SNAP_WIDTH   = 1 + 8 + 128 + 9 + 8;
-  localparam int STATUS_WIDTH = 1 + 1 + 8 + 8;
+  localparam int STATUS_WIDTH = 1 + 1 + 1 + 8 + 8;
+  localparam int GUARD_CYCLES = 32;
 
   logic                    req;
   logic                    req_sync;
@@ -33,7 +34,13 @@ module moe_config_sync (
   logic                    answer;
   logic                    capture;
   logic                    hand_over;
-  logic                    status_core_loaded;
+  logic                    confirmed;
+  logic                    in_flight;
+  logic                    report_took;
+  logic                    report_loaded;
+  logic                    report_valid;
+  logic [7:0]              report_gen;
+  logic [7:0]              report_done;
   logic [SNAP_WIDTH-1:0]   snapshot;
   logic [STATUS_WIDTH-1:0] status_hold;
   logic                    snap_take;
@@ -43,6 +50,10 @@ module moe_config_sync (
   logic [7:0]              snap_gen;
   logic [7:0]              cfg_gen;
   logic                    accept;
+  logic                    took;
+  logic                    raise;
+  logic [4:0]              guard;
+  logic                    guard_done;
 
   moe_sync u_req_sync (
     .clk (pclk),
@@ -57,44 +68,58 @@ module moe_config_sync (
   );
 
   // pclk side
-  // the status is captured first and the hand-over is decided a cycle later from those flops, so that the
-  // pending flag and the snapshot's take bit always agree, even on a capture that a core reset cut short.
+  // The core's status is captured first and the hand-over is decided a cycle later from those flops, so that
+  // the pending flag and the snapshot's take bit follow one resolved value. A hand-over frees the pending
+  // setup only when the core's next report says that it took the snapshot. A core reset between the decision
+  // and the take then leaves the setup pending, to be handed over again after the reset.
   assign capture   = req_sync & ~ack & ~answer;
-  assign hand_over = ~status_core_valid & (pub_pending | (~status_core_loaded & pub_committed));
-  assign pub_taken = answer & hand_over;
+  assign confirmed = report_took & in_flight;
+  assign hand_over = ~report_valid & ((pub_pending & ~confirmed) | (~report_loaded & pub_committed));
+  assign pub_taken = answer & confirmed;
 
   always_ff @(posedge pclk) begin
     if (preset) begin
-      ack    <= 1'b0;
-      answer <= 1'b0;
+      ack       <= 1'b0;
+      answer    <= 1'b0;
+      in_flight <= 1'b0;
     end else begin
       answer <= capture;
       if (answer) begin
-        ack <= 1'b1;
+        ack       <= 1'b1;
+        in_flight <= hand_over & pub_pending & ~confirmed;
       end else if (!req_sync) begin
         ack <= 1'b0;
       end
     end
   end
 
-  // the status is refreshed at once when a setup is handed over, so CORE_GEN moves with COMMIT_FREE
   always_ff @(posedge pclk) begin
     if (preset) begin
-      status_core_loaded  <= 1'b0;
-      status_core_valid   <= 1'b0;
-      status_core_gen     <= 8'd0;
-      status_batches_done <= 8'd0;
+      report_took   <= 1'b0;
+      report_loaded <= 1'b0;
+      report_valid  <= 1'b0;
+      report_gen    <= 8'd0;
+      report_done   <= 8'd0;
     end else if (capture) begin
-      {status_core_loaded, status_core_valid, status_core_gen, status_batches_done} <= status_hold;
-    end else if (pub_taken) begin
-      status_core_loaded <= 1'b1;
-      status_core_valid  <= 1'b1;
-      status_core_gen    <= pub_gen;
+      {report_took, report_loaded, report_valid, report_gen, report_done} <= status_hold;
     end
   end
 
-  // the snapshot and status are held from one handshake to the next and are read
-  // across the crossing only while the other side's request or acknowledge is high
+  // STATUS shows the report in the cycle in which a confirmed hand-over frees the pending setup
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      status_core_valid   <= 1'b0;
+      status_core_gen     <= 8'd0;
+      status_batches_done <= 8'd0;
+    end else if (answer) begin
+      status_core_valid   <= report_valid;
+      status_core_gen     <= report_gen;
+      status_batches_done <= report_done;
+    end
+  end
+
+  // the snapshot is held from one handshake to the next and is read across the crossing only while the
+  // synchronized acknowledge is high
   always_ff @(posedge pclk) begin
     if (answer) begin
       snapshot <= {hand_over, pub_gen, pub_scale, pub_slices, pub_assignments};
@@ -105,19 +130,45 @@ module moe_config_sync (
   assign {snap_take, snap_gen, snap_scale, snap_slices, snap_assignments} = snapshot;
   assign accept = req & ack_sync & snap_take & ~cfg_valid;
 
+  // A core reset drops req without an acknowledge, while the APB side may still capture the held status.
+  // The status is therefore held through the reset, and req stays low for 32 more cycles, so that any late
+  // capture and its acknowledge have passed before new status is loaded. This covers pclk periods up to
+  // about 7 ns.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      guard <= 5'd0;
+    end else if (!guard_done) begin
+      guard <= guard + 5'd1;
+    end
+  end
+
+  assign guard_done = guard == 5'(GUARD_CYCLES - 1);
+  assign raise      = ~reset & guard_done & ~req & ~ack_sync;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       req <= 1'b0;
-    end else if (!req && !ack_sync) begin
+    end else if (raise) begin
       req <= 1'b1;
     end else if (req && ack_sync) begin
       req <= 1'b0;
     end
   end
 
+  // took reports a snapshot taken since the last report
   always_ff @(posedge clk) begin
-    if (!req && !ack_sync) begin
-      status_hold <= {cfg_loaded, cfg_valid, cfg_gen, batches_done};
+    if (reset) begin
+      took <= 1'b0;
+    end else if (accept) begin
+      took <= 1'b1;
+    end else if (raise) begin
+      took <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      status_hold <= {took, cfg_loaded, cfg_valid, cfg_gen, batches_done};
     end
   end
 

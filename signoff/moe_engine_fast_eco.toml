@@ -107,7 +107,7 @@ reason = "asynchronous APB reset pin, into its two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.status_hold"]
-to = ["u_config_sync.status_batches_done", "u_config_sync.status_core_gen", "u_config_sync.status_core_valid", "u_config_sync.status_core_loaded"]
+to = ["u_config_sync.report_done", "u_config_sync.report_gen", "u_config_sync.report_valid", "u_config_sync.report_loaded", "u_config_sync.report_took"]
 reason = "status word held while the request is high, taken with the synchronized request as enable"
 
 [[crossing]]
