@@ -64,6 +64,7 @@ clock-report-top: $(FLAT_EXTRACTION)
 
 # Each script is shown to stop once on each bad input from tests/cases/flat.
 FLAT_CASES := $(FLAT_BUILD)/cases
+FLAT_CASE_SHORT_PERIOD := 600
 FLAT_CASE_ENV = $(call flat_env,SS) 'REPORT=$(FLAT_CASES)/report.rpt' \
   'UNCONSTRAINED_REPORT=$(FLAT_CASES)/unconstrained.rpt'
 
@@ -79,6 +80,10 @@ flat-cases:
 	  did not link,$(FLAT_CASE_ENV) 'TILE_NETLIST=$(FLAT_CASES)/stub_tile.v')
 	$(call layout_must_fail,flat_unconstrained_endpoints,flow/common/flat_timing.tcl,$(FLAT_CASES),\
 	  unconstrained timing,$(FLAT_CASE_ENV) 'SDC_FILE=tests/cases/flat/unconstrained_endpoints.sdc')
+	$(call layout_must_fail,flat_negative_setup,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  negative slack,$(FLAT_CASE_ENV) 'CORE_PERIOD_PS=$(FLAT_CASE_SHORT_PERIOD)')
+	$(call layout_must_fail,flat_negative_hold,flow/common/flat_timing.tcl,$(FLAT_CASES),\
+	  negative slack,$(FLAT_CASE_ENV) 'SDC_FILE=tests/cases/flat/hold_uncertainty.sdc')
 	$(call layout_must_fail,clock_missing_spef,flow/common/clock_report.tcl,$(FLAT_CASES),\
 	  missing tile SPEF,$(FLAT_CASE_ENV) 'LEVEL=tile' 'TILE_SDC=$(TILE_SDC)' 'BUDGET=$(TILE_INSERTION_BUDGET)' \
 	  'TILE_SPEF=$(FLAT_CASES)/absent.spef')

@@ -107,8 +107,8 @@ if {!$top_tree} {
 set_propagated_clock [all_clocks]
 
 # The first timing update warns of nets without parasitics, which must not count as a finding of the check.
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
 set unconstrained [catch {check_endpoints $::env(UNCONSTRAINED_REPORT)} unconstrained_message]
 
 # summary
@@ -125,8 +125,8 @@ if {$top_tree} {
 }
 puts $handle [string trim $annotation]
 puts $handle ""
-puts $handle [format "setup  worst %7.1f ps  total %9.1f ps" $setup [total_negative_slack -max]]
-puts $handle [format "hold   worst %7.1f ps  total %9.1f ps" $hold [total_negative_slack -min]]
+puts $handle [format "setup  worst %7.1f ps  total %9.1f ps" $worst_setup [total_negative_slack -max]]
+puts $handle [format "hold   worst %7.1f ps  total %9.1f ps" $worst_hold [total_negative_slack -min]]
 set registers [all_registers -clock_pins]
 set data [all_registers -data_pins]
 foreach side {max min} name {setup hold} {
@@ -191,8 +191,12 @@ dict for {kind sides} $worst_hops {
     }
 }
 
-# The figures are written first, so that a run with an unconstrained endpoint still shows them.
+# The figures are written first, so that a failing run still shows them.
+puts [exec head -60 $report]
 if {$unconstrained} {
     error "flat timing: $unconstrained_message"
 }
-puts [exec head -60 $report]
+if {$worst_setup < 0 || $worst_hold < 0} {
+    error [format "flat timing: negative slack at %s, setup %.1f ps, hold %.1f ps, see %s" $corner \
+        $worst_setup $worst_hold $report]
+}
