@@ -14,10 +14,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeram7_64x256 */fakeregfile_128x64}]
 
-# shift mode
-# scan_en is held high, so every scan flop takes SI and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -63,6 +59,19 @@ set_input_delay {*}$apb -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+
+# scan enable
+# scan_en switches between shift and capture, so it is timed as an input of both shift clocks. Its budget
+# counts from the rising edge at the clock pin rather than from the mean arrival inside, so that a chip can
+# meet it without knowing the macro's tree: scan_en may change from 1 ns to 4 ns after that edge.
+set_input_delay -clock clk -max 4000 [get_ports scan_en]
+set_input_delay -clock clk -min 1000 [get_ports scan_en]
+set_input_delay -clock pclk -max 4000 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -min 1000 -add_delay [get_ports scan_en]
+# Each clock's flops take scan_en against that clock's own budget. The budget of one clock says nothing of
+# the other, asynchronous clock's edges, so the paths from it into the other clock's flops are no requirement.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and presetn are asynchronous at the pins and reach only the two-flop synchronizer of their own

@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode
-# scan_en is held high, so every scan flop takes SI and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -34,6 +30,12 @@ set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {west_* nort
 set_input_delay {*}$outside -min 0 [get_ports {west_* north_sum*}]
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {east_* south_sum*}]
 set_output_delay {*}$outside -min 0 [get_ports {east_* south_sum*}]
+
+# scan enable
+# scan_en switches between shift and capture. Its budget counts from the rising edge at the tile's clock pin:
+# it may change from 0.5 ns to 6 ns after that edge, which the top's tree delivers from its own budget.
+set_input_delay -clock clk -max 6000 [get_ports scan_en]
+set_input_delay -clock clk -min 500 [get_ports scan_en]
 
 # reset
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports rst_n]

@@ -347,8 +347,9 @@ insertions in their arcs.
 Port timing
 -----------
 
-Every port budget counts from the mean arrival of the macro's clock at its own registers. The outside of the
-macro is assumed to drive each input with a ``BUFx2_ASAP7_75t_R`` and to load each output with 5 fF.
+Every port budget but that of ``scan_en`` counts from the mean arrival of the macro's clock at its own
+registers. The outside of the macro is assumed to drive each input with a ``BUFx2_ASAP7_75t_R`` and to load
+each output with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +375,11 @@ macro is assumed to drive each input with a ``BUFx2_ASAP7_75t_R`` and to load ea
    * - ``scan_out``
      - ``clk`` (chains 0 to 7), ``pclk`` (chain 8)
      - 40% of the period in mode ``func``, 4 ns in mode ``shift``
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
+     - held at 0 in mode ``func``. In mode ``shift`` it may change from 1 ns to 4 ns after a rising edge of
+       ``clk`` at the macro's pin, and equally after a rising edge of ``pclk`` at its pin. Inside the array each
+       tile takes it from 0.5 ns to 6 ns after the rising edge at the tile's own clock pin.
    * - ``rst_n``, ``presetn``
      - none
      - asynchronous, each into a two-flop synchronizer, with at most one period of its own clock from the pin
@@ -469,7 +475,8 @@ Scan
 
 Scan is full, with synchronous resets and clock gates whose test enable is ``scan_en``. In mode ``func`` the
 chip holds ``scan_en`` at 0. At 1 it shifts every chain, and mode ``shift`` times both clocks at 10 ns with
-4 ns outside budgets on the chain ports. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, and no chain
+4 ns outside budgets on the chain ports and ``scan_en`` switching within its budget (see Port timing), so
+shift and capture cycles are both timed. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, and no chain
 changes clock. The scan flops have only an inverted output, so a chain holds the complement of its scan input
 after an odd number of flops.
 

@@ -72,23 +72,6 @@ if {$flat} {
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# In the shift mode scan_en is timed as a signal of each shift clock instead of a constant. The tester
-# changes it as it changes the scan inputs, so it takes their budget of 40% of the period outside. Paths
-# launched by one clock into the other clock's flops are left out, because each chain keeps to one clock.
-set input_share [expr {$::env(INPUT_PCT) / 100.0}]
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set option {}
-    foreach clock {clk pclk} {
-        set period [get_property [get_clocks $clock] period]
-        set reference [at_mean_arrival $clock]
-        set_input_delay {*}$reference -max [expr {$input_share * $period}] {*}$option [get_ports scan_en]
-        set_input_delay {*}$reference -min 0 -add_delay [get_ports scan_en]
-        set option -add_delay
-    }
-    set_false_path -from [get_clocks clk] -to [get_clocks pclk]
-    set_false_path -from [get_clocks pclk] -to [get_clocks clk]
-}
 if {$flat} {
     rename ::all_registers {}
     rename ::scan_all_registers ::all_registers
@@ -169,6 +152,9 @@ puts $report ""
 puts $report "insertion from the scan_en port, early and late analysis"
 puts $report [format "%-20s %6s %9s %9s %9s %9s %9s %9s" group pins slew_ps setup_ps hold_ps early_min late_min \
     late_max]
+set worst_setup ""
+set worst_hold ""
+set untimed {}
 set port_early [early_arrival [get_ports scan_en]]
 set port_late [late_arrival [get_ports scan_en]]
 dict for {kind pins} $groups {
@@ -198,6 +184,14 @@ dict for {kind pins} $groups {
         }
     }
     set fields [list $kind [llength $pins] $worst_slew $setup $hold $early $first $last]
+    if {$mode eq "shift"} {
+        if {$setup eq "" || $hold eq ""} {
+            lappend untimed $kind
+        } else {
+            if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
+            if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
+        }
+    }
     puts $report [format "%-20s %6d %9s %9s %9s %9s %9s %9s" {*}[lmap field $fields {
         expr {[string is double -strict $field] && ![string is integer -strict $field] ? [format %.1f $field] : $field}
     }]]
@@ -216,3 +210,17 @@ with_output_to_variable text {report_check_types -max_slew -max_capacitance -max
 puts $report $text
 close $report
 puts [exec head -30 $::env(REPORT)]
+
+# In the shift mode every load must be timed against the constraints' scan_en budget.
+if {$mode eq "shift"} {
+    if {[llength $untimed]} {
+        error "scan enable: no setup or hold slack at [join $untimed {, }], see $::env(REPORT)"
+    }
+    if {$worst_setup eq ""} {
+        error "scan enable: no load of scan_en is timed, see $::env(REPORT)"
+    }
+    if {$worst_setup < 0 || $worst_hold < 0} {
+        error [format "scan enable: negative slack at %s, setup %.1f ps, hold %.1f ps, see %s" $corner \
+            $worst_setup $worst_hold $::env(REPORT)]
+    }
+}

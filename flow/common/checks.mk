@@ -163,15 +163,33 @@ top-figures:
 
 # scan enable tree of the routed top, on OpenROAD's extraction of both levels
 # The view sessions time the top as sign-off does, the flat ones reach the tiles' scan flops and clock gates.
-SCAN_ENABLE_BUILD := $(TOP_BUILD)/scan_enable
+# make scan-enable runs the two flat shift sessions of the closed levels, and make scan-enable-eco those of the
+# recovered ones, each failing on negative slack at a scan_en load.
+SCAN_ENABLE_TOP ?= $(TOP_BUILD)
+SCAN_ENABLE_TILE ?= $(TILE_BUILD)
+SCAN_ENABLE_TOP_SPEF ?= $(TOP_BUILD)/6_final_extracted.spef
+SCAN_ENABLE_TILE_SPEF ?= $(TILE_BUILD)/6_final_extracted.spef
+SCAN_ENABLE_STEPS ?= top-extract tile-extract
+SCAN_ENABLE_BUILD := $(SCAN_ENABLE_TOP)/scan_enable
 SCAN_ENABLE_SESSIONS := shift_SS shift_FF func_SS shift_SS_flat shift_FF_flat
+SCAN_ENABLE_GATES := shift_SS_flat shift_FF_flat
 scan_enable_corner = $(word 2,$(subst _, ,$(1)))
 scan_enable_mode = $(word 1,$(subst _, ,$(1)))
 scan_enable_sdc = $(if $(filter shift,$(call scan_enable_mode,$(1))),constraints/moe_engine_shift.sdc,$(TOP_SDC))
-scan_enable_tile_lib = $(if $(filter SS,$(call scan_enable_corner,$(1))),$(TOP_TILE_LIB),$(TOP_TILE_FAST_LIB))
+scan_enable_tile_lib = $(SCAN_ENABLE_TILE)/views/moe_tile_$(call scan_enable_corner,$(1)).lib
 scan_enable_flat = $(filter %_flat,$(1))
+scan_enable_env = $(PLATFORM_ENV) 'FLOW_COMMON=flow/common' \
+  'EXTRA_LEFS=$(TOP_SRAM_LEFS) $(if $(call scan_enable_flat,$(1)),,$(SCAN_ENABLE_TILE)/views/moe_tile.lef)' \
+  'LIB_FILES=$(LIBS_$(call scan_enable_corner,$(1))) $(TOP_SRAM_LIBS) \
+    $(if $(call scan_enable_flat,$(1)),,$(call scan_enable_tile_lib,$(1)))' \
+  'CORNER=$(call scan_enable_corner,$(1))' 'MODE=$(call scan_enable_mode,$(1))' \
+  'SDC_FILE=$(call scan_enable_sdc,$(1))' \
+  'TOP_NETLIST=$(SCAN_ENABLE_TOP)/6_final.v' 'TOP_SPEF=$(SCAN_ENABLE_TOP_SPEF)' \
+  'TILE_NETLIST=$(if $(call scan_enable_flat,$(1)),$(SCAN_ENABLE_TILE)/6_final.v)' \
+  'TILE_SPEF=$(if $(call scan_enable_flat,$(1)),$(SCAN_ENABLE_TILE_SPEF))'
 
-.PHONY: top-extract tile-extract top-scan-enable $(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS))
+.PHONY: top-extract tile-extract top-scan-enable scan-enable scan-enable-eco scan-enable-cases
+.PHONY: $(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS))
 
 top-extract:
 	$(call eco_extraction,6_extract,$(TOP_BUILD),$(TOP_BUILD)/6_final.def,$(TOP_SRAM_LEFS) $(TOP_TILE_LEF),\
@@ -182,15 +200,21 @@ tile-extract:
 
 top-scan-enable: $(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS))
 
-$(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS)): top-scan-enable-%: top-extract tile-extract
+scan-enable: $(addprefix top-scan-enable-,$(SCAN_ENABLE_GATES))
+
+scan-enable-eco:
+	$(MAKE) scan-enable SCAN_ENABLE_TOP=$(ECO_TOP_BUILD) SCAN_ENABLE_TILE=$(ECO_TILE_BUILD) \
+	  SCAN_ENABLE_TOP_SPEF=$(ECO_TOP_BUILD)/6_final_timing.spef \
+	  SCAN_ENABLE_TILE_SPEF=$(ECO_TILE_BUILD)/6_final_timing.spef \
+	  SCAN_ENABLE_STEPS="eco-top-finish-extract eco-tile-finish-extract"
+
+$(addprefix top-scan-enable-,$(SCAN_ENABLE_SESSIONS)): top-scan-enable-%: $(SCAN_ENABLE_STEPS)
 	@mkdir -p $(SCAN_ENABLE_BUILD)
-	$(call layout_run,scripts/scan_enable.tcl,$(PLATFORM_ENV) 'FLOW_COMMON=flow/common' \
-	  'EXTRA_LEFS=$(TOP_SRAM_LEFS) $(if $(call scan_enable_flat,$*),,$(TOP_TILE_LEF))' \
-	  'LIB_FILES=$(LIBS_$(call scan_enable_corner,$*)) $(TOP_SRAM_LIBS) \
-	    $(if $(call scan_enable_flat,$*),,$(call scan_enable_tile_lib,$*))' \
-	  'CORNER=$(call scan_enable_corner,$*)' 'MODE=$(call scan_enable_mode,$*)' \
-	  'SDC_FILE=$(call scan_enable_sdc,$*)' 'INPUT_PCT=40' \
-	  'TOP_NETLIST=$(TOP_BUILD)/6_final.v' 'TOP_SPEF=$(TOP_BUILD)/6_final_extracted.spef' \
-	  'TILE_NETLIST=$(if $(call scan_enable_flat,$*),$(TILE_BUILD)/6_final.v)' \
-	  'TILE_SPEF=$(if $(call scan_enable_flat,$*),$(TILE_BUILD)/6_final_extracted.spef)' \
+	$(call layout_run,scripts/scan_enable.tcl,$(call scan_enable_env,$*) \
 	  'REPORT=$(SCAN_ENABLE_BUILD)/$*.rpt',$(SCAN_ENABLE_BUILD)/$*.log)
+
+# The gate is shown to stop once, on a budget whose earliest change of scan_en is the clock edge at the pin.
+scan-enable-cases: $(SCAN_ENABLE_STEPS)
+	$(call layout_must_fail,scan_enable_early_change,scripts/scan_enable.tcl,$(SCAN_ENABLE_BUILD)/cases,\
+	  negative slack,$(call scan_enable_env,shift_FF_flat) 'SDC_FILE=tests/cases/scan_enable/early_change.sdc' \
+	  'REPORT=$(SCAN_ENABLE_BUILD)/cases/early_change.rpt')

@@ -247,14 +247,14 @@ SIGNOFF_JOBS := 8
 signoff: tile top-gds
 	signoff run signoff/$(TILE_CONFIG).toml --out build/signoff/$(TILE_CONFIG) -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/$(TOP_CONFIG).toml --out build/signoff/$(TOP_CONFIG) -j $(SIGNOFF_JOBS) --record
-	$(MAKE) scan-shift xcheck flat-timing clock-report route-overflow
+	$(MAKE) scan-shift xcheck flat-timing scan-enable clock-report route-overflow
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE_BUILD)/3_1_stitch.def --settings flow/tile/tile.mk --stitched
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP_BUILD)/3_place.def --settings flow/top/top.mk \
 	  --pins flow/top/pins.txt --lef $(TILE_VIEWS)/moe_tile.lef
 	$(PYTHON) scripts/vt_mix.py $(TILE_BUILD)/6_final.def --goal-config signoff/$(TILE_CONFIG)_eco.toml
 	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/6_final.def --goal-config signoff/$(TOP_CONFIG)_eco.toml
 	$(PYTHON) scripts/ir_split.py --tile build/signoff/$(TILE_CONFIG)/report.json --top build/signoff/$(TOP_CONFIG)/report.json
-	$(MAKE) eco-tile eco-top eco-flat-timing port-nets
+	$(MAKE) eco-tile eco-top eco-flat-timing scan-enable-eco port-nets
 	signoff run signoff/$(TILE_CONFIG)_eco.toml --out build/signoff/$(TILE_CONFIG)_eco -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/$(TOP_CONFIG)_eco.toml --out build/signoff/$(TOP_CONFIG)_eco -j $(SIGNOFF_JOBS) --record
 	$(PYTHON) scripts/vt_mix.py $(ECO_TILE_BUILD)/6_final.def

@@ -170,8 +170,11 @@ read_sdc $::env(SDC_FILE)
 # The tree builder fails with a second corner loaded, so this stage repairs at SS alone and
 # the routing stage repairs hold at FF.
 estimate_parasitics -placement
+source [file dirname [info script]]/scan_enable_tree.tcl
+set scan_enable_cells [hold_scan_enable_tree]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch $scan_enable_cells
 detailed_placement
 for {set step 1} {$step <= 4 && [clear_channels $channels $step] > 0} {incr step} {
     detailed_placement

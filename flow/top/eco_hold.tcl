@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/corners.tcl
 source [file dirname [info script]]/hold_buffers.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
 
 # hold at FF alone, on the routed wires
 # Port budgets count from the register nearest the mean clock arrival, which sign-off picks at each corner
@@ -35,7 +36,9 @@ foreach inst [$block getInsts] {
 }
 source [file dirname [info script]]/route_layers.tcl
 global_route -start_incremental
+set scan_enable_cells [hold_scan_enable_tree]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_dont_touch $scan_enable_cells
 set added [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
 puts "eco: [llength $added] cells added"
 place_hold_buffers_at_loads 20

@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/corners.tcl
 source $::env(FLOW_COMMON)/timing_report.tcl
 source [file dirname [info script]]/hold_buffers.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
 
 # setup at SS, hold at SS and FF
 read_corners SS FF
@@ -16,7 +17,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ce_in ended 3.5 ps short after detailed routing without these margins.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set scan_enable_cells [hold_scan_enable_tree]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10
+unset_dont_touch $scan_enable_cells
 detailed_placement
 
 source [file dirname [info script]]/route_layers.tcl
@@ -54,9 +57,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 # The scan enable tree met its slew limit here and missed it by 5% on the routed wires, so the repair keeps
 # a tenth in hand.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
+set scan_enable_cells [hold_scan_enable_tree]
 repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10
+unset_dont_touch $scan_enable_cells
 place_hold_buffers_at_loads 20
 detailed_placement
 global_route -end_incremental

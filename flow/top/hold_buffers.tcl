@@ -3,13 +3,14 @@
 # far load. Two did across an activation SRAM, at 421 ps against the slew limit of 320. Each hold buffer
 # whose loads lie farther than the distance given moves to the centre of its loads, so that the stronger
 # driver ahead of it takes the long wire. A slew repair over the whole design after hold repair was tried
-# and cost 60 ps of setup.
+# and cost 60 ps of setup. Locked buffers, which an ECO keeps in place, stay.
 proc place_hold_buffers_at_loads {distance} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $distance]
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match hold* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "LOCKED"} continue
         set output {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { set output [$iterm getNet] }

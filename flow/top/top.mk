@@ -100,7 +100,7 @@ top-stitch: top-global-place
 top-place: top-stitch
 	$(call layout_stage,3_2_detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),\
 	  $(TOP_ENV) $(TOP_PLACEMENT) 'INPUT_DB=$(TOP_BUILD)/3_1_stitch.odb',\
-	  $(TOP_INPUTS) $(TOP_BUILD)/3_1_stitch.odb,\
+	  $(TOP_INPUTS) flow/top/scan_enable_tree.tcl $(TOP_BUILD)/3_1_stitch.odb,\
 	  $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v)
 
 top-timing: top-place
@@ -202,13 +202,15 @@ TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(LIBS_FF) $(TOP_TILE_FAST_LIB)
 top-clock-tree: top-place
 	$(call layout_stage,4_1_cts,flow/top/cts.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_CLOCK_TREE) 'INPUT_DB=$(TOP_BUILD)/3_place.odb',\
-	  $(TOP_INPUTS) flow/top/clock_report.tcl tools/hooks/clock_tree.tcl $(TOP_BUILD)/3_place.odb,\
+	  $(TOP_INPUTS) flow/top/clock_report.tcl flow/top/scan_enable_tree.tcl tools/hooks/clock_tree.tcl \
+	    $(TOP_BUILD)/3_place.odb,\
 	  $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/4_1_cts.def $(TOP_BUILD)/4_1_timing.rpt)
 
 top-global-route: top-clock-tree
 	$(call layout_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) 'INPUT_DB=$(TOP_BUILD)/4_1_cts.odb',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/4_1_cts.odb,\
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl flow/top/scan_enable_tree.tcl \
+	    $(TOP_BUILD)/4_1_cts.odb,\
 	  $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_1_timing.rpt)
 
 top-route: top-global-route
@@ -230,7 +232,8 @@ top-eco-hold: top-route-extract
 	$(call layout_stage,5_3_eco_hold,flow/top/eco_hold.tcl,$(TOP_BUILD),\
 	  $(TOP_ROUTE_ENV) $(TOP_PLACEMENT) $(TOP_ROUTE) $(TOP_ECO_HOLD) 'INPUT_DB=$(TOP_BUILD)/5_2_route.odb' \
 	  'TIMING_SPEF=$(TOP_BUILD)/5_2_route_timing.spef',\
-	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl $(TOP_BUILD)/5_2_route.odb \
+	  $(TOP_ROUTE_INPUTS) flow/top/route_layers.tcl flow/top/hold_buffers.tcl flow/top/scan_enable_tree.tcl \
+	    $(TOP_BUILD)/5_2_route.odb \
 	    $(TOP_BUILD)/5_2_route_timing.spef,\
 	  $(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BUILD)/5_3_eco_hold.rpt)
 
