@@ -177,3 +177,43 @@ protocol of *Interface of moe_engine*, section Batch setup.
        ``extremes``. The bench cases cannot form the sum 16,712,189, so the run uses a sum of 180,351 that has
        the same double-rounding hazard.
      - Passes
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 against the interface and the sign-off found one fault in the design and one in its
+constraints. Both changed the top's layout, which was run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 20 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - RV-5
+     - The core holds setup A and B is pending. A core reset falls while the APB side still sees ``req`` high,
+       the APB side captures the reset's empty status and decides a hand-over of B that the core never takes,
+       and COMMIT_FREE rises. A commit of C in the first ``pclk`` cycle after the release is taken, and B's
+       batch runs with C's setup. STATUS also showed a setup that a batch had already taken as held.
+     - high
+     - The core reports a take bit, and the APB side frees a pending setup and shows the core's fields only
+       from a report that follows the take. The core holds its status through a reset and keeps ``req`` low
+       for 32 cycles after it (plan, section Setup crossing).
+     - Bench runs ``reset_core,reset_pending`` (80 resets of 1 to 16 cycles swept over an exchange, a commit
+       from the first cycle after each release) and ``handover,reset_commit`` (80 commits inside resets of 8
+       to 20 cycles, STATUS read back to back).
+     - Both fail on the crossing of release 1.1 and pass since 9e54cdd
+   * - RV-6
+     - Both modes held ``scan_en`` by case analysis, so no sign-off session timed the scan-enable tree while it
+       switched, and no constraint handed to a chip gave it a budget. Its hold held only if ``scan_en``
+       changed no earlier than the mean clock arrival inside the macro, 276 ps after the clock pin at FF.
+     - medium
+     - Mode ``shift`` times ``scan_en`` as an input of both shift clocks, with a budget of 1 to 4 ns after the
+       rising edge at the clock pin (0.5 to 6 ns in the tile). The top's timing repairs keep the tree's cells
+       at their size, since one shrunk buffer read 375 ps of slew against the limit of 320 ps.
+     - Sign-off of both levels in mode ``shift``, and ``make scan-enable`` across the hierarchy.
+     - See the README

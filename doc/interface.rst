@@ -107,8 +107,9 @@ Operation
 ---------
 
 A batch is set up over APB, then streamed in on three independent streams, and its results leave on the
-result stream. Batches follow each other without gaps. Up to two batches are inside the engine at once, and
-each keeps the setup of its own commit.
+result stream. Batches follow each other without gaps. Two batches at most hold a slot map and a setup
+context, and each keeps the setup of its own commit. A batch frees its place once its drain has read its last
+slot, with at most 17 of its result beats still to send.
 
 Batch setup
 ~~~~~~~~~~~
@@ -121,9 +122,11 @@ commits are served in the order in which they were made.
 Software writes the setup into the staging registers and publishes it by writing 1 to ``CTRL.COMMIT``. The
 published setup is then pending, and ``STATUS.COMMIT_FREE`` reads 0. The core holds at most one setup that no
 batch has taken yet, shown by ``STATUS.CORE_VALID``. While it holds none, it takes the pending setup through
-the clock-domain crossing, normally within ten ``pclk`` cycles of the commit. In the same ``pclk`` cycle
-COMMIT_FREE rises, CORE_VALID is set and ``STATUS.CORE_GEN`` shows the generation of that setup. A commit is
-taken only while COMMIT_FREE is 1. A commit written while it is 0 completes with PSLVERR and changes nothing.
+the clock-domain crossing, normally within ten ``pclk`` cycles of the commit. The setup stays pending until
+the core's next report says that the core has taken it, normally within 20 ``pclk`` cycles of the commit. In
+that ``pclk`` cycle COMMIT_FREE rises, CORE_VALID is set and ``STATUS.CORE_GEN`` shows the generation of that
+setup. A commit is taken only while COMMIT_FREE is 1. A commit written while it is 0 completes with PSLVERR and
+changes nothing.
 
 The first accepted assignment of a batch moves the core's setup into the batch, and the core then holds none.
 A setup that is pending at that moment reaches the core within about 20 ``pclk`` cycles (106 ``clk``
@@ -163,7 +166,8 @@ Weights
 For every slice *s*, and within it for every expert with at least one assignment in ascending expert order, 16
 beats are sent, column 0 first. Beat *c* carries elements 32 *s* to 32 *s* + 31 of column *c* of the expert's
 weight matrix. Experts without assignments get no weight beats. The engine takes weights ahead of the slots that
-use them, up to the weights of one group beyond the group that is being computed.
+use them: the weights of one group beyond the group that is being computed, and two more beats, which are held
+at its input. ``wgt_ready`` is then held low.
 
 Results
 ~~~~~~~
@@ -195,7 +199,9 @@ Throughput
 
 The array issues one slot a cycle. A batch of *N* slots over *S* slices needs *N* x *S* issue cycles, and the
 weights of each group need 16 cycles on the weight stream. When every group has at least 16 slots and the
-streams are at full rate, the array stays busy across group, slice and batch boundaries. Back-to-back batches
+streams are at full rate, the array stays busy across group and slice boundaries. At a batch boundary the
+later slices of the next batch wait for the drain of the batch before (see Where requests meet), so a batch
+of 128 slots over 32 slices takes 4,537 to 4,664 cycles for its 4,096 issue cycles. Back-to-back batches
 of 128 slots over 32 slices then complete one per 4,700 cycles or fewer, when every setup has been committed
 ahead of its batch. A group of fewer than 16 slots leaves the array idle while the next group's weights arrive.
 Batches shorter than the time in which the next setup reaches the core (see Batch setup) can be slowed down by
@@ -254,12 +260,13 @@ and SCALE registers is the staging value.
 A write to STATUS or to any address not listed completes with PSLVERR and changes nothing. A read of an address
 not listed completes with PSLVERR and returns 0. Bits not listed read as 0 and ignore writes. Whether a
 transfer ends with PSLVERR is decided in its setup phase, so a commit whose setup phase sees COMMIT_FREE at 0
-is refused even if COMMIT_FREE rises before its access phase.
+is refused even if COMMIT_FREE rises before its access phase. Read data and PSLVERR are both taken in the
+transfer's setup phase.
 
 COMMIT_FREE and COMMIT_GEN are the APB side's own state. CORE_GEN, CORE_VALID and BATCHES_DONE are reported by
-the core at every exchange of the crossing, about every ten ``pclk`` cycles, and CORE_GEN and CORE_VALID are
-also set when a setup is handed to the core. CORE_VALID therefore falls some cycles after the first assignment
-of a batch has been accepted.
+the core at every exchange of the crossing, about every ten ``pclk`` cycles, and a read shows the last report.
+CORE_VALID therefore falls some cycles after the first assignment of a batch has been accepted, and the fields
+read as before a core reset until the first report after it.
 
 After an APB reset the staging and published setups hold the reset values, COMMIT_GEN is 0 and COMMIT_FREE is
 1. The reset values of the published setup are never handed to the core. Only a commit makes the published
@@ -268,7 +275,8 @@ setup available to it.
 Resets
 ------
 
-Each reset acts on its own clock domain only, and each can be asserted alone at any time.
+Each reset acts on its own clock domain only, and each can be asserted alone at any time. A reset pulse must
+span a rising edge of its own clock, and a shorter one may be ignored.
 
 Core reset
 ~~~~~~~~~~
@@ -280,8 +288,10 @@ values.
 
 After ``rst_n`` rises, the core takes the published setup once more through the crossing. This is the last
 setup committed since the APB reset, whether or not a batch had already taken it and whether or not it is
-pending. If it was pending, COMMIT_FREE rises as for any hand-over. The ready outputs rise only once the core's
-logic has left reset (six ``clk`` cycles after ``rst_n`` rises) and the core holds this setup. If nothing has
+pending. If it was pending, COMMIT_FREE rises as for any hand-over. A setup that the crossing had handed over
+but the core had not yet taken when the reset came is still pending. The core asks for the setup 32 ``clk``
+cycles after its logic has left reset (six ``clk`` cycles after ``rst_n`` rises). The ready outputs rise only
+once the core holds this setup. If nothing has
 been committed since the APB reset, the core takes nothing and the readies stay low until the first commit has
 crossed.
 
@@ -297,7 +307,9 @@ rises, so a transfer that starts in the first cycle after the reset is held unti
 reset. A setup that was pending and not yet taken by the core is lost. The core keeps the setup that it holds,
 and the batches in the engine keep theirs. The STATUS fields that come from the core (CORE_GEN, CORE_VALID and
 BATCHES_DONE) read 0 until the next exchange of the crossing. CORE_GEN then shows the generation under which
-the core's setup was committed before the reset.
+the core's setup was committed before the reset. The first report after the reset can carry BATCHES_DONE and
+CORE_VALID as they were when the reset began, and the next one is current. CORE_GEN cannot change in between.
+A read whose setup phase comes 15 ``pclk`` cycles or more after ``pready`` rises shows a current report.
 
 Where requests meet
 -------------------
@@ -329,15 +341,18 @@ Where requests meet
      - ``asg_ready`` stays low until a commit has crossed. The batch then takes that setup.
    * - Setup register writes without a commit
      - Only staging changes. The core is not affected.
-   * - A commit in the same ``pclk`` cycle as a hand-over of the crossing
+   * - A commit from the cycle of a hand-over until the core has reported the take
      - The crossing hands over the setup as it was before the commit, and the new setup stays pending for the
        next exchange. This can only happen after a core reset, when the core takes a setup that is not
        pending.
    * - A commit and a core reset
-     - A setup that was pending at the reset, or committed during it, is taken by the core after the reset and
-       goes to the first batch.
+     - A setup that was pending when ``rst_n`` fell, or committed while ``rst_n`` was low, is taken by the core
+       after the reset and goes to the first batch. A commit after ``rst_n`` rises is taken only while no setup
+       is pending. Made before the crossing's first hand-over after the reset, it replaces the published setup
+       and goes to the first batch, and made later it goes to the second. CORE_GEN tells the two apart.
    * - A commit and an APB reset
-     - A setup that the core has not taken by the reset is lost. Software that last read COMMIT_FREE as 0
-       commits that setup again after the reset.
+     - A setup that the core has not taken by the reset is lost. Software reads STATUS once the core's fields
+       are current again (see APB reset) and commits the setup again only if CORE_GEN is not its generation.
    * - Weight beats sent ahead of their batch's assignments
-     - Accepted up to one group beyond the group being computed, then ``wgt_ready`` is held low.
+     - Accepted up to one group beyond the group being computed, and two more beats held at the input, then
+       ``wgt_ready`` is held low.

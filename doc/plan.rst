@@ -212,8 +212,9 @@ beat, and both reach the skew input two cycles later. The rules are:
 * A slot does not issue if it issued in any of the three previous cycles (DR-4).
 * The last slot of a slice releases its activation buffer.
 
-With every group at least 16 slots and the streams at full rate, one slot issues every cycle across group, slice
-and batch boundaries. The DR-2 and DR-4 item numbers refer to *Design review*.
+With every group at least 16 slots and the streams at full rate, one slot issues every cycle across group and
+slice boundaries. At a batch boundary the later slices wait for the drain, as the period table under
+Throughput gives. The DR-2 and DR-4 item numbers refer to *Design review*.
 
 Drain
 ~~~~~
@@ -304,7 +305,7 @@ Clocks and resets
 Mode         Clocks                           Use
 ===========  ===============================  =========================================
 ``func``     ``clk`` 941 ps, ``pclk`` 5 ns    Operation (``clk`` 888 ps in the fast grade)
-``shift``    every clock 10 ns                Scan shift, ``scan_en`` high
+``shift``    every clock 10 ns                Scan shift and capture
 ===========  ===============================  =========================================
 
 The core clock is 941 ps (1.0625 GHz, the tensor cores' rate) and is timed for setup at SS, 0.63 V, 100 C. Hold
@@ -338,31 +339,36 @@ Setup crossing
 and ``ack`` in ``pclk``, each synchronized by ``moe_sync`` on the far side. One loop takes about ten ``pclk``
 cycles.
 
-1. The core raises ``req`` while the synchronized ``ack`` is low, and holds 18 status bits while ``req`` is
-   high: BATCHES_DONE, the generation of its setup, ``cfg_valid`` (it holds a setup that no batch has taken)
-   and ``cfg_loaded`` (it has taken a setup since its reset).
-2. The APB side, on the synchronized ``req``, captures the status into its STATUS flops.
-3. One ``pclk`` cycle later it decides the hand-over from those flops. The core must hold no setup, and either
-   the published setup is pending, or the core has taken none since its reset and a commit has been made since
-   the APB reset. The APB side loads a 154-bit snapshot of the published setup with its generation and the
-   decision, clears the pending flag on a hand-over, and raises ``ack``. A hand-over also sets CORE_VALID and
-   CORE_GEN in STATUS, so that they change in the cycle in which COMMIT_FREE rises.
+1. The core raises ``req`` while the synchronized ``ack`` is low, and in the same cycle loads 19 status bits,
+   which it holds until it raises ``req`` again: BATCHES_DONE, the generation of its setup, ``cfg_valid`` (it
+   holds a setup that no batch has taken), ``cfg_loaded`` (it has taken a setup since its reset) and ``took``
+   (it has taken a snapshot since the last report).
+2. The APB side, on the synchronized ``req``, captures the status into its report flops.
+3. One ``pclk`` cycle later it decides from those flops. If the report shows a take and the exchange before
+   handed over the pending setup, the take is confirmed: the pending flag clears, so COMMIT_FREE rises, and in
+   the same cycle the report is copied into STATUS. A hand-over needs a core that holds no setup, and either a
+   pending setup that is not confirmed now, or a core that has taken none since its reset while a commit has
+   been made since the APB reset. The APB side loads a 154-bit snapshot of the published setup with its
+   generation and the decision, notes whether it handed over the pending setup, and raises ``ack``.
 4. The core, on the synchronized ``ack``, takes the snapshot if its decision bit is set, which sets
-   ``cfg_valid`` and ``cfg_loaded``, then drops ``req``.
+   ``cfg_valid``, ``cfg_loaded`` and ``took``, then drops ``req``.
 5. The APB side drops ``ack`` when the synchronized ``req`` falls, and the loop starts again.
 
 Each side captures the other's held data only with its synchronized handshake bit as enable, so the data is
 stable for the synchronizer's two cycles before it is used. The two clocks are declared asynchronous in the
 constraints for this reason.
 
-Both resets clear their own side of the handshake. A core reset can drop ``req`` for fewer cycles than the
-synchronizer in ``pclk`` needs to see, and ``req`` can rise again with new status while the APB side is capturing
-the old. The hand-over is therefore decided from the captured flops a cycle after the capture, so that the pending
-flag and the snapshot's decision bit follow one resolved value. A hand-over decided on such a capture still reaches
-an empty core, since the reset has cleared the core's setup. After a core reset the core has taken nothing, so the
-next exchange hands over the published setup again, pending or not, if a commit has been made since the APB reset
-(DR-5). A commit is refused while a setup is pending, so a commit can meet a hand-over in one cycle only in this
-case, and the snapshot then holds the setup from before the commit.
+Both resets clear their own side of the handshake. A core reset clears ``req``, the core's setup and ``took``
+at once, while the APB side may still see the synchronized ``req`` high for up to three ``pclk`` cycles and
+capture the held status, or may already have decided a hand-over that the core will now never take. The core
+therefore holds its status through the reset and keeps ``req`` low for 32 ``clk`` cycles after it, which
+covers a late capture and its acknowledge for ``pclk`` periods up to about 7 ns, so new status is never
+loaded while the APB side reads. A hand-over that the core did not take is never confirmed. The setup stays
+pending, and STATUS does not show it, until a report after the reset shows the take (DR-5). After a core reset
+the core has taken nothing, so the next exchange hands over the published setup again, pending or not, if a
+commit has been made since the APB reset. A commit is refused while a setup is pending, so a commit can meet a
+hand-over that is not yet confirmed only in this case. The snapshot then holds the setup from before the
+commit, and the new one stays pending.
 
 Port budgets
 ------------
@@ -461,6 +467,15 @@ Every tile chain holds 2,820 flops, so chains 0 to 7 each carry 5,640 tile flops
 A scan input reaches a tile of the far row 250 um from the south edge with no flop in between. In mode
 ``func`` the scan inputs carry nothing, because ``scan_en`` holds every scan flop on its D input, so they take
 only 5% of the period outside there, and their real budget is the shift mode's.
+
+``scan_en`` switches only in mode ``shift``. A chip flop balanced to the macro's clock pin, or a tester edge
+near the clock edge, changes it with no knowledge of the tree behind the pin, which puts the top's registers
+about 276 ps later at FF and up to 0.6 ns later at SS. Its budget therefore counts from the rising edge at
+the clock pin: ``scan_en`` may change from 1 ns to 4 ns after it. The earliest change covers the insertion
+delay of the deepest register and its hold time, and the latest one leaves the 2 ns of the slowest branch of
+the tree at SS within the 10 ns period. Each tile takes it from 0.5 ns to 6 ns after the edge at its own clock
+pin, which the top's tree meets from its own budget. Sign-off times it in mode ``shift`` at both levels, and
+``make scan-enable`` times it across the hierarchy into every tile's scan flops and clock gates.
 
 Floorplan
 ---------
@@ -620,7 +635,8 @@ Every timing exception holds at 888 ps for the reason that it holds at 941 ps. T
 and ``pclk`` is bounded by one core period without clock latency, because the held words settle within a
 core period while their capture waits for a synchronized handshake, which takes at least two cycles of the
 receiving clock at either period. The resets' first synchronizer stages are bounded by one period of their
-domain and have no hold check. ``scan_en`` is held by case analysis in each mode. The testbench checks the
+domain and have no hold check. ``scan_en`` is held at 0 by case analysis in mode ``func``, and in mode
+``shift`` it has the same budget in both grades, counted from the clock pins. The testbench checks the
 handshake and the resets at either period: the fast grade's sign-off configurations run all of its tests
 with ``+period_ns=0.888``. The shift mode's constraints are the same file in both grades, because shift runs
 at 10 ns in both. They keep the nominal grade's stream budgets and its bound of 941 ps on ``rst_n`` and on
