@@ -445,7 +445,8 @@ Resets
 ------
 
 Each reset acts on its own clock domain only. Either may be asserted and released at any time, alone, with no
-relation to either clock, and no sequence between the two is required.
+relation to either clock, and no sequence between the two is required. A reset pulse must span a rising edge
+of its own clock, and a shorter one may be ignored.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +461,9 @@ relation to either clock, and no sequence between the two is required.
      - Every batch, the core's setup and the BATCHES_DONE count are cleared. Every ready output and
        ``res_valid`` is low from at most four ``clk`` cycles after ``rst_n`` falls. The APB registers keep
        their values.
-     - The core's logic leaves reset six ``clk`` cycles after ``rst_n`` rises. The core then takes the last
-       setup committed since the APB reset through the crossing, and the ready outputs rise once it holds
-       that setup. With no commit since the APB reset they stay low until the first commit has crossed.
+     - The core's logic leaves reset six ``clk`` cycles after ``rst_n`` rises. 32 ``clk`` cycles later the core
+       asks for the last setup committed since the APB reset through the crossing, and the ready outputs rise
+       once it holds that setup. With no commit since the APB reset they stay low until the first commit has crossed.
    * - ``presetn``
      - ``pclk``
      - The APB registers return to their reset values. ``pready`` is low from at most three ``pclk`` cycles
