@@ -36,6 +36,35 @@ foreach inst [$block getInsts] {
 }
 source [file dirname [info script]]/route_layers.tcl
 global_route -start_incremental
+
+# clock leaves near the slew limit
+# Sign-off holds every clock pin to 60 ps of slew at TT, and the routed leaves read about as much at FF. The
+# tree builder left one leaf of 32 flops at 60.4 ps behind a BUFx12f. A leaf over CLOCK_LEAF_SLEW here gets
+# the next stronger buffer, which is legalized and routed again with the hold buffers. A leaf that has the
+# strongest already is reported and left as it is.
+set stronger [dict create BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+set resized {}
+foreach net [get_nets -quiet clknet_leaf_*] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::env(CLOCK_LEAF_SLEW)} continue
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {![dict exists $stronger $master]} {
+        puts [format "clock leaf %s: %.1f ps at FF behind %s, the strongest, left to sign-off" \
+            [get_full_name $net] $worst $master]
+        continue
+    }
+    set inst [$block findInst [get_full_name $driver]]
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    lappend resized $inst
+    puts [format "clock leaf %s: %.1f ps at FF, %s made %s" [get_full_name $net] $worst $master \
+        [dict get $stronger $master]]
+}
+
 set scan_enable_cells [hold_scan_enable_tree]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_dont_touch $scan_enable_cells
@@ -47,12 +76,18 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The nets of the new cells lose their old wires and are routed again.
+# The nets of the new and resized cells lose their old wires and are routed again.
 set touched {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
     }
 }
 foreach net [dict values $touched] {

@@ -221,7 +221,7 @@ top-route: top-global-route
 	  $(TOP_BUILD)/5_2_antenna.rpt)
 
 # hold at FF in a session of its own, on the routed wires, as sign-off times it
-TOP_ECO_HOLD := 'ECO_HOLD_MARGIN=5' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules'
+TOP_ECO_HOLD := 'ECO_HOLD_MARGIN=5' 'CLOCK_LEAF_SLEW=55' 'EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules'
 
 # the routes' parasitics as sign-off extracts them, for the hold repair
 top-route-extract: top-route
