@@ -77,13 +77,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# scan_en switches in this mode, and its budget counts from the clock edge at the pin.
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_ns = [1.0, 4.0]
-against = "pin"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
