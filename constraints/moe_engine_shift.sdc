@@ -70,9 +70,12 @@ set_input_delay -clock pclk -max 4000 -add_delay [get_ports scan_en]
 set_input_delay -clock pclk -min 1000 -add_delay [get_ports scan_en]
 # Each clock's flops take scan_en against that clock's own budget. Against the other, asynchronous shift
 # clock the budget gives no edge, so those paths are a crossing, bounded to one shift period without clock
-# latency, and have no hold check (below).
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# latency, and have no hold check (below). The scan flops are swapped in after the floorplan, so a netlist
+# without them has no such path and takes no bound.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # asynchronous resets
 # rst_n and presetn are asynchronous at the pins and reach only the two-flop synchronizer of their own

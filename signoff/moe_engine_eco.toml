@@ -77,6 +77,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en switches in this mode, with its budget from the clock edge at the pins.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

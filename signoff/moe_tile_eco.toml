@@ -45,6 +45,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# scan_en switches in this mode, with its budget from the clock edge at the pin.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.5, 6.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
