@@ -73,7 +73,9 @@ set_input_delay -clock pclk -min 1000 -add_delay [get_ports scan_en]
 # latency, and have no hold check (below). The scan flops are swapped in after the floorplan, so a netlist
 # without them has no such path and takes no bound.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+    # scan_en against clk into the pclk flops, bounded as a crossing
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    # scan_en against pclk into the clk flops, bounded as a crossing
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
