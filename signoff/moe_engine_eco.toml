@@ -77,11 +77,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# scan_en switches in this mode, with its budget from the clock edge at the pins.
+# scan_en switches in this mode. Its budget counts from the clock edge at the pins, 1 to 4 ns, and
+# sign-off reads it against the mean clock arrival, about 0.45 ns later at SS, so the entry keeps
+# 0.6 ns of that for the insertion.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [1.0, 4.0]
+input_ns = [1.0, 3.4]
 
 [[inserted]]
 hold = { scan_en = 0 }

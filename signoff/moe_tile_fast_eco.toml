@@ -45,11 +45,13 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# scan_en switches in this mode, with its budget from the clock edge at the pin.
+# scan_en switches in this mode. Its budget counts from the clock edge at the pin, 0.5 to 6 ns, and
+# sign-off reads it against the mean clock arrival, 0.14 ns later at SS, so the entry keeps 0.5 ns
+# of that for the insertion.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.5, 6.0]
+input_ns = [0.5, 5.5]
 
 [[inserted]]
 hold = { scan_en = 0 }
