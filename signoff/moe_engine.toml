@@ -121,7 +121,7 @@ reason = "status word held while the request is high, taken with the synchronize
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.snapshot"]
-to = ["u_config_sync.cfg_assignments", "u_config_sync.cfg_gen", "u_config_sync.cfg_scale", "u_config_sync.cfg_slices", "u_config_sync.cfg_valid", "u_config_sync.cfg_loaded"]
+to = ["u_config_sync.cfg_assignments", "u_config_sync.cfg_gen", "u_config_sync.cfg_scale", "u_config_sync.cfg_slices", "u_config_sync.cfg_valid", "u_config_sync.cfg_loaded", "u_config_sync.took"]
 reason = "setup snapshot held until the next handshake, taken with the synchronized acknowledge as enable"
 
 [[allow]]

@@ -58,9 +58,10 @@ current flow gives the same netlists, DEFs and GDS ([runs/fast_closure_1.rst](ru
 
 The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2) that the tile at 60%
 utilization gives and the south-edge pin order of [doc/integration.rst](doc/integration.rst). One change has
-followed, RV-2 in [doc/design_review.rst](doc/design_review.rst) (every setup commit serves exactly one batch),
-which touched three top units and left the tile, the outline and the pins as they were. The fast grade
-changes no RTL.
+followed two changes of the top alone, each in [doc/design_review.rst](doc/design_review.rst): RV-2 (every setup
+commit serves exactly one batch) and RV-5 (a setup pending at a core reset is no longer lost, 9e54cdd). The
+tile, the outline and the pins are as they were. The fast grade's candidate figures come from the RTL before
+RV-5 (17c22cc).
 
 ## Closed
 
@@ -126,6 +127,8 @@ The failing project checks stand in [signoff/pending](signoff/pending) with thei
 | `make -f tools/sim.mk bench-engine` | The top-level testbench's twelve runs in Verilator |
 | `make scan-shift xcheck` | Scan shift through every chain, and the four-state reset check |
 | `make port-nets` | Each port's net in the four routed databases, failing on a pin net with over 2 fF of wire |
+| `make scan-enable` | The switching scan-enable tree of the closed levels, flat, at SS and FF in mode `shift`; `scan-enable-eco` for the recovered ones |
+| `make flat-cases scan-enable-cases` | The flat-timing and scan-enable checks, each shown failing once on a bad input |
 | `make eco-correlation` | The worst 200 endpoints of each recovered level in the recovery's sessions, flat timing and sign-off |
 | `make estimate-correlation` | The repair sessions before routing against sign-off at the worst 200 endpoints of each level, each against its own margin |
 | `make route-overflow` | Each level's global-route overflow from the final congestion table in its stage log |
