@@ -109,3 +109,7 @@ moe_tile_fast_eco,release_5,sign-off,5.01,0,9.47,0,0,2264.5,rest of make signoff
 moe_engine_fast_eco,release_5,sign-off,4.45,0,5.97,0,0,10854,SIGNOFF PASS 30 with --record; RVT 93.9%; 341.40 mW; flat timing +0.3 ps; release runs not run
 moe_tile_fast,release_5 release,sign-off,10.0,0,9.6,0,0,2264.5,signoff run --release in the same clone: SIGNOFF PASS 27; lock and record compared
 moe_tile_fast_eco,release_5 release,sign-off,5.01,0,9.47,0,0,2264.5,signoff run --release in the same clone: SIGNOFF PASS 29; lock and record compared
+moe_tile,release_6,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean clone of 91fd9a6; SIGNOFF PASS 26 (--record); tile as release 1.1
+moe_engine,release_6,sign-off,36.0,0,6.43,0,0,10922,make signoff at 91fd9a6; SIGNOFF PASS 29 (--record); stopped after at the RVT goal constant (fixed in 5e2d4d6)
+moe_tile_eco,release_6,sign-off,5.05,0,3.41,0,0,2231.8,rest of make signoff by hand in the same clone at 5e2d4d6; SIGNOFF PASS 28 (--record)
+moe_engine_eco,release_6,sign-off,5.03,0,6.43,0,0,10922,rest by hand at 5e2d4d6; SIGNOFF PASS 30 (--record); RVT 96.0%; 321.73 mW; release runs not run

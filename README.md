@@ -11,7 +11,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the revie
 
 ![Routed top level](doc/images/moe_engine_routed.png)
 
-The routed top level of release 1.1 (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column, the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south edge. The fast grade's top and tile are in [doc/images/moe_engine_fast_routed.png](doc/images/moe_engine_fast_routed.png) and [doc/images/moe_tile_fast_routed.png](doc/images/moe_tile_fast_routed.png).
+The routed top level of release 1.3's candidate (`make top-routed-image`; the recovery keeps every place and wire): the 4 x 4 tiles in the north-east, the skew unit in the west column, the activation SRAMs in the south-west, the accumulator regfiles under the array and every pin on the south edge. The fast grade's top and tile are in [doc/images/moe_engine_fast_routed.png](doc/images/moe_engine_fast_routed.png) and [doc/images/moe_tile_fast_routed.png](doc/images/moe_tile_fast_routed.png).
 
 ## Targets and results
 
@@ -50,6 +50,7 @@ one. `make GRADE=fast` builds the fast grade.
 | --- | --- | --- | --- |
 | 1.0 | b53ced0 (tag `v1.0` on 2c02be7) | [runs/release_1.rst](runs/release_1.rst) | First signed-off macro; the view check missed its tolerance by up to 0.85 ps |
 | 1.1 | dce4bcd (candidate 1d53411; release runs on a rebuild at aaaac08) | [runs/release_3.rst](runs/release_3.rst), [runs/release_4.rst](runs/release_4.rst), [runs/release_2.rst](runs/release_2.rst) | Port cells and clock roots at the pins, views within 0.12 ps of flat timing, timing sessions and hand-off on sign-off's extraction, mutant proofs |
+| 1.3 (candidate, not signed off) | 91fd9a6 and 5e2d4d6 | [runs/release_6.rst](runs/release_6.rst), [runs/setup_crossing_1.rst](runs/setup_crossing_1.rst), [runs/scan_enable_1.rst](runs/scan_enable_1.rst) | The setup crossing keeps a setup pending at a core reset (RV-5), `scan_en` timed with a budget in mode `shift`, flat timing gated on slack. SIGNOFF PASS with `--record` at all four nominal configurations (26, 29, 28, 30): closed top setup +36.0 ps, recovered top +5.03 ps, hold +6.43 ps; the run stopped once at the RVT goal constant and its rest ran by hand; release runs not run |
 | 1.2 (candidate, not signed off) | 17c22cc | [runs/release_5.rst](runs/release_5.rst), [runs/fast_closure_1.rst](runs/fast_closure_1.rst), [runs/fast_gap_1.rst](runs/fast_gap_1.rst) | The 1.125 GHz speed grade from the same RTL, with the grade as a variable of the flow; the 1.0625 GHz grade rebuilds as release 1.1, file for file |
 
 The section *Summary of release 1.1* of [runs/release_4.rst](runs/release_4.rst) gives how release 1.1 was run,
@@ -57,8 +58,8 @@ what it closed and what it left open. Release 1.1 stays buildable from its commi
 current flow gives the same netlists, DEFs and GDS ([runs/fast_closure_1.rst](runs/fast_closure_1.rst)).
 
 The RTL is frozen at commit 9c4fa5e, with the outline of 424.98 x 283.23 um (120,367 um2) that the tile at 60%
-utilization gives and the south-edge pin order of [doc/integration.rst](doc/integration.rst). One change has
-followed two changes of the top alone, each in [doc/design_review.rst](doc/design_review.rst): RV-2 (every setup
+utilization gives and the south-edge pin order of [doc/integration.rst](doc/integration.rst). Two changes of
+the top alone have followed, each in [doc/design_review.rst](doc/design_review.rst): RV-2 (every setup
 commit serves exactly one batch) and RV-5 (a setup pending at a core reset is no longer lost, 9e54cdd). The
 tile, the outline and the pins are as they were. The fast grade's candidate figures come from the RTL before
 RV-5 (17c22cc).
@@ -101,8 +102,11 @@ The failing project checks stand in [signoff/pending](signoff/pending) with thei
 - The router reads the tile's `east_act` output budgets harsher than sign-off, which costs leakage
   ([runs/vt_recovery_3.rst](runs/vt_recovery_3.rst)).
 - The least setup slacks of both grades' recovered tops are port paths ([runs/release_5.rst](runs/release_5.rst)).
-- Sign-off holds `scan_en` constant, so the switching scan-enable tree is timed only by the project's own
-  measurement ([runs/top_buffers_2.rst](runs/top_buffers_2.rst)), of the nominal grade only.
+- Release 1.3 of the nominal grade is not signed off: its `make signoff` stopped once at the recovery's goal
+  constant (fixed in 5e2d4d6) and its rest ran by hand, and its release runs were not made
+  ([runs/release_6.rst](runs/release_6.rst)). The targets table still gives release 1.1's nominal figures.
+- The fast grade's top, built with the current RTL and flow, left 2 router violations in a trial; its candidate
+  figures are of 17c22cc.
 
 ## What is needed
 
