@@ -123,40 +123,55 @@ foreach name $queries {
     interp alias {} ::$name {} ::resolve::query $name
 }
 
-# Each command of the constraints is run in turn and its comments are kept in place. Only Tcl's set and
-# the source of the sign-off helper may stand beside the constraints.
+# Each command of the constraints is run in turn and its comments are kept in place. Only Tcl's set, the
+# source of the sign-off helper and a plain if (no else) around such commands may stand beside the
+# constraints; the body of an if whose condition holds is taken line by line, with its comments.
 set ::clock_tree_built 1
-set handle [open $::env(SDC_FILE)]
-set lines [split [read $handle] \n]
-close $handle
-set text ""
-foreach line $lines {
-    if {$text eq ""} {
-        set trimmed [string trim $line]
-        if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
-            lappend resolve::output [list line $line]
+proc resolve::run_lines {lines} {
+    variable output
+    variable real
+    set text ""
+    foreach line $lines {
+        if {$text eq ""} {
+            set trimmed [string trim $line]
+            if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
+                lappend output [list line $trimmed]
+                continue
+            }
+        }
+        append text $line \n
+        if {![info complete $text]} continue
+        regexp {^\s*(\S+)} $text -> name
+        if {$name eq "if"} {
+            if {[llength $text] != 3} {
+                error "$::env(SDC_FILE): resolve takes an if with one condition and one body only"
+            }
+            if {[uplevel #0 [list expr [lindex $text 1]]]} {
+                resolve::run_lines [split [string trim [lindex $text 2] \n] \n]
+            }
+            set text ""
             continue
         }
+        if {$name ni [concat $::sdc_commands set source]} {
+            error "$::env(SDC_FILE): resolve does not take $name"
+        }
+        if {[catch {uplevel #0 $text} message]} {
+            error "$::env(SDC_FILE): $message"
+        }
+        set text ""
+        if {[info commands ::at_mean_arrival] ne "" && ![info exists real(at_mean_arrival)]} {
+            set real(at_mean_arrival) ::resolve::real_at_mean_arrival
+            rename ::at_mean_arrival $real(at_mean_arrival)
+            interp alias {} ::at_mean_arrival {} ::resolve::at_mean_arrival
+        }
     }
-    append text $line \n
-    if {![info complete $text]} continue
-    regexp {^\s*(\S+)} $text -> name
-    if {$name ni [concat $sdc_commands set source]} {
-        error "$::env(SDC_FILE): resolve does not take $name"
-    }
-    if {[catch {uplevel #0 $text} message]} {
-        error "$::env(SDC_FILE): $message"
-    }
-    set text ""
-    if {[info commands ::at_mean_arrival] ne "" && ![info exists resolve::real(at_mean_arrival)]} {
-        set resolve::real(at_mean_arrival) ::resolve::real_at_mean_arrival
-        rename ::at_mean_arrival $resolve::real(at_mean_arrival)
-        interp alias {} ::at_mean_arrival {} ::resolve::at_mean_arrival
+    if {$text ne ""} {
+        error "$::env(SDC_FILE): the last command is not complete"
     }
 }
-if {$text ne ""} {
-    error "$::env(SDC_FILE): the last command is not complete"
-}
+set handle [open $::env(SDC_FILE)]
+resolve::run_lines [split [read $handle] \n]
+close $handle
 $resolve::real(set_propagated_clock) [$resolve::real(all_clocks)]
 
 # clock arrival at each reference pin, early and late
