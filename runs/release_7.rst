@@ -32,7 +32,16 @@ The top's shift constraints bound ``scan_en``'s crossing paths inside an ``if`` 
 the resolver took only constraint commands, ``set`` and ``source``. Commit 11e37f1 lets it take a plain
 ``if`` (one condition, one body, no ``else``) and resolve the body's lines in turn with their comments. On
 this run's databases the mended resolver wrote ``moe_engine_shift_SS.sdc`` with both bounds, each under its
-comment; ``make handoff`` was then started again in the same clone with the mended script.
+comment. ``make handoff`` was then run again in the same clone with the mended script (the manifest reads
+``commit aa3a3c3 with changes``) and ended with exit 0 at 17:26 UTC, all twelve of its comparisons passing::
+
+    constraints moe_engine shift SS: PASS 1448 figures, largest difference 0.001 ps at setup act_data[0], tolerance 0.1 ps
+    constraints moe_engine shift FF: PASS 1448 figures, largest difference 0.001 ps at setup act_ready, tolerance 0.1 ps
+    view moe_tile SS: PASS 1288 figures, most optimism 0.118 ps at hold west_wvalid[0], tolerance 1.0 ps
+    view moe_engine SS: PASS 1436 figures, most optimism 0.087 ps at hold prdata[30], tolerance 1.0 ps
+    view moe_engine FF: PASS 1436 figures, most optimism 0.089 ps at setup scan_in[5], tolerance 1.0 ps
+
+The other constraint comparisons (tile and top, func and shift, SS and FF) passed with 0.001 ps at most.
 
 Not run or not checked
 ----------------------
@@ -40,4 +49,5 @@ Not run or not checked
 - This is not the uninterrupted ``make signoff`` in a clean clone that the release needs: that run has to be
   made again at 11e37f1 or later.
 - The release runs (``signoff run --release``) of the four configurations were not made.
-- Whether the restarted ``make handoff`` ended with exit 0 is not recorded here.
+- The global-route table check printed ``global route moe_engine: PASS, report absent`` (and the same for
+  ``moe_tile``); what it read was not looked into in this run.
