@@ -48,6 +48,10 @@ Not run or not checked
 
 - This is not the uninterrupted ``make signoff`` in a clean clone that the release needs: that run has to be
   made again at 11e37f1 or later.
-- The release runs (``signoff run --release``) of the four configurations were not made.
+- ``signoff run signoff/<name>.toml --release --out build/release/<name> -j 14`` ran after the hand-off in the
+  same clone (with the mended resolver uncommitted there), from 17:29 to 17:37 UTC, one at a time:
+  SIGNOFF PASS at ``moe_tile`` (27 checks passed) and ``moe_tile_eco`` (29), the record check comparing the
+  figures with ``runs/signoff.csv``. The release runs of ``moe_engine`` and ``moe_engine_eco`` (about an hour
+  each) were not made.
 - The global-route table check printed ``global route moe_engine: PASS, report absent`` (and the same for
   ``moe_tile``); what it read was not looked into in this run.
