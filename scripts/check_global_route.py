@@ -81,7 +81,12 @@ def main():
     if not first and reported:
         print(f"{args.label}: FAIL {args.report} stands beside a route without overflow; it is from another run")
         status = 1
-    print(f"{args.label}: {'PASS' if status == 0 else 'FAIL'}, report {'present' if reported else 'absent'}")
+    verdict = "PASS" if status == 0 else "FAIL"
+    if reported:
+        print(f"{args.label}: {verdict} on the final congestion table, congestion report present")
+    else:
+        print(f"{args.label}: {verdict} on the final congestion table, no congestion report "
+              f"(the router writes one only on overflow)")
     return status
 
 

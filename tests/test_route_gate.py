@@ -72,7 +72,7 @@ def check_log(log, report, limit=3):
 
 def test_log_passes_a_route_without_overflow_or_report(tmp_path):
     code, output = check_log("route_clean.log", tmp_path / "none.rpt", limit=0)
-    assert code == 0 and "overflow 0 tracks" in output and "PASS, report absent" in output, output
+    assert code == 0 and "overflow 0 tracks" in output and "PASS on the final congestion table, no congestion report" in output, output
 
 
 def test_log_passes_one_track_with_its_report():
