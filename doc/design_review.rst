@@ -216,4 +216,6 @@ constraints. Both changed the top's layout, which was run again.
        rising edge at the clock pin (0.5 to 6 ns in the tile). The top's timing repairs keep the tree's cells
        at their size, since one shrunk buffer read 375 ps of slew against the limit of 320 ps.
      - Sign-off of both levels in mode ``shift``, and ``make scan-enable`` across the hierarchy.
-     - See the README
+     - Met in release 1.3 (``release_8``, d25f74a): mode ``shift`` passes sign-off at all four configurations,
+       and the switching tree keeps +3,575.4 ps of setup and +649.0 ps of hold at SS, +739.8 ps of hold at
+       FF, on the recovered levels
