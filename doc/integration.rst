@@ -5,13 +5,13 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
-The figures below are of the Vt-recovered databases of release 1.1 (``release_3``, built by ``make
-signoff`` in a clean checkout of dce4bcd, the same databases as the candidate ``release_2`` at 1d53411),
-whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile and ``dffcfe9d`` in the top, and whose
-hand-off SPEFs, without their ``*DATE`` line (the time of writing), have ``3ba40ee6`` and ``68c764ad``,
-unless a figure names another run. The sign-off command's release runs of the four configurations
-(``release_4``) ran on a rebuild at aaaac08 whose recovered netlists and SPEFs have the same hashes. The recovery started from the closed tile and top that the same run built, and kept their
-placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
+The figures below are of the Vt-recovered databases of release 1.3 (``release_8``, built by ``make
+signoff`` in a clean checkout of d25f74a), whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile
+and ``34f41bcf`` in the top, and whose hand-off SPEFs, without their ``*DATE`` line (the time of writing),
+have ``3ba40ee6`` and ``484734e5``, unless a figure names another run. The sign-off command's release runs of
+the four configurations ran in the same clone on the same databases. The tile is that of release 1.1, file
+for file, since nothing that its flow reads has changed. The recovery started from the closed tile and top
+that the same run built, and kept their placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
 in both levels (``runs/boundary_1.rst``). The tile's views are those that the recovery wrote, raised in the
 array. The top's views, the written constraints and the hand-off checks come from that run's
 ``make handoff``.
@@ -25,9 +25,9 @@ either fills the same slot: the nominal grade with ``clk`` at 941 ps (1.0625 GHz
 loads and the APB budgets. The stream budgets of the fast grade are the nominal grade's shares of its
 period: 355 ps on ``asg_*`` and ``act_*``, 444 ps on ``wgt_*`` and 400 ps on ``res_*``.
 
-This document gives the nominal grade's figures, of release 1.1, unless a figure names the fast grade. The
+This document gives the nominal grade's figures, of release 1.3, unless a figure names the fast grade. The
 fast grade's figures come from ``release_5`` at 17c22cc, which is a release candidate and not signed off
-(see *What was not run*).
+(see *What was not run*), and whose top was built from the RTL before the setup crossing's mend of release 1.3.
 
 ``make handoff`` writes the nominal grade's views into ``build/handoff/`` and ``make handoff GRADE=fast`` the
 fast grade's into ``build/handoff_fast/``. The files carry the same names in both grades. The folder tells
@@ -51,25 +51,25 @@ views of each grade were written around that grade's tiles.
      - +5.05 / +3.41 ps
      - +5.01 / +9.47 ps
    * - Setup at SS / hold at FF in sign-off, recovered top
-     - +4.54 / +6.85 ps
+     - +5.03 / +6.43 ps
      - +4.45 / +5.97 ps
    * - Clock insertion at SS inside the tile, from its clock pin (mean, spread)
      - 141.2 ps, 9.4 ps
      - 157.0 ps, 10.6 ps
    * - Clock insertion at SS of the top's registers (min, mean, max), closed top
-     - 402.4, 420.7, 445.8 ps
+     - 430.7, 454.4, 476.1 ps
      - 439.7, 472.7, 491.9 ps
    * - Netlist, recovered tile / top (SHA-256, first 8 digits)
-     - ``be7b05ba`` / ``dffcfe9d``
+     - ``be7b05ba`` / ``34f41bcf``
      - ``1dd1b926`` / ``7f3a5b0a``
    * - SPEF without ``*DATE``, recovered tile / top
-     - ``3ba40ee6`` / ``68c764ad``
+     - ``3ba40ee6`` / ``484734e5``
      - ``f4866db0`` / ``d2d830ba``
    * - Most optimism of a view against flat timing, tile SS / FF, top SS / FF
-     - 0.118 / 0.090 / 0.086 / 0.104 ps
+     - 0.118 / 0.090 / 0.087 / 0.089 ps
      - 0.127 / 0.068 / 0.074 / 0.093 ps
    * - Written constraints against the committed ones, largest difference
-     - 0.002 ps
+     - 0.001 ps
      - 0.002 ps
 
 The fast grade's tile has SLVT cells (1.8% of its cells after the recovery, 1.3% of the top's), so a chip
@@ -236,20 +236,20 @@ drop comes on top of it.
      - Value
      - Run
    * - Power at the workload, closed macro
-     - 323.03 mW
-     - sign-off of ``moe_engine`` in ``release_3`` (dce4bcd)
+     - 322.93 mW
+     - sign-off of ``moe_engine`` in ``release_8`` (d25f74a)
    * - Power at the workload, recovered macro
-     - 321.85 mW, of which 2.075 mW is leakage (the SRAMs' and the cells')
-     - sign-off of ``moe_engine_eco`` in ``release_3`` (dce4bcd)
+     - 321.73 mW, of which 2.076 mW is leakage (the SRAMs' and the cells')
+     - sign-off of ``moe_engine_eco`` in ``release_8`` (d25f74a)
    * - Static IR drop, VDD and VSS, recovered macro
-     - 1.10% and 1.18% against the top's 2%
-     - sign-off of ``moe_engine_eco`` in ``release_3`` (dce4bcd)
+     - 1.10% and 1.19% against the top's 2%
+     - sign-off of ``moe_engine_eco`` in ``release_8`` (d25f74a)
    * - Power at the workload, one closed tile
      - 10.47 mW
-     - sign-off of ``moe_tile`` in ``release_3`` (dce4bcd)
+     - sign-off of ``moe_tile`` in ``release_8`` (d25f74a)
    * - Power at the workload, one recovered tile
      - 10.41 mW, of which 3.0 uW is leakage
-     - sign-off of ``moe_tile_eco`` in ``release_3`` (dce4bcd)
+     - sign-off of ``moe_tile_eco`` in ``release_8`` (d25f74a)
 
 The power at the workload is taken at TT. Sign-off counts each tile with the power of the tile's own run,
 and each SRAM with its Liberty at the workload's activity plus the figure of ``power.macro_mw`` in the
@@ -263,20 +263,20 @@ the top's figure by source from its sign-off report.
      - Closed macro (mW)
      - Recovered macro (mW)
    * - The top's own cells
-     - 54.24
-     - 54.12
+     - 54.16
+     - 54.03
    * - 16 tiles
      - 167.52
      - 166.56
    * - 16 SRAMs (Liberty and locked figures)
-     - 101.28
-     - 101.17
+     - 101.25
+     - 101.14
    * - Total
-     - 323.03
-     - 321.85
+     - 322.93
+     - 321.73
 
 The leakage of the recovered databases at each corner comes from the
-recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_3``, which sum
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_8``, which sum
 the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
 typical views only, so their figure is the same estimate at every corner.
 
@@ -289,23 +289,23 @@ typical views only, so their figure is the same estimate at every corner.
      - Engine's cells (uW)
      - 16 SRAMs (uW)
    * - SS
-     - 154.29
+     - 157.70
      - 33.90
-     - 696.7
+     - 700.1
      - 2,062.4
    * - TT
-     - 12.38
+     - 12.61
      - 3.04
-     - 61.0
+     - 61.3
      - 2,062.4
    * - FF
-     - 7.70
+     - 7.84
      - 1.96
-     - 39.1
+     - 39.2
      - 2,062.4
 
-Sign-off's power check of the recovered top gives 2.075 mW of leakage at TT, most of it the SRAMs'
-(``release_3``), against 2.084 mW for the closed top.
+Sign-off's power check of the recovered top gives 2.076 mW of leakage at TT, most of it the SRAMs'
+(``release_8``), against 2.087 mW for the closed top.
 
 Clocks
 ------
@@ -317,7 +317,7 @@ insertion delay.
 
 Insertion is measured from the macro's clock pin, midway between the early and the late arrival, as the port
 budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top in
-``release_3``, on the router's extraction. The recovery kept every clock buffer and clock gate.
+``release_8``, on the router's extraction. The recovery kept every clock buffer and clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -327,21 +327,21 @@ budgets take it. The figures come from the finish stage's report (``6_timing.rpt
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
    * - Top's registers
-     - 17,086
-     - 402.4, 420.7, 445.8
-     - 259.6, 276.2, 298.7
+     - 17,093
+     - 430.7, 454.4, 476.1
+     - 282.4, 298.8, 316.7
    * - Tiles' clock pins
      - 16
-     - 276.6, 287.0, 298.6
-     - 180.2, 189.9, 200.6
+     - 300.1, 312.0, 329.5
+     - 195.2, 207.8, 225.2
    * - SRAM clock pins
      - 24
-     - 419.1, 436.0, 445.8
-     - 272.6, 283.3, 289.4
+     - 443.1, 466.5, 476.1
+     - 285.4, 304.1, 311.4
 
 Inside each tile the registers sit 137.3 to 146.7 ps (mean 141.2 ps) behind the tile's own clock pin at SS
-and 80.2 to 90.2 ps at FF. In the recovered top ``pclk`` reaches the register nearest its mean 104.4 ps early
-and 125.9 ps late at SS, and 66.2 and 78.2 ps at FF. The macro's timing views hold these
+and 80.2 to 90.2 ps at FF. In the recovered top ``pclk`` reaches the register nearest its mean 104.7 ps early
+and 126.0 ps late at SS, and 66.1 and 78.5 ps at FF. The macro's timing views hold these
 insertions in their arcs.
 
 Port timing
@@ -409,33 +409,25 @@ than OpenROAD did, which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
      - Early, late (ps)
    * - ``moe_engine``, ``func`` and ``shift``
      - SS
-     - ``u_skew.g_row[14].act_line[10]``
-     - 389.503, 453.521
+     - ``u_skew.g_row[10].act_line[91]``
+     - 419.382, 487.195
    * - ``moe_engine``, ``func`` and ``shift``
      - FF
-     - ``u_accum.tag_slot[18][6]``
-     - 257.896, 296.648
-   * - ``moe_tile``, ``func``
+     - ``u_skew.g_row[24].wgt_line[158]``
+     - 277.009, 320.244
+   * - ``moe_tile``, ``func`` and ``shift``
      - SS
      - ``g_row[7].g_col[2].u_pe/south_sum[10]``
      - 126.255, 156.409
-   * - ``moe_tile``, ``func``
+   * - ``moe_tile``, ``func`` and ``shift``
      - FF
      - ``g_row[6].g_col[0].u_pe/south_sum[6]``
      - 77.113, 93.239
-   * - ``moe_tile``, ``shift``
-     - SS
-     - ``hold[1]``
-     - 131.617, 155.503
-   * - ``moe_tile``, ``shift``
-     - FF
-     - ``hold[1]``
-     - 82.510, 96.913
 
-At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 453.521 =
-829.521 ps for ``-max`` and 389.503 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
-``pclk`` is ``u_apb_regs.pub_slices[0]`` at SS and ``u_apb_regs.stage_scale[15]`` at FF. The tile picks
-other registers in mode ``shift`` than in mode ``func``.
+At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 487.195 =
+863.195 ps for ``-max`` and 419.382 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
+``pclk`` is ``u_apb_regs.pub_scale[119]`` at SS and ``u_apb_regs.stage_scale[33]`` at FF. Both levels
+pick the same registers in mode ``shift`` as in mode ``func``.
 
 The constraints keep the clocks, modes, case analysis, uncertainties, derates, drivers, loads and timing
 exceptions of the committed files in their order, each exception under its written reason. The time unit is
@@ -489,13 +481,13 @@ after an odd number of flops.
      - Flops
    * - 0 to 7
      - ``clk``
-     - 7,773 (chains 3 and 7) or 7,774: two tiles of 2,820 flops, then 2,133 or 2,134 of the top's own flops
+     - 7,774 (chains 2, 5 and 7) or 7,775: two tiles of 2,820 flops, then 2,134 or 2,135 of the top's own flops
    * - 8
      - ``pclk``
-     - 512
+     - 531
 
 Chain *k* of 0 to 7 enters at ``scan_in[k]`` straight into its first tile and leaves the second tile of its
-pair into the top's share. The lengths come from the stitch report of the closed top in ``release_3``
+pair into the top's share. The lengths come from the stitch report of the closed top in ``release_8``
 (``3_1_chains.txt``), which the recovery kept. They are checked by the project's scan shift simulation on the
 stitched netlist (``make scan-shift``), which also shows the parity of each chain.
 
@@ -527,29 +519,29 @@ Every comparison passed. Figures are in ps, worst slacks as the committed constr
    * - ``moe_engine``
      - ``func``
      - SS
-     - 4.538
-     - 38.579
+     - 5.031
+     - 36.383
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``func``
      - FF
-     - 216.650
-     - 6.850
+     - 217.678
+     - 6.430
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``shift``
      - SS
-     - 95.884
-     - 38.579
+     - 421.684
+     - 36.383
      - 1,448
-     - 0.002
+     - 0.001
    * - ``moe_engine``
      - ``shift``
      - FF
-     - 520.887
-     - 6.850
+     - 689.911
+     - 6.430
      - 1,448
      - 0.001
    * - ``moe_tile``
@@ -569,21 +561,21 @@ Every comparison passed. Figures are in ps, worst slacks as the committed constr
    * - ``moe_tile``
      - ``shift``
      - SS
-     - 4,793.931
-     - 62.145
+     - 2,284.401
+     - 23.968
      - 1,294
      - 0.001
    * - ``moe_tile``
      - ``shift``
      - FF
-     - 4,883.814
-     - 22.524
+     - 2,375.494
+     - 3.413
      - 1,294
      - 0.001
 
-On the hand-off's SPEF the recovered top keeps 4.5 ps of setup at SS under the committed constraints and the
+On the hand-off's SPEF the recovered top keeps 5.0 ps of setup at SS under the committed constraints and the
 tile 5.1 ps, where the recovery held 5 ps. Sign-off, which extracts the layout anew with the same rules,
-reads +4.54 ps and +5.05 ps (``release_3``).
+reads +5.03 ps and +5.05 ps (``release_8``).
 
 Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
 wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and
@@ -616,12 +608,12 @@ carry.
      - SS
      - 1,436
      - 0
-     - 0.086, hold at ``pready``
+     - 0.087, hold at ``prdata[30]``
    * - ``moe_engine``
      - FF
      - 1,436
      - 0
-     - 0.104, setup at ``scan_in[5]``
+     - 0.089, setup at ``scan_in[5]``
 
 Every view is within 0.12 ps of flat timing. A view lumps the wire between a pin and its first cell into a
 pin capacitance, where flat timing reads it as a distributed load. In release 1.0 those wires ran up to

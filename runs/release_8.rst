@@ -1,5 +1,5 @@
 Release 1.3: make signoff in a clean clone of d25f74a, and the release runs
-==========================================================================
+===========================================================================
 
 What was run
 ------------
@@ -152,6 +152,18 @@ Configuration          Time (UTC)    Result
 =====================  ============  ==============================================
 ``moe_tile``           19:33-19:36   SIGNOFF PASS, 27 checks passed
 ``moe_tile_eco``       19:36-19:40   SIGNOFF PASS, 29 checks passed
-``moe_engine``         from 19:40    running when this was written
-``moe_engine_eco``     -             not yet run
+``moe_engine``         19:40-20:05   SIGNOFF PASS, 30 checks passed
+``moe_engine_eco``     20:05-20:31   SIGNOFF PASS, 31 checks passed
 =====================  ============  ==============================================
+
+Each release run's record check compared its figures with ``runs/signoff.csv`` as the ``--record`` runs had
+left it (record: 14, 15, 16 and 17 items passed in the order above), and every run ended with exit 0::
+
+    SIGNOFF PASS moe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS moe_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS moe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS moe_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.3 of the nominal grade is signed off with these runs. The fast grade is not part of it: its
+figures stay those of the candidate ``release_5`` at 17c22cc, built from the RTL before the setup
+crossing's mend.

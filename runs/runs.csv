@@ -114,6 +114,6 @@ moe_engine,release_6,sign-off,36.0,0,6.43,0,0,10922,make signoff at 91fd9a6; SIG
 moe_tile_eco,release_6,sign-off,5.05,0,3.41,0,0,2231.8,rest of make signoff by hand in the same clone at 5e2d4d6; SIGNOFF PASS 28 (--record)
 moe_engine_eco,release_6,sign-off,5.03,0,6.43,0,0,10922,rest by hand at 5e2d4d6; SIGNOFF PASS 30 (--record); RVT 96.0%; 321.73 mW; release runs not run
 moe_tile,release_8,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean clone of d25f74a (exit 0); SIGNOFF PASS 26 (--record) and 27 (--release); tile as release 1.1
-moe_engine,release_8,sign-off,36.0,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 29 (--record); same layout hashes as release_6
+moe_engine,release_8,sign-off,36.0,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 29 (--record) and 30 (--release); same layout hashes as release_6
 moe_tile_eco,release_8,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at d25f74a; SIGNOFF PASS 28 (--record) and 29 (--release)
-moe_engine_eco,release_8,sign-off,5.03,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 30 (--record); RVT 96.0%; 321.73 mW
+moe_engine_eco,release_8,sign-off,5.03,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 30 (--record) and 31 (--release); RVT 96.0%; 321.73 mW
