@@ -96,10 +96,12 @@ The failing project checks stand in [signoff/pending](signoff/pending) with thei
   add inside one tile, and its `make signoff` stopped at the scan shift simulation, which lacked SLVT models
   (fixed in 542fd4a; the remaining steps ran by hand in the same clone). One uninterrupted `make signoff
   GRADE=fast` in a clean clone and the release runs of the two tops remain (the tiles' passed) ([runs/release_5.rst](runs/release_5.rst)).
-- `make eco-correlation` fails, with the recovery's sessions reading hold 1.11 ps kinder than sign-off at one
-  SRAM pin ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)); not run on the fast grade.
-- `make estimate-correlation` fails on the repair sessions before routing
-  ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)); not run on the fast grade.
+- `make estimate-correlation` fails on the repair sessions before routing, on release 1.3 as on release 1.1
+  ([runs/timing_correlation_4.rst](runs/timing_correlation_4.rst)); not run on the fast grade.
+- `make eco-correlation` passes on release 1.3, with the recovery's sessions at most 0.71 ps kinder than
+  sign-off ([runs/timing_correlation_4.rst](runs/timing_correlation_4.rst)). It failed on release 1.1 by
+  1.11 ps at one SRAM pin ([runs/timing_correlation_3.rst](runs/timing_correlation_3.rst)), and the smaller
+  gap was not traced to its cause. Not run on the fast grade.
 - The proof of mutant 109 rests on nine environment properties that the bench checks and no proof covers,
   and sign-off's mutant check still lists 100, 107 and 109 ([runs/mutants_2.rst](runs/mutants_2.rst)).
 - The router reads the tile's `east_act` output budgets harsher than sign-off, which costs leakage
