@@ -54,7 +54,7 @@
       "+test=slices,tokens128",
       "+test=extremes +case=extremes,readport,rounding",
       "+test=reset_core,reset_pending",
-      "+test=reset_apb",
+      "+test=reset_apb,reset_take",
       "+test=dr4 +case=dr4,spacing",
       "+test=idle",
       "+test=handover,reset_commit",

@@ -54,7 +54,7 @@
       "+test=slices,tokens128 +period_ns=0.888",
       "+test=extremes +case=extremes,readport,rounding +period_ns=0.888",
       "+test=reset_core,reset_pending +period_ns=0.888",
-      "+test=reset_apb +period_ns=0.888",
+      "+test=reset_apb,reset_take +period_ns=0.888",
       "+test=dr4 +case=dr4,spacing +period_ns=0.888",
       "+test=idle +period_ns=0.888",
       "+test=handover,reset_commit +period_ns=0.888",

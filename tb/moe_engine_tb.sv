@@ -47,6 +47,15 @@ module moe_engine_tb;
   localparam int SETTLE_PCLK        = 45;
   localparam int EXCHANGE_PCLK      = 20;
 
+  // core resets that meet the report of a take
+  localparam int TAKE_TRIES         = 96;
+  localparam real TAKE_LEAD_NS      = 15.0;
+  localparam real TAKE_SPAN_NS      = 100.0;
+  localparam int TAKE_SHORTEST      = 24;
+  localparam int TAKE_LONGEST       = 39;
+  localparam int TAKE_ATTEMPTS      = 60;
+  localparam int TAKE_SETTLE_PCLK   = 60;
+
   // the specification's throughput target
   localparam int BATCH_CYCLES_LIMIT = 4700;
 
@@ -144,6 +153,7 @@ module moe_engine_tb;
   bit          core_pulse_test = 1'b0;
   bit          pending_sweep   = 1'b0;
   bit          commit_sweep    = 1'b0;
+  bit          take_sweep      = 1'b0;
   bit          measure_batches = 1'b0;
   bit          measure_total   = 1'b0;
 
@@ -320,7 +330,7 @@ module moe_engine_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "stalls", "shapes", "slices", "tokens128", "extremes", "reset_core", "reset_apb", "dr4", "idle",
-      "handover", "apb", "setups", "setups_stalls", "reset_pending", "reset_commit": return 1'b1;
+      "handover", "apb", "setups", "setups_stalls", "reset_pending", "reset_commit", "reset_take": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -390,6 +400,7 @@ module moe_engine_tb;
     core_pulse_test = 1'b0;
     pending_sweep   = 1'b0;
     commit_sweep    = 1'b0;
+    take_sweep      = 1'b0;
     measure_batches = 1'b0;
     measure_total   = 1'b0;
 
@@ -449,6 +460,10 @@ module moe_engine_tb;
       "reset_commit": begin
         case_name    = "resets";
         commit_sweep = 1'b1;
+      end
+      "reset_take": begin
+        case_name  = "resets";
+        take_sweep = 1'b1;
       end
       "apb": begin
         case_name     = "dr4";
@@ -1762,6 +1777,147 @@ module moe_engine_tb;
     $display("cycle %0d: %0d commits inside a core reset after a batch took the setup before", cycle, COMMIT_TRIES);
   endtask
 
+  // Every try commits a setup B into an empty core and resets the core, the fall of rst_n coming later from
+  // try to try over two exchanges of the crossing after the commit, with resets of 24 to 39 cycles. From the
+  // fall on, software writes the commit of the next setup C back to back until one is taken. The core's
+  // reset has taken hold within four clk cycles of the fall (see Core reset). A refused commit whose setup
+  // phase comes more than one pclk cycle after that shows B still pending once the reset had taken hold: B
+  // must then reach the core after the reset, for the first batch, and C stay pending behind it. Otherwise
+  // C was taken with B no longer pending, and the core must end holding C. A try that leaves C pending ends
+  // with one more core reset, after which the core takes C, so that every try starts from a core that
+  // holds one setup. The last try resets the core at once after the commit of batch 0's setup and commits
+  // batch 1's in the reset, and the case's batches then show which setups they ran with.
+  task automatic take_reset_sweep();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          length;
+    int          attempts;
+    int          taken_gen;
+    int          kept;
+    bit          lost;
+    bit          last_try;
+    bit          late_refusal;
+    real         commit_edge;
+    real         fall_time;
+    real         hold_time;
+    real         setup_edge;
+    real         accept_edge;
+
+    stage_sweep_setup(0, 2 * TAKE_TRIES + 1);
+    commit_batch(0);
+    wait_core_setup("first commit");
+    kept = 0;
+
+    for (int try_index = 0; try_index <= TAKE_TRIES; try_index++) begin
+      last_try = try_index == TAKE_TRIES;
+
+      // a batch takes the core's setup, which leaves the core empty
+      @(negedge clk);
+      offer_assignment(0, 0, core_epoch, lost);
+      if (lost) begin
+        fail("first assignment lost without a core reset");
+      end
+      taken_gen = gen_latest;
+      for (int poll = 0; ; poll++) begin
+        read_status(status);
+        if (status[16] === 1'b0) begin
+          break;
+        end
+        if (poll == COPY_POLLS) begin
+          fail($sformatf("STATUS %08h, CORE_VALID stays set after a batch took generation %0d", status, taken_gen));
+        end
+      end
+      if (status[17] !== 1'b1 || status[15:8] != 8'(taken_gen)) begin
+        fail($sformatf("STATUS %08h after a batch took generation %0d", status, taken_gen));
+      end
+
+      // B is committed into the empty core, C is staged, and the core is reset
+      stage_sweep_setup(2 * try_index + 1, 2 * TAKE_TRIES + 1);
+      commit_batch(0);
+      commit_edge = transfer_edge;
+      length = TAKE_SHORTEST + try_index % (TAKE_LONGEST - TAKE_SHORTEST + 1);
+      if (!last_try) begin
+        stage_sweep_setup(2 * try_index + 2, 2 * TAKE_TRIES + 1);
+        fall_time = commit_edge + TAKE_LEAD_NS + TAKE_SPAN_NS * real'(try_index) / real'(TAKE_TRIES);
+        if (fall_time > $realtime) begin
+          #(fall_time - $realtime);
+        end
+      end
+      request_core_reset(length);
+      wait (rst_n === 1'b0);
+      fall_time = $realtime;
+      hold_time = fall_time + real'(READY_DROP_CYCLES) * period_ns;
+      if (last_try) begin
+        stage_setup(1);
+      end
+
+      // C back to back
+      late_refusal = 1'b0;
+      for (attempts = 1; ; attempts++) begin
+        apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error, waits);
+        if (waits != 0 || $isunknown(error)) begin
+          fail($sformatf("commit around a core reset took %0d wait states, pslverr %b", waits, error));
+        end
+        if (error === 1'b0) begin
+          break;
+        end
+        refused_commits++;
+        setup_edge = transfer_edge - PCLK_NS;
+        if (setup_edge > hold_time + PCLK_NS) begin
+          late_refusal = 1'b1;
+        end
+        if (attempts == TAKE_ATTEMPTS) begin
+          fail($sformatf("core reset of %0d cycles %.2f ns after the commit of generation %0d: %0d commits refused",
+                         length, fall_time - commit_edge, gen_latest, attempts));
+        end
+      end
+      note_commit(last_try ? 1 : 0);
+      accept_edge = transfer_edge;
+      if (last_try && !late_refusal) begin
+        fail($sformatf("core reset at once after the commit of generation %0d: the next commit is taken at attempt %0d",
+                       gen_before, attempts));
+      end
+
+      // nothing on the streams for a while after the release
+      while (rst_n !== 1'b1) begin
+        @(negedge pclk);
+      end
+      repeat (TAKE_SETTLE_PCLK) begin
+        @(negedge pclk);
+      end
+      read_status(status);
+      if (late_refusal) begin
+        expected = {8'h00, 6'h00, 2'b01, 8'(gen_before), 8'(gen_latest)};
+      end else begin
+        expected = {8'h00, 6'h00, 2'b11, 8'(gen_latest), 8'(gen_latest)};
+      end
+      if (status !== expected) begin
+        fail({$sformatf("core reset of %0d cycles falling %.2f ns after the commit of generation %0d, ", length,
+                        fall_time - commit_edge, gen_before),
+              $sformatf("the next commit taken at attempt %0d, %.2f ns after the fall, %s: ", attempts,
+                        accept_edge - fall_time,
+                        late_refusal ? "one refused after the reset had taken hold" : "none refused after the reset had taken hold"),
+              $sformatf("STATUS %08h, expected %08h", status, expected)});
+      end
+
+      // the core holds B and C is pending: after one more reset the core takes C
+      if (late_refusal) begin
+        kept++;
+        if (!last_try) begin
+          request_core_reset(TAKE_SHORTEST);
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          wait_core_setup("core reset with a commit pending");
+        end
+      end
+    end
+    $display("cycle %0d: %0d core resets after a commit into an empty core, the commit kept for the first batch in %0d",
+             cycle, TAKE_TRIES + 1, kept);
+  endtask
+
   // The reset comes in batch 0's drain, while the core holds the setup of the first held batch and the
   // next commit is pending. The pending setup is lost, and software commits it again.
   task automatic apb_reset_due(output bit due);
@@ -2021,6 +2177,10 @@ module moe_engine_tb;
     if (commit_sweep) begin
       cycle_limit += COMMIT_TRIES * 800;
       commit_reset_sweep();
+    end
+    if (take_sweep) begin
+      cycle_limit += (TAKE_TRIES + 1) * 1500;
+      take_reset_sweep();
     end
 
     while (results_finished < batch_total) begin
