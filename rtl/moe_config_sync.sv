@@ -133,7 +133,10 @@ module moe_config_sync (
   // A core reset drops req without an acknowledge, while the APB side may still capture the held status.
   // The status is therefore held through the reset, and req stays low for 32 more cycles, so that any late
   // capture and its acknowledge have passed before new status is loaded. This covers pclk periods up to
-  // about 7 ns.
+  // about 7 ns. Only the held take bit is cleared by the reset, as the take that it reports is undone: a
+  // report captured after the reset has taken hold then confirms nothing, and the pending setup stays
+  // pending. A capture on the edge at which the bit clears may take either value, and the report flop is
+  // read one pclk cycle later.
   always_ff @(posedge clk) begin
     if (reset) begin
       guard <= 5'd0;
@@ -169,6 +172,8 @@ module moe_config_sync (
   always_ff @(posedge clk) begin
     if (raise) begin
       status_hold <= {took, cfg_loaded, cfg_valid, cfg_gen, batches_done};
+    end else if (reset) begin
+      status_hold[STATUS_WIDTH-1] <= 1'b0;
     end
   end
 
