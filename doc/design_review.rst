@@ -219,3 +219,33 @@ constraints. Both changed the top's layout, which was run again.
      - Met in release 1.3 (``release_8``, d25f74a): mode ``shift`` passes sign-off at all four configurations,
        and the switching tree keeps +3,575.4 ps of setup and +649.0 ps of hold at SS, +739.8 ps of hold at
        FF, on the recovered levels
+
+Review of release 1.3
+---------------------
+
+A review of release 1.3 against the interface found one more case of RV-5's fault in the crossing. It changed
+the top's layout, which was run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 25 20 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - RV-7
+     - The core is empty and B is committed. The core takes B and raises its next request, whose report holds
+       the take. A core reset falls before the APB side has captured that report. The core held its status
+       through the reset, take bit included, so the APB side captured the report after the reset had undone
+       the take, confirmed it and freed B with ``rst_n`` low. A commit of C was then taken, the core took C
+       after the reset, and B served no batch.
+     - high
+     - The core's reset clears the held take bit, and only that bit, so a report captured after the reset has
+       taken hold confirms nothing and B stays pending until it has crossed again (plan, section Setup
+       crossing).
+     - Bench run ``reset_apb,reset_take``: 97 commits into an empty core, each followed by a core reset of 24
+       to 39 cycles whose fall moves over two exchanges, and commits from the fall on.
+     - Fails on the crossing of release 1.3 (B lost in 7 of 97 tries at 941 ps) and passes since bc126a9

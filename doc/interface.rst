@@ -289,7 +289,8 @@ values.
 After ``rst_n`` rises, the core takes the published setup once more through the crossing. This is the last
 setup committed since the APB reset, whether or not a batch had already taken it and whether or not it is
 pending. If it was pending, COMMIT_FREE rises as for any hand-over. A setup that the crossing had handed over
-but the core had not yet taken when the reset came is still pending. The core asks for the setup 32 ``clk``
+is still pending if the core had not taken it when the reset came, or had not reported the take before the
+reset took hold. The core asks for the setup 32 ``clk``
 cycles after its logic has left reset (six ``clk`` cycles after ``rst_n`` rises). The ready outputs rise only
 once the core holds this setup. If nothing has
 been committed since the APB reset, the core takes nothing and the readies stay low until the first commit has
@@ -347,9 +348,12 @@ Where requests meet
        pending.
    * - A commit and a core reset
      - A setup that was pending when ``rst_n`` fell, or committed while ``rst_n`` was low, is taken by the core
-       after the reset and goes to the first batch. A commit after ``rst_n`` rises is taken only while no setup
-       is pending. Made before the crossing's first hand-over after the reset, it replaces the published setup
-       and goes to the first batch, and made later it goes to the second. CORE_GEN tells the two apart.
+       after the reset and goes to the first batch. The one exception is a setup that the core took, and
+       reported as taken, before its reset took hold (at most four ``clk`` cycles after ``rst_n`` fell):
+       COMMIT_FREE can then rise up to one ``pclk`` cycle after that, and a commit made after it goes to the
+       first batch in its place. A commit after ``rst_n`` rises is taken only while no setup is pending. Made
+       before the crossing's first hand-over after the reset, it replaces the published setup and goes to the
+       first batch, and made later it goes to the second. CORE_GEN tells the two apart.
    * - A commit and an APB reset
      - A setup that the core has not taken by the reset is lost. Software reads STATUS once the core's fields
        are current again (see APB reset) and commits the setup again only if CORE_GEN is not its generation.

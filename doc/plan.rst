@@ -355,20 +355,25 @@ cycles.
 5. The APB side drops ``ack`` when the synchronized ``req`` falls, and the loop starts again.
 
 Each side captures the other's held data only with its synchronized handshake bit as enable, so the data is
-stable for the synchronizer's two cycles before it is used. The two clocks are declared asynchronous in the
-constraints for this reason.
+stable for the synchronizer's two cycles before it is used, save the core's take bit at a core reset (below).
+The two clocks are declared asynchronous in the constraints for this reason.
 
 Both resets clear their own side of the handshake. A core reset clears ``req``, the core's setup and ``took``
 at once, while the APB side may still see the synchronized ``req`` high for up to three ``pclk`` cycles and
 capture the held status, or may already have decided a hand-over that the core will now never take. The core
-therefore holds its status through the reset and keeps ``req`` low for 32 ``clk`` cycles after it, which
-covers a late capture and its acknowledge for ``pclk`` periods up to about 7 ns, so new status is never
-loaded while the APB side reads. A hand-over that the core did not take is never confirmed. The setup stays
-pending, and STATUS does not show it, until a report after the reset shows the take (DR-5). After a core reset
-the core has taken nothing, so the next exchange hands over the published setup again, pending or not, if a
-commit has been made since the APB reset. A commit is refused while a setup is pending, so a commit can meet a
-hand-over that is not yet confirmed only in this case. The snapshot then holds the setup from before the
-commit, and the new one stays pending.
+therefore holds its status through the reset and keeps ``req`` low for 32 ``clk`` cycles after it, which covers
+a late capture and its acknowledge for ``pclk`` periods up to about 7 ns, so new status is never loaded while
+the APB side reads. The one held bit that the reset clears is the take bit, since the reset undoes the take
+that it reports, so a report captured after the reset has taken hold shows no take. A hand-over that the core
+did not take, or whose take the reset undid before the report was captured, is never confirmed. The setup stays
+pending, and STATUS does not show it, until a report after the reset shows the take (DR-5, RV-7). A capture on
+the edge at which the take bit clears may take either value, and the report flop is read one ``pclk`` cycle
+later: the take is then confirmed as though the capture had come just before the reset, or not at all. A setup
+still pending one ``pclk`` cycle after the core's reset has taken hold therefore stays pending until it has
+crossed again. After a core reset the core has taken nothing, so the next exchange hands over the published
+setup again, pending or not, if a commit has been made since the APB reset. A commit is refused while a setup
+is pending, so a commit can meet a hand-over that is not yet confirmed only in this case. The snapshot then
+holds the setup from before the commit, and the new one stays pending.
 
 Port budgets
 ------------
