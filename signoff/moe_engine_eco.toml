@@ -137,9 +137,9 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the threshold-voltage recovery swaps LVT cells for RVT cells of the same footprint and pins on the closed database, so every connection, place and wire stays"
 
-# The closed database holds 56,372 RVT cells (scripts/vt_mix.py, which make signoff checks against this
+# The closed database holds 57,328 RVT cells (scripts/vt_mix.py, which make signoff checks against this
 # number), and every resized cell is an LVT cell made RVT.
 [[goal]]
 figure = "rvt_share_pct"
-value = "(56372 + cells_resized) * 100.0 / placed_cells"
+value = "(57328 + cells_resized) * 100.0 / placed_cells"
 min = 35.0
