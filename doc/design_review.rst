@@ -216,9 +216,9 @@ constraints. Both changed the top's layout, which was run again.
        rising edge at the clock pin (0.5 to 6 ns in the tile). The top's timing repairs keep the tree's cells
        at their size, since one shrunk buffer read 375 ps of slew against the limit of 320 ps.
      - Sign-off of both levels in mode ``shift``, and ``make scan-enable`` across the hierarchy.
-     - Met in release 1.3 (``release_8``, d25f74a): mode ``shift`` passes sign-off at all four configurations,
-       and the switching tree keeps +3,575.4 ps of setup and +649.0 ps of hold at SS, +739.8 ps of hold at
-       FF, on the recovered levels
+     - Met since release 1.3: mode ``shift`` passes sign-off at all four configurations, and in release 1.4
+       (``release_9``, cd8a9b9) the switching tree keeps +3,081.6 ps of setup and +711.6 ps of hold at SS,
+       +784.1 ps of hold at FF, on the recovered levels
 
 Review of release 1.3
 ---------------------
@@ -248,4 +248,5 @@ the top's layout, which was run again.
        crossing).
      - Bench run ``reset_apb,reset_take``: 97 commits into an empty core, each followed by a core reset of 24
        to 39 cycles whose fall moves over two exchanges, and commits from the fall on.
-     - Fails on the crossing of release 1.3 (B lost in 7 of 97 tries at 941 ps) and passes since bc126a9
+     - Fails on the crossing of release 1.3 (B lost in 7 of 97 tries at 941 ps) and passes since bc126a9, on
+       the RTL and on both netlists in the sign-off of release 1.4 (``release_9``, cd8a9b9)

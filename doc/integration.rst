@@ -5,10 +5,10 @@ Integration of moe_engine
 its south edge against the cluster's shared buffer, which drives and receives every one of its ports. The
 other edges carry no pins. What the ports and registers do is given in *Interface of moe_engine*.
 
-The figures below are of the Vt-recovered databases of release 1.3 (``release_8``, built by ``make
-signoff`` in a clean checkout of d25f74a), whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile
-and ``34f41bcf`` in the top, and whose hand-off SPEFs, without their ``*DATE`` line (the time of writing),
-have ``3ba40ee6`` and ``484734e5``, unless a figure names another run. The sign-off command's release runs of
+The figures below are of the Vt-recovered databases of release 1.4 (``release_9``, built by ``make
+signoff`` in a clean checkout of cd8a9b9), whose netlists have the SHA-256 prefixes ``be7b05ba`` in the tile
+and ``3dbc2e01`` in the top, and whose hand-off SPEFs, without their ``*DATE`` line (the time of writing),
+have ``3ba40ee6`` and ``3b155e53``, unless a figure names another run. The sign-off command's release runs of
 the four configurations ran in the same clone on the same databases. The tile is that of release 1.1, file
 for file, since nothing that its flow reads has changed. The recovery started from the closed tile and top
 that the same run built, and kept their placement, routing and clock trees. Every port's first cell and each clock's root buffer stand at their pin
@@ -25,9 +25,10 @@ either fills the same slot: the nominal grade with ``clk`` at 941 ps (1.0625 GHz
 loads and the APB budgets. The stream budgets of the fast grade are the nominal grade's shares of its
 period: 355 ps on ``asg_*`` and ``act_*``, 444 ps on ``wgt_*`` and 400 ps on ``res_*``.
 
-This document gives the nominal grade's figures, of release 1.3, unless a figure names the fast grade. The
+This document gives the nominal grade's figures, of release 1.4, unless a figure names the fast grade. The
 fast grade's figures come from ``release_5`` at 17c22cc, which is a release candidate and not signed off
-(see *What was not run*), and whose top was built from the RTL before the setup crossing's mend of release 1.3.
+(see *What was not run*), and whose top was built from the RTL before the setup crossing's mends of releases
+1.3 and 1.4.
 
 ``make handoff`` writes the nominal grade's views into ``build/handoff/`` and ``make handoff GRADE=fast`` the
 fast grade's into ``build/handoff_fast/``. The files carry the same names in both grades. The folder tells
@@ -51,25 +52,25 @@ views of each grade were written around that grade's tiles.
      - +5.05 / +3.41 ps
      - +5.01 / +9.47 ps
    * - Setup at SS / hold at FF in sign-off, recovered top
-     - +5.03 / +6.43 ps
+     - +5.15 / +7.22 ps
      - +4.45 / +5.97 ps
    * - Clock insertion at SS inside the tile, from its clock pin (mean, spread)
      - 141.2 ps, 9.4 ps
      - 157.0 ps, 10.6 ps
    * - Clock insertion at SS of the top's registers (min, mean, max), closed top
-     - 430.7, 454.4, 476.1 ps
+     - 405.9, 426.0, 450.2 ps
      - 439.7, 472.7, 491.9 ps
    * - Netlist, recovered tile / top (SHA-256, first 8 digits)
-     - ``be7b05ba`` / ``34f41bcf``
+     - ``be7b05ba`` / ``3dbc2e01``
      - ``1dd1b926`` / ``7f3a5b0a``
    * - SPEF without ``*DATE``, recovered tile / top
-     - ``3ba40ee6`` / ``484734e5``
+     - ``3ba40ee6`` / ``3b155e53``
      - ``f4866db0`` / ``d2d830ba``
    * - Most optimism of a view against flat timing, tile SS / FF, top SS / FF
-     - 0.118 / 0.090 / 0.087 / 0.089 ps
+     - 0.118 / 0.090 / 0.090 / 0.092 ps
      - 0.127 / 0.068 / 0.074 / 0.093 ps
    * - Written constraints against the committed ones, largest difference
-     - 0.001 ps
+     - 0.002 ps
      - 0.002 ps
 
 The fast grade's tile has SLVT cells (1.8% of its cells after the recovery, 1.3% of the top's), so a chip
@@ -236,20 +237,20 @@ drop comes on top of it.
      - Value
      - Run
    * - Power at the workload, closed macro
-     - 322.93 mW
-     - sign-off of ``moe_engine`` in ``release_8`` (d25f74a)
+     - 323.24 mW
+     - sign-off of ``moe_engine`` in ``release_9`` (cd8a9b9)
    * - Power at the workload, recovered macro
-     - 321.73 mW, of which 2.076 mW is leakage (the SRAMs' and the cells')
-     - sign-off of ``moe_engine_eco`` in ``release_8`` (d25f74a)
+     - 322.07 mW, of which 2.076 mW is leakage (the SRAMs' and the cells')
+     - sign-off of ``moe_engine_eco`` in ``release_9`` (cd8a9b9)
    * - Static IR drop, VDD and VSS, recovered macro
      - 1.10% and 1.19% against the top's 2%
-     - sign-off of ``moe_engine_eco`` in ``release_8`` (d25f74a)
+     - sign-off of ``moe_engine_eco`` in ``release_9`` (cd8a9b9)
    * - Power at the workload, one closed tile
      - 10.47 mW
-     - sign-off of ``moe_tile`` in ``release_8`` (d25f74a)
+     - sign-off of ``moe_tile`` in ``release_9`` (cd8a9b9)
    * - Power at the workload, one recovered tile
      - 10.41 mW, of which 3.0 uW is leakage
-     - sign-off of ``moe_tile_eco`` in ``release_8`` (d25f74a)
+     - sign-off of ``moe_tile_eco`` in ``release_9`` (cd8a9b9)
 
 The power at the workload is taken at TT. Sign-off counts each tile with the power of the tile's own run,
 and each SRAM with its Liberty at the workload's activity plus the figure of ``power.macro_mw`` in the
@@ -263,8 +264,8 @@ the top's figure by source from its sign-off report.
      - Closed macro (mW)
      - Recovered macro (mW)
    * - The top's own cells
-     - 54.16
-     - 54.03
+     - 54.47
+     - 54.37
    * - 16 tiles
      - 167.52
      - 166.56
@@ -272,11 +273,11 @@ the top's figure by source from its sign-off report.
      - 101.25
      - 101.14
    * - Total
-     - 322.93
-     - 321.73
+     - 323.24
+     - 322.07
 
 The leakage of the recovered databases at each corner comes from the
-recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_8``, which sum
+recovery's final timing reports (``reports/SS_func.rpt`` and the others) in ``release_9``, which sum
 the cells' Liberty leakage. The engine's cells are the top's own and those of the 16 tiles. The SRAMs have
 typical views only, so their figure is the same estimate at every corner.
 
@@ -289,23 +290,23 @@ typical views only, so their figure is the same estimate at every corner.
      - Engine's cells (uW)
      - 16 SRAMs (uW)
    * - SS
-     - 157.70
+     - 158.58
      - 33.90
-     - 700.1
+     - 701.0
      - 2,062.4
    * - TT
-     - 12.61
+     - 12.67
      - 3.04
      - 61.3
      - 2,062.4
    * - FF
-     - 7.84
+     - 7.87
      - 1.96
      - 39.2
      - 2,062.4
 
 Sign-off's power check of the recovered top gives 2.076 mW of leakage at TT, most of it the SRAMs'
-(``release_8``), against 2.087 mW for the closed top.
+(``release_9``), against 2.086 mW for the closed top.
 
 Clocks
 ------
@@ -317,7 +318,7 @@ insertion delay.
 
 Insertion is measured from the macro's clock pin, midway between the early and the late arrival, as the port
 budgets take it. The figures come from the finish stage's report (``6_timing.rpt``) of the closed top in
-``release_8``, on the router's extraction. The recovery kept every clock buffer and clock gate.
+``release_9``, on the router's extraction. The recovery kept every clock buffer and clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +329,20 @@ budgets take it. The figures come from the finish stage's report (``6_timing.rpt
      - FF min, mean, max (ps)
    * - Top's registers
      - 17,093
-     - 430.7, 454.4, 476.1
-     - 282.4, 298.8, 316.7
+     - 405.9, 426.0, 450.2
+     - 264.7, 277.6, 296.9
    * - Tiles' clock pins
      - 16
-     - 300.1, 312.0, 329.5
-     - 195.2, 207.8, 225.2
+     - 267.9, 290.9, 310.4
+     - 175.9, 190.1, 207.5
    * - SRAM clock pins
      - 24
-     - 443.1, 466.5, 476.1
-     - 285.4, 304.1, 311.4
+     - 419.5, 438.9, 450.8
+     - 268.5, 280.1, 290.7
 
 Inside each tile the registers sit 137.3 to 146.7 ps (mean 141.2 ps) behind the tile's own clock pin at SS
-and 80.2 to 90.2 ps at FF. In the recovered top ``pclk`` reaches the register nearest its mean 104.7 ps early
-and 126.0 ps late at SS, and 66.1 and 78.5 ps at FF. The macro's timing views hold these
+and 80.2 to 90.2 ps at FF. In the recovered top ``pclk`` reaches the register nearest its mean 105.9 ps early
+and 127.7 ps late at SS, and 67.4 and 80.1 ps at FF. The macro's timing views hold these
 insertions in their arcs.
 
 Port timing
@@ -409,12 +410,12 @@ than OpenROAD did, which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
      - Early, late (ps)
    * - ``moe_engine``, ``func`` and ``shift``
      - SS
-     - ``u_skew.g_row[10].act_line[91]``
-     - 419.382, 487.195
+     - ``u_drain.u_fifo.fifo_data[4][28]``
+     - 393.616, 456.642
    * - ``moe_engine``, ``func`` and ``shift``
      - FF
-     - ``u_skew.g_row[24].wgt_line[158]``
-     - 277.009, 320.244
+     - ``u_skew.g_row[1].wgt_line[7]``
+     - 257.868, 297.496
    * - ``moe_tile``, ``func`` and ``shift``
      - SS
      - ``g_row[7].g_col[2].u_pe/south_sum[10]``
@@ -424,9 +425,9 @@ than OpenROAD did, which moved the slacks of its ``clk`` ports by 0.4 to 0.7 ps.
      - ``g_row[6].g_col[0].u_pe/south_sum[6]``
      - 77.113, 93.239
 
-At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 487.195 =
-863.195 ps for ``-max`` and 419.382 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
-``pclk`` is ``u_apb_regs.pub_scale[119]`` at SS and ``u_apb_regs.stage_scale[33]`` at FF. Both levels
+At SS, for example, the activation inputs of the top therefore carry an input delay of 376 + 456.642 =
+832.642 ps for ``-max`` and 393.616 ps for ``-min`` against the edge of ``clk`` at its pin. The reference of
+``pclk`` is ``u_apb_regs.prdata[23]`` at SS and ``u_config_sync.snapshot[60]`` at FF. Both levels
 pick the same registers in mode ``shift`` as in mode ``func``.
 
 The constraints keep the clocks, modes, case analysis, uncertainties, derates, drivers, loads and timing
@@ -487,7 +488,7 @@ after an odd number of flops.
      - 531
 
 Chain *k* of 0 to 7 enters at ``scan_in[k]`` straight into its first tile and leaves the second tile of its
-pair into the top's share. The lengths come from the stitch report of the closed top in ``release_8``
+pair into the top's share. The lengths come from the stitch report of the closed top in ``release_9``
 (``3_1_chains.txt``), which the recovery kept. They are checked by the project's scan shift simulation on the
 stitched netlist (``make scan-shift``), which also shows the parity of each chain.
 
@@ -519,29 +520,29 @@ Every comparison passed. Figures are in ps, worst slacks as the committed constr
    * - ``moe_engine``
      - ``func``
      - SS
-     - 5.031
-     - 36.383
+     - 5.145
+     - 37.369
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``func``
      - FF
-     - 217.678
-     - 6.430
+     - 214.912
+     - 7.216
      - 1,448
      - 0.001
    * - ``moe_engine``
      - ``shift``
      - SS
-     - 421.684
-     - 36.383
+     - 403.460
+     - 37.369
      - 1,448
-     - 0.001
+     - 0.002
    * - ``moe_engine``
      - ``shift``
      - FF
-     - 689.911
-     - 6.430
+     - 680.013
+     - 7.216
      - 1,448
      - 0.001
    * - ``moe_tile``
@@ -573,9 +574,9 @@ Every comparison passed. Figures are in ps, worst slacks as the committed constr
      - 1,294
      - 0.001
 
-On the hand-off's SPEF the recovered top keeps 5.0 ps of setup at SS under the committed constraints and the
-tile 5.1 ps, where the recovery held 5 ps. Sign-off, which extracts the layout anew with the same rules,
-reads +5.03 ps and +5.05 ps (``release_8``).
+On the hand-off's SPEF the recovered top keeps 5.145 ps of setup at SS under the committed constraints and
+the tile 5.050 ps, where the recovery held 5 ps. Sign-off, which extracts the layout anew with the same
+rules, reads the same +5.145 ps and +5.05 ps (``release_9``).
 
 Each timing view is then checked against flat timing at SS and FF. The view is instantiated alone in a
 wrapper with the level's ports and timed in OpenSTA with the written functional constraints. Its setup and
@@ -608,12 +609,12 @@ carry.
      - SS
      - 1,436
      - 0
-     - 0.087, hold at ``prdata[30]``
+     - 0.090, hold at ``prdata[1]``
    * - ``moe_engine``
      - FF
      - 1,436
      - 0
-     - 0.089, setup at ``scan_in[5]``
+     - 0.092, setup at ``scan_in[5]``
 
 Every view is within 0.12 ps of flat timing. A view lumps the wire between a pin and its first cell into a
 pin capacitance, where flat timing reads it as a distributed load. In release 1.0 those wires ran up to

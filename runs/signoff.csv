@@ -1,33 +1,33 @@
 name,figure,value
 moe_engine,bench_batch_cycles,4656
-moe_engine,cell_area_um2,10921.6
+moe_engine,cell_area_um2,10996.3
 moe_engine,core_area_um2,118842
 moe_engine,die_area_um2,120367
 moe_engine,excepted_endpoints,53540
 moe_engine,exceptions,19
-moe_engine,hold_slack_ns,0.00643
+moe_engine,hold_slack_ns,0.007216
 moe_engine,max_delays_ns,15.941
 moe_engine,period_ns,0.941
-moe_engine,power_mw,322.926
-moe_engine,setup_slack_ns,0.035965
-moe_engine,synth_cells,43090
+moe_engine,power_mw,323.238
+moe_engine,setup_slack_ns,0.03606
+moe_engine,synth_cells,42746
 moe_engine,timed_endpoints,101230
-moe_engine,wire_length_um,688237
+moe_engine,wire_length_um,695841
 moe_engine_eco,bench_batch_cycles,4656
-moe_engine_eco,cell_area_um2,10921.6
+moe_engine_eco,cell_area_um2,10996.3
 moe_engine_eco,core_area_um2,118842
 moe_engine_eco,die_area_um2,120367
 moe_engine_eco,excepted_endpoints,53540
 moe_engine_eco,exceptions,19
-moe_engine_eco,hold_slack_ns,0.00643
+moe_engine_eco,hold_slack_ns,0.007216
 moe_engine_eco,max_delays_ns,15.941
 moe_engine_eco,period_ns,0.941
-moe_engine_eco,power_mw,321.734
-moe_engine_eco,rvt_share_pct,96.0352
-moe_engine_eco,setup_slack_ns,0.005031
-moe_engine_eco,synth_cells,43090
+moe_engine_eco,power_mw,322.073
+moe_engine_eco,rvt_share_pct,96.3193
+moe_engine_eco,setup_slack_ns,0.005145
+moe_engine_eco,synth_cells,42746
 moe_engine_eco,timed_endpoints,101230
-moe_engine_eco,wire_length_um,688237
+moe_engine_eco,wire_length_um,695841
 moe_engine_fast,bench_batch_cycles,4656
 moe_engine_fast,cell_area_um2,10853.9
 moe_engine_fast,core_area_um2,118842
