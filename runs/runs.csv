@@ -117,3 +117,7 @@ moe_tile,release_8,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean clone 
 moe_engine,release_8,sign-off,36.0,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 29 (--record) and 30 (--release); same layout hashes as release_6
 moe_tile_eco,release_8,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at d25f74a; SIGNOFF PASS 28 (--record) and 29 (--release)
 moe_engine_eco,release_8,sign-off,5.03,0,6.43,0,0,10922,make signoff at d25f74a; SIGNOFF PASS 30 (--record) and 31 (--release); RVT 96.0%; 321.73 mW
+moe_tile,release_9,sign-off,18.8,0,3.4,0,0,2231.8,make signoff in a clean clone of cd8a9b9 (exit 0); SIGNOFF PASS 26 (--record) and 27 (--release); tile as release 1.1
+moe_engine,release_9,sign-off,36.1,0,7.22,2,0,10996,make signoff at cd8a9b9; top from the RTL of bc126a9 (held take bit cleared at a core reset); SIGNOFF PASS 29 (--record) and 30 (--release); a first start at bc126a9 stopped at the RVT goal constant
+moe_tile_eco,release_9,sign-off,5.05,0,3.41,0,0,2231.8,make signoff at cd8a9b9; SIGNOFF PASS 28 (--record) and 29 (--release)
+moe_engine_eco,release_9,sign-off,5.15,0,7.22,2,0,10996,make signoff at cd8a9b9; SIGNOFF PASS 30 (--record) and 31 (--release); RVT 96.3%; 322.07 mW
