@@ -122,11 +122,11 @@ commits are served in the order in which they were made.
 Software writes the setup into the staging registers and publishes it by writing 1 to ``CTRL.COMMIT``. The
 published setup is then pending, and ``STATUS.COMMIT_FREE`` reads 0. The core holds at most one setup that no
 batch has taken yet, shown by ``STATUS.CORE_VALID``. While it holds none, it takes the pending setup through
-the clock-domain crossing, normally within ten ``pclk`` cycles of the commit. The setup stays pending until
-the core's next report says that the core has taken it, normally within 20 ``pclk`` cycles of the commit. In
-that ``pclk`` cycle COMMIT_FREE rises, CORE_VALID is set and ``STATUS.CORE_GEN`` shows the generation of that
-setup. A commit is taken only while COMMIT_FREE is 1. A commit written while it is 0 completes with PSLVERR and
-changes nothing.
+the clock-domain crossing, normally within ten ``pclk`` cycles of the commit. The setup stays pending until the
+core's next report says that the core has taken it, normally within 20 ``pclk`` cycles of the commit. In that
+``pclk`` cycle COMMIT_FREE rises and ``STATUS.CORE_GEN`` shows the generation of that setup. CORE_VALID is set
+unless a batch has already taken it. A commit is taken only while COMMIT_FREE is 1. A commit written while it
+is 0 completes with PSLVERR and changes nothing.
 
 The first accepted assignment of a batch moves the core's setup into the batch, and the core then holds none.
 A setup that is pending at that moment reaches the core within about 20 ``pclk`` cycles (106 ``clk``
@@ -347,13 +347,14 @@ Where requests meet
        next exchange. This can only happen after a core reset, when the core takes a setup that is not
        pending.
    * - A commit and a core reset
-     - A setup that was pending when ``rst_n`` fell, or committed while ``rst_n`` was low, is taken by the core
-       after the reset and goes to the first batch. The one exception is a setup that the core took, and
-       reported as taken, before its reset took hold (at most four ``clk`` cycles after ``rst_n`` fell):
-       COMMIT_FREE can then rise up to one ``pclk`` cycle after that, and a commit made after it goes to the
-       first batch in its place. A commit after ``rst_n`` rises is taken only while no setup is pending. Made
-       before the crossing's first hand-over after the reset, it replaces the published setup and goes to the
-       first batch, and made later it goes to the second. CORE_GEN tells the two apart.
+     - A setup that is still pending after the first rising edge of ``pclk`` that follows the fourth rising
+       edge of ``clk`` after ``rst_n`` falls (at most four ``clk`` cycles and one ``pclk`` cycle after the
+       fall), or committed while ``rst_n`` is low, is taken by the core after the reset and goes to the first
+       batch. Up to that edge, COMMIT_FREE can still rise for a setup whose take the core reported before its
+       reset took hold, and a commit made after it goes to the first batch in its place. A commit after
+       ``rst_n`` rises is taken only while no setup is pending. Made before the crossing's first hand-over
+       after the reset, it replaces the published setup and goes to the first batch, and made later it goes to
+       the second. CORE_GEN tells the two apart.
    * - A commit and an APB reset
      - A setup that the core has not taken by the reset is lost. Software reads STATUS once the core's fields
        are current again (see APB reset) and commits the setup again only if CORE_GEN is not its generation.
