@@ -265,8 +265,9 @@ transfer's setup phase.
 
 COMMIT_FREE and COMMIT_GEN are the APB side's own state. CORE_GEN, CORE_VALID and BATCHES_DONE are reported by
 the core at every exchange of the crossing, about every ten ``pclk`` cycles, and a read shows the last report.
-CORE_VALID therefore falls some cycles after the first assignment of a batch has been accepted, and the fields
-read as before a core reset until the first report after it.
+CORE_VALID therefore falls some cycles after the first assignment of a batch has been accepted, and until the
+core's first report after a core reset the fields show its last report before it, which can name a setup whose
+take the reset undid while COMMIT_FREE is still 0.
 
 After an APB reset the staging and published setups hold the reset values, COMMIT_GEN is 0 and COMMIT_FREE is
 1. The reset values of the published setup are never handed to the core. Only a commit makes the published

@@ -366,14 +366,15 @@ a late capture and its acknowledge for ``pclk`` periods up to about 7 ns, so new
 the APB side reads. The one held bit that the reset clears is the take bit, since the reset undoes the take
 that it reports, so a report captured after the reset has taken hold shows no take. A hand-over that the core
 did not take, or whose take the reset undid before the report was captured, is never confirmed. The setup stays
-pending, and STATUS does not show it, until a report after the reset shows the take (DR-5, RV-7). A capture on
-the edge at which the take bit clears may take either value, and the report flop is read one ``pclk`` cycle
-later: the take is then confirmed as though the capture had come just before the reset, or not at all. A setup
-still pending one ``pclk`` cycle after the core's reset has taken hold therefore stays pending until it has
-crossed again. After a core reset the core has taken nothing, so the next exchange hands over the published
-setup again, pending or not, if a commit has been made since the APB reset. A commit is refused while a setup
-is pending, so a commit can meet a hand-over that is not yet confirmed only in this case. The snapshot then
-holds the setup from before the commit, and the new one stays pending.
+pending until a report after the reset shows the take (DR-5, RV-7). Until the core's first report after the
+reset, STATUS can still show its generation with CORE_VALID 1. A capture on the edge at which the take bit
+clears may take either value, and the report flop is read one ``pclk`` cycle later: the take is then confirmed
+as though the capture had come just before the reset, or not at all. A setup still pending one ``pclk`` cycle
+after the core's reset has taken hold therefore stays pending until it has crossed again. After a core reset
+the core has taken nothing, so the next exchange hands over the published setup again, pending or not, if a
+commit has been made since the APB reset. A commit is refused while a setup is pending, so a commit can meet a
+hand-over that is not yet confirmed only in this case. The snapshot then holds the setup from before the
+commit, and the new one stays pending.
 
 Port budgets
 ------------
